@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan of Sombor-LLS was reviewed before design work against the
+requirements, by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. A second reading of the plan and the
+requirements added cases D1 to D4. Each row gives the failing case, its
+severity, the fix that the specification now carries (or the reason for
+none), and the test or run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A single-port receive buffer must be written and read for every
+       message, 1.42 accesses a ring cycle on a one-port macro. Writes settle
+       at half a flit a ring cycle, or reads overflow the receive FIFO.
+     - Ten two-port ``fakeregfile_128x64``, both ports on ``clk_ring``.
+     - ``workload`` run, ``rx_flit_permille``
+   * - R2
+     - An update (+3) reads agent A in cycle n and writes at the end of n+1.
+       A return reads A in n+1, sends the old count and writes zero, and the
+       3 credits are lost. In the other order the count is returned twice.
+     - The return is an operation of the update pipeline, and the
+       same-address compare covers every write not yet readable, in both
+       orders.
+     - credit-pool model, credit-pool unit test at spacings 0 to 3,
+       ``pool`` run
+   * - R3
+     - With a flit-ordered buffer, a request on VC 0 waits for inject
+       credits that only a response on VC 1, queued behind it, can free.
+     - Per-VC regions and per-VC link credits. The injector serves any VC
+       with a message and a ring credit.
+     - link model (deadlock), ``vc_block`` run
+   * - R4
+     - At ``NUM_VC`` = 3 the eject credit loop of 6 cycles carries 0.5
+       messages a ring cycle, so the link reaches about 880 permille.
+     - Credit loaded on the grant and an empty staging entry bypassed, a
+       4-cycle loop. The figure counts only full sequenced flits. See also D3.
+     - ``workload`` run, ``NUM_VC`` = 3 workload test
+   * - R5
+     - Bit-identical replays carry stale credit limits. A transmit PHY reset
+       before an idle gap replays flits about 200 ns later with a limit that
+       reads as 56 credits that do not exist.
+     - The replay buffer keeps only the sequenced part. Retry reads merge
+       ahead of header insertion and CRC, and control flits carry the next
+       sequence number.
+     - link model, ``reset_phy`` run with the remote checking every limit
+   * - R6
+     - Two updates of one flit in bank 0 need 1.42 read-modify-writes a
+       cycle, and returns never get a cycle.
+     - At most one update a bank in a flit, and a receiver counts a second as
+       a protocol error.
+     - ``pool`` run with every update in one bank
+   * - R7
+     - A back-to-back replay of flits that start four messages each needs
+       2.84 buffer writes a ring cycle.
+     - Limit on message starts (see D4 for its form). Assertions on the
+       receive write queue.
+     - ``replay_burst`` run
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8
+     - Reset does not clear the register file, so an agent's first update
+       after a ring reset adds to its old count.
+     - Per-agent valid bit, cleared by reset.
+     - ``reset_ring`` run
+   * - R9
+     - More than 8 VCs would cut the counters below 8 bits.
+     - ``NUM_VC`` is set between 3 and 8.
+     - parameter range check in the RTL
+   * - R10
+     - Ten replay macros in 175 um leave 1.56 um channels.
+     - The row is about 200 um wide with 6 um channels, and the receive
+       buffer moves east.
+     - floorplan check in CI
+   * - R11
+     - The platform's memory models OR written data into the old word, and
+       the register-file models have one address and one clock.
+     - Each wrapper carries its own model with the Liberty pins and a stated
+       read-during-write result.
+     - wrapper unit tests, gate-level simulation
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1 (serious)
+     - Nothing supplies the credit-pool updates that a block must send. The
+       ring ports carry flow credits only, so the remote's pools never fill
+       and cross-socket traffic stops once initial credits are used.
+     - A credited pool-update input (``ring_upd_*``) and an eight-entry
+       queue in the packer, which fills the two header update fields with at
+       most one update a bank.
+     - ``workload`` and ``pool`` runs, scoreboard on every update
+   * - D2 (serious)
+     - A reset of this block alone leaves the ring stop holding a second VC 0
+       eject credit and counting inject credits that the block has
+       forgotten. A coherence message is lost, or injection hangs.
+     - ``rst_ring_n`` is shared with the ring stop, which clears its credit
+       counts and in-flight transfers on these ports (specification,
+       Resets). The block returns its initial credits after the reset.
+     - ``reset_ring`` run, ring model cleared by the same reset
+   * - D3 (serious)
+     - At ``NUM_VC`` = 3, 60% line messages average 3.4 slots and need 0.83
+       messages a ring cycle, but one credit a VC in a 4-cycle loop supplies
+       0.75, so throughput depends on the VC count.
+     - Below 4 VCs each VC has a skid entry ahead of its staging entry and a
+       second eject credit.
+     - ``NUM_VC`` = 3 workload test at 75% and 60% lines
+   * - D4 (serious)
+     - The rule of 7 starts in any 5 flits leaves slots empty. After a flit of
+       four headers, three lines fill 15 of the next 16 slots and the last
+       needs an eighth start. With random 75% lines about 2.7% of windows
+       need eight starts, below the 995 permille goal.
+     - A token bucket over sequenced flits: 7 tokens a flit, 5 a start, at
+       most 60, so 1.4 starts a flit on average with a burst of 12, which
+       the receive FIFO absorbs.
+     - ``workload`` run, ``replay_burst`` run

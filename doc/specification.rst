@@ -1,0 +1,545 @@
+Sombor-LLS specification
+========================
+
+Sombor-LLS is the link-layer stop between the on-die ring and one socket link
+of a multi-socket server processor. Messages ejected from the ring are packed
+into 640-bit flits, protected by CRC-32 and a 512-flit replay buffer, and sent
+to the PHY. Flits from the remote socket are checked, acknowledged, buffered
+and unpacked into ring messages. Credit-pool updates for the remote socket's
+agents travel in flit headers and are collected in four banks of counters that
+are returned to the ring.
+
+The block is one flat level, ``sombor_lls``, implemented in ASAP7 at a
+0.709 ns ring clock. The die carries four copies. What is seen at the ports and
+registers is given in the interface description. This document gives the
+design: its clocks and resets, the flit and its protocol, the units and their
+pipelines, the memories, the floorplan and the derivation of the main sizes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - ``clk_ring``
+     - 0.709 ns
+     - chip clock generator
+     - packer, link layer, replay, receive buffer, unpacker, credit pools,
+       pass-through, registers
+   * - ``clk_phy_tx``
+     - 1.000 ns
+     - PHY
+     - read side of the transmit FIFO, ``phy_tx_*`` output registers
+   * - ``clk_phy_rx``
+     - 0.9997 ns
+     - PHY, recovered
+     - ``phy_rx_*`` input registers, write side of the receive FIFO
+   * - ``clk_reg``
+     - 10 ns
+     - register bus
+     - register port handshake
+   * - ``clk_scan``
+     - 10 ns
+     - tester
+     - every register, in mode ``shift`` only
+
+All clocks are asynchronous to each other. The receive clock is constrained
+300 ppm fast, because it is recovered from the remote transmitter. Each
+functional clock passes through a clock mux (``lls_clock_mux``) that selects
+``clk_scan`` while ``scan_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_ring``, ``clk_phy_tx``, ``clk_phy_rx``, ``clk_reg``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan``
+
+Both modes are signed off at the slow corner (SS, 0.63 V, 100 C) and the fast
+corner (FF, 0.77 V, 0 C).
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset input. ASAP7 has no
+scan flop with an asynchronous reset, so every reset passes through a
+three-stage synchronizer (``lls_reset_sync``) in its own domain and is used
+synchronously. A two-clock FIFO also synchronizes the reset of its other side,
+so a reset of either side empties it on both sides, and neither side accepts a
+transfer until both have left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears on its own
+     - Minimum low time
+   * - ``rst_ring_n``
+     - every ring-domain register: link state (back to initialization),
+       replay window, packer, staging entries, receive buffer pointers and
+       credits, credit-pool valid bits and pending returns, registers; both
+       PHY FIFOs
+     - 100 ns
+   * - ``rst_phy_tx_n``
+     - the transmit FIFO (both sides) and the ``phy_tx_*`` registers; flits
+       in the FIFO are lost and recovered by replay
+     - 20 ns
+   * - ``rst_phy_rx_n``
+     - the ``phy_rx_*`` registers and the receive FIFO (both sides); flits in
+       the FIFO are lost and recovered by replay
+     - 20 ns
+   * - ``rst_reg_n``
+     - the register-port handshake in the ``clk_reg`` domain; a request in
+       progress is abandoned
+     - 60 ns
+
+The minimum lengths are derived as follows. A synchronizer needs three cycles
+of its own clock to assert, and a FIFO side needs three more cycles of the
+other clock to see the far reset. For ``rst_phy_tx_n`` and ``rst_phy_rx_n``
+that is 3 x 1.0 ns plus 3 x 0.709 ns, rounded up to 20 ns with margin for the
+release. For ``rst_reg_n`` it is 3 x 10 ns plus the two-flop return of the
+acknowledgment into ``clk_reg`` (20 ns), rounded up to 60 ns. ``rst_ring_n``
+must also outlast the flits already in the channel towards this block, because
+an initialization flit of the previous link session must never reach the new
+one. The assumed channel and PHY latency is 20 ns each way (see Throughput),
+so the remote's flits drain within 40 ns of the reset's start. Adding the
+synchronizers of the PHY clocks gives 60 ns, and 100 ns is specified.
+
+The ring stop shares ``rst_ring_n`` with this block. A ring-domain reset must
+also clear the ring stop's credit counters and in-flight transfers on every
+``ring_*`` port of this block, because after the reset the block returns its
+initial credits again. A ring stop that keeps its counts across a reset of
+this block alone holds too many eject credits and loses inject credits.
+
+No port accepts a transfer while the logic behind it is in reset. During
+``rst_ring_n`` every ``ring_*`` output and ``reg_ack`` are 0, and the
+credit-return and inject outputs start only after the reset has ended.
+
+Ring ports
+----------
+
+Every ``ring_*`` port is registered at the block edge, because the ring stop
+abuts. A ring message is 576 bits: a 64-bit message header in bits 63:0 and a
+64-byte line in bits 575:64. Bit 63 of the header (``LINE``) is 1 for a
+message that carries a line. The block reads no other header bit.
+
+All four ring interfaces use credits. The receiver of each interface returns
+its initial credits as one-cycle pulses on its credit output after its reset
+has ended, and one more pulse for each transfer that it has taken in and
+freed. The sender may hold at most the credits it has been given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Direction of data
+     - Initial credits (receiver)
+   * - eject (``ring_ej_*``)
+     - ring to block, per VC
+     - one per VC (two per VC at ``NUM_VC`` below 4), returned by the block
+   * - inject (``ring_inj_*``)
+     - block to ring, per VC
+     - set by the ring stop
+   * - credit return (``ring_crd_*``)
+     - block to ring
+     - set by the ring stop
+   * - pool update (``ring_upd_*``)
+     - ring to block
+     - 8, returned by the block
+
+The pool-update interface carries one (agent, VC, count) update for the
+remote socket's credit pools. An agent on this socket that frees a buffer
+used by the remote socket's agents sends it, and the block places it in a
+flit header.
+
+Flit
+----
+
+A flit is 640 bits. The CRC-32 covers bits 607:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:0
+     - header
+   * - 223:96
+     - slot 0
+   * - 351:224
+     - slot 1
+   * - 479:352
+     - slot 2
+   * - 607:480
+     - slot 3
+   * - 639:608
+     - CRC-32
+
+The header fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``type``
+     - 0 control, 1 sequenced, 2 initialization, 3 reserved
+   * - 11:2
+     - ``seq``
+     - sequenced: the flit's sequence number. Control: the sequence number
+       that the sender's next new sequenced flit will carry. Initialization: 0
+   * - 21:12
+     - ``ack``
+     - the next sequence number that the sender's receiver expects
+       (cumulative)
+   * - 22
+     - ``nak``
+     - 1 asks the receiver of this flit to replay from ``ack``
+   * - 25:23
+     - ``credit_vc``
+     - the VC whose limit follows; the VCs take turns
+   * - 33:26
+     - ``credit_limit``
+     - cumulative link-credit limit of ``credit_vc``, modulo 256
+   * - 41:34
+     - ``slot_map``
+     - two bits a slot, slot i at bits 35+2i:34+2i
+   * - 42
+     - ``update0_valid``
+     - first credit-pool update present
+   * - 51:43
+     - ``update0_agent``
+     - agent of the first update; its bank is ``agent[1:0]``
+   * - 54:52
+     - ``update0_vc``
+     -
+   * - 62:55
+     - ``update0_count``
+     - credits added
+   * - 63
+     - ``update1_valid``
+     - second update, in another bank than the first
+   * - 72:64
+     - ``update1_agent``
+     -
+   * - 75:73
+     - ``update1_vc``
+     -
+   * - 83:76
+     - ``update1_count``
+     -
+   * - 84
+     - ``init_seen``
+     - initialization flits: the sender has received an initialization flit
+   * - 95:85
+     - reserved
+     - sent as 0, ignored
+
+Slot codes are 0 empty, 1 message header, 2 line data and 3 reserved. A
+message header slot holds the message header in bits 63:0 and the message's
+VC in bits 67:64, the rest 0. A message with a line takes five consecutive
+slots: its header, then line bits 127:0, 255:128, 383:256 and 511:384. The
+five slots may span two consecutive sequenced flits. Slots are filled from
+slot 0 upwards, and no empty slot stands before a filled one.
+
+Every flit that carries a slot or a credit-pool update is sequenced and kept
+for replay. Control flits carry only the cumulative fields. A flit whose
+``type`` is 3, whose slot map holds code 3, a data slot where none is due, or
+whose two updates name one bank, is a protocol error. The receiver counts it
+in ``STATUS_ERRORS`` and then treats it as follows: a reserved type or slot
+code is discarded like a corrupted flit, and a second update in the bank of
+the first is dropped.
+
+The CRC-32 uses the polynomial 0x04C11DB7 with an initial value of all ones,
+no reflection and no final inversion. Bits are taken from bit 607 down to
+bit 0, and the remainder is placed with its bit 31 in flit bit 639. In
+SystemVerilog::
+
+  crc = 32'hFFFF_FFFF;
+  for (int i = 607; i >= 0; i--)
+    crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ flit[i]) ? 32'h04C1_1DB7 : 32'h0);
+  flit[639:608] = crc;
+
+Link protocol
+-------------
+
+Each side keeps two link states, initialization and run, a 10-bit next
+sequence number, the oldest unacknowledged sequence number, and on the
+receiving side the expected sequence number. Sequence numbers count modulo
+1024. At most 511 flits are unacknowledged at any time, so a flit is always
+in the replay buffer until it is acknowledged.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After ``rst_ring_n`` or while ``CONTROL.link_enable`` is 0 the link is in
+initialization. In initialization the transmitter sends only initialization
+flits, each with ``init_seen`` showing whether it has received an
+initialization flit since it entered this state. The receiver reacts to
+good-CRC flits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Received
+     - Action
+   * - initialization
+     - initialization, ``init_seen`` = 0
+     - set own ``init_seen``
+   * - initialization
+     - initialization, ``init_seen`` = 1
+     - set own ``init_seen``, enter run
+   * - initialization
+     - control or sequenced, own ``init_seen`` = 1
+     - enter run, then handle the flit as in run
+   * - initialization
+     - control or sequenced, own ``init_seen`` = 0
+     - discard
+   * - run
+     - initialization, ``init_seen`` = 0
+     - the remote has been reset: enter initialization with own
+       ``init_seen`` = 1
+   * - run
+     - initialization, ``init_seen`` = 1
+     - discard (the tail of the last handshake)
+
+Entering run sets every sequence number to 0, empties the replay window,
+clears link credits received from the remote (limits and counts to 0) and
+restarts each VC's advertised limit at its free receive entries. Messages
+already in the receive buffer stay and are injected as usual. Messages that
+had been sent but not acknowledged are lost, as the remote has reset.
+
+Sequenced flits, acknowledgment and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run the receiver takes a good-CRC sequenced flit whose ``seq`` equals the
+expected number, passes its slots to the unpacker and its credit-pool updates
+to the pools, and advances the expected number. A sequenced flit that lies up
+to 512 below the expected number is a duplicate from a replay and is
+discarded silently. A flit with a bad CRC, a sequenced flit ahead of the
+expected number, or a control flit whose ``seq`` differs from the expected
+number shows that a flit was lost. The receiver then discards the flit, sends
+one NAK in its next outgoing header, and sends no further NAK until the
+expected flit has arrived.
+
+The ``ack``, ``nak`` and credit fields of every good-CRC flit in run are used,
+whatever its type and sequence number, because every header is written at
+transmission. An ``ack`` outside the range from the oldest unacknowledged to
+the next sequence number is a protocol error and is ignored.
+
+On a NAK the transmitter releases the flits below ``ack`` and replays from
+``ack`` to its last sent flit, restarting a replay already running. On a
+timeout, when unacknowledged flits exist and the oldest has not advanced for
+``REPLAY_TIMEOUT`` ring cycles, it replays from the oldest unacknowledged
+flit. Replay reads the replay buffer at one flit a ring cycle. No new
+sequenced flit is built while a replay runs.
+
+The replay buffer keeps only the sequenced part of a flit: the sequence
+number, slot map, slots and credit-pool updates. Replayed flits merge into the
+transmit pipe ahead of header insertion and CRC, so that each flit, new or
+replayed, leaves with the current ``ack``, NAK and credit limit and a fresh
+CRC.
+
+Link credits
+~~~~~~~~~~~~
+
+The remote may start a message on VC v only while its count of messages
+started on v since run began is below the last ``credit_limit`` it received
+for v (modulo 256). The receiver advertises for each VC the number of
+messages it has accepted since run began plus its free entries in that VC's
+region. In practice the limit is a counter that is loaded with the region's
+free entries on entering run and advanced by one for each message that leaves
+the region towards the ring. Credits are counted in messages, one receive
+entry a message, at the first transmission. Replays consume no credit.
+
+Message start rate
+~~~~~~~~~~~~~~~~~~
+
+A message takes one receive-buffer write, but a flit can start four messages,
+and replay sends flits back to back. The packer therefore limits message
+starts with a token bucket counted over sequenced flits: each new sequenced
+flit adds 7 tokens, each message start costs 5, the bucket holds at most 60
+tokens, and a flit may start a message only if the bucket stays at or above
+0. Over any n consecutive sequenced flits at most 12 + 1.4 n messages start,
+which bounds the buffer's writes to 1.4 x 0.709 = 0.99 a ring cycle plus a
+burst of 12, however the flits are replayed. The burst is absorbed by the
+receive write queue and the receive FIFO (see Receive path).
+
+Transmit path
+-------------
+
+The transmit pipe runs on ``clk_ring``:
+
+#. eject port register (``lls_ring_eject``)
+#. staging entry of the message's VC, or straight into the slot queue when
+   the staging entry is empty and the VC is granted (``lls_tx_packer``)
+#. arbiter and slot select, flit register and replay write
+#. merge with replay reads (``lls_tx_link``, ``lls_replay``)
+#. header insertion and first CRC stage
+#. second CRC stage
+#. transmit FIFO write (``lls_phy_fifo``)
+
+The packer keeps one 576-bit staging entry for each VC. At ``NUM_VC`` below 4
+each VC also has one skid entry ahead of its staging entry and returns two
+initial eject credits, so that the eject credit loop keeps the link full (see
+Throughput). The arbiter grants the VCs round robin among those that hold a
+message and a link credit, and the eject credit is returned on the grant.
+Credit-pool updates from the ``ring_upd_*`` port wait in an eight-entry queue.
+The flit builder places the oldest update, and the next one if it names
+another bank, in each sequenced flit. A flit that carries only updates is
+built when no message is waiting.
+
+The transmit FIFO is 64 entries deep, but the ring side writes only while it
+holds fewer than ``TX_FIFO_LIMIT`` flits (8 at reset), so that headers stay
+fresh. When no sequenced flit is ready and the FIFO holds fewer than two
+flits, the link writes a control flit, so that the cumulative fields keep
+flowing. In initialization it writes initialization flits on the same rule.
+
+The PHY side reads one flit a ``clk_phy_tx`` cycle while the FIFO is not
+empty and drives ``phy_tx_valid`` with it.
+
+Receive path
+------------
+
+The receive pipe runs on ``clk_ring`` after the receive FIFO:
+
+#. FIFO read register
+#. first CRC-check stage
+#. second CRC-check stage with the sequence check (``lls_rx_link``)
+#. unpacker: slot unpacking and message assembly (``lls_rx_unpacker``)
+#. receive write queue and receive-buffer write (``lls_rx_buffer``)
+#. receive-buffer read register
+#. inject port register
+
+``phy_rx_valid`` writes the flit into the receive FIFO in the same
+``clk_phy_rx`` cycle. If the FIFO is full the flit is dropped and counted in
+``STATUS_ERRORS``, and replay recovers it. The unpacker takes at most one flit
+a ring cycle and writes each complete message into a write queue of six
+entries. It takes a flit only while the queue has room for every message that
+completes in that flit, so the queue never overflows, and a burst of starts
+waits in the receive FIFO instead. The queue writes one message a ring cycle
+into the receive buffer.
+
+The receive buffer holds one message in each 640-bit entry, in one region for
+each VC. A region's size is ``RX_REGION_SIZE`` of that VC (128 / ``NUM_VC``
+entries at reset, rounded down). Each region is a circular queue. The injector
+serves round robin any VC that has a message and a ring inject credit, so a
+VC whose inject credits are held back never blocks another VC.
+
+Credit pools
+------------
+
+A credit pool counts, for each of 512 agents and 8 VCs, the 8-bit credits
+that the remote socket has freed for that agent. The agent's bank is
+``agent[1:0]`` and its word address in the bank is ``agent[8:2]``. Each bank
+is one two-port 128x64 register file with both ports on ``clk_ring``, and a
+word holds the agent's eight counters, VC v in bits 8v+7:8v.
+
+Each bank runs one read-modify-write pipeline. An update from a flit header
+reads the word (a registered read), adds the count to the VC's counter with
+saturation at 255, and writes the word back. A return takes a bank cycle in
+which no update arrives: it reads the word of an agent with pending credit,
+sends the word on ``ring_crd_*`` and writes zero. The same-address compare
+covers every write that the register file cannot yet return, in both orders
+of update and return, so no credit is lost or returned twice. A per-agent
+valid bit, cleared by reset, makes a word read as zero until its first write,
+because reset does not clear the register file.
+
+Each bank sees at most one update a flit, so at most 0.709 updates a ring
+cycle, which leaves over a quarter of its cycles for returns. The four banks
+share the ``ring_crd_*`` port, served round robin.
+
+Register port
+-------------
+
+Register accesses use a four-phase handshake from ``clk_reg`` into the ring
+domain. The registers themselves (``lls_csr``) are in the ring domain and are
+cleared by ``rst_ring_n``. The interface description lists them.
+
+Pass-through
+------------
+
+The 544-bit bus from ``io_in`` to ``io_out`` passes through exactly three
+``clk_ring`` register stages, placed near the west edge, in the channel
+between the replay buffer and the receive buffer, and near the east edge. The
+stages have no reset and no enable.
+
+Scan
+----
+
+Every register is a scan flop after the floorplan. The 24 chains of at most
+1,000 flops each stay in one clock domain, so no lockup latch is needed, and
+no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
+their test enable. The scan ports stand in the RTL with ``scan_out`` tied low
+until the chains are stitched.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Wrapper
+   * - replay buffer, 5 wide by 2 deep
+     - ``fakeram_256x128``
+     - 10
+     - ``lls_sram_256x128``
+   * - receive buffer, 10 wide
+     - ``fakeregfile_128x64``
+     - 10
+     - ``lls_rf_128x64``
+   * - PHY FIFOs, 10 wide each
+     - ``fakeregfile_64x64``
+     - 20
+     - ``lls_rf_64x64``
+   * - credit pools, one per bank
+     - ``fakeregfile_128x64``
+     - 4
+     - ``lls_rf_128x64``
+
+Each wrapper carries its own simulation model with the Liberty pins. A write
+replaces the word (under the write mask, where there is one). A read and a
+write of one address in the same cycle return the old word. The register
+files' reads are registered: the address is taken at one clock edge and the
+data is valid after the next. The macros' Liberty views are typical only, so
+they are derated by 10%, and every figure that rests on them is an estimate.
+
+Throughput
+----------
+
+The link's goal is one flit per PHY cycle in each direction while
+acknowledgments return within the replay window. The testbench measures, on
+each side, the share of PHY cycles that carry a sequenced flit whose four
+slots all carry message data, in permille, over a window after the pipeline
+has filled. The goal is at least 995 permille on each side.
+
+A flit leaves every 1.41 ring cycles, and the ring ports move one message a
+ring cycle, so the link stays full only while messages average at least 2.84
+slots. With 75% line messages a message averages 4 slots, and a flit carries
+about one message. The eject credit loop of one VC is 4 ring cycles with one
+staging entry, so 8 VCs can supply one message a ring cycle, and 3 VCs with
+two entries each 1.5, capped at one.
+
+The assumed PHY and channel latency is 20 ns each way. A link-credit round
+trip is then about 40 ns of channel plus about 60 ns of pipeline and FIFO
+latency on the two sides. The 128 receive entries cover it at one message a
+flit, 128 flits or 128 ns at 1 GHz.
