@@ -1,0 +1,69 @@
+# Sombor-LLS layout settings
+
+FLOW_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+
+export DESIGN_NAME = sombor_lls
+export DESIGN_NICKNAME = sombor_lls
+export PLATFORM = asap7
+
+# Design
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/models/%,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sombor_lls_flow.sdc
+export LLS_SDC = $(SDC_FILE)
+
+# Libraries
+# The flow defaults to the fast corner, so the slow one is named for the
+# single-corner steps. Both corners carry the macros' typical views.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MACROS = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells without a scan twin, and the platform's weak cells
+# The platform sets this list after the design's settings, so it is
+# overridden here. Scan flops and clock gates are placed by script only.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export DONT_USE_CELLS
+
+# Floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.556
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/die.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_ROOT)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Macros and the pass-through stages
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/passthru.tcl
+export MACRO_PLACE_HALO = 2 2
+# Rows are cut 3 um from each macro side, so none is left in a 6 um pin
+# channel, where it would be too short for a tap.
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
+export SCAN_CHAINS = 24
+export SCAN_CHAIN_MAX = 1000
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1

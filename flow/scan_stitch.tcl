@@ -1,0 +1,131 @@
+# Scan chain stitching
+
+source [file join [file dirname [info script]] scan_util.tcl]
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set chain_max $::env(SCAN_CHAIN_MAX)
+
+# Group the scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set domain [flop_domain $inst]
+    if {![string match clk_* $domain]} {
+        utl::error FLW 20 "[$inst getName] has no clock domain ($domain)"
+    }
+    dict lappend domains $domain $inst
+}
+dict for {domain flops} $domains {
+    puts [format "scan: %-10s %6d flops" $domain [llength $flops]]
+}
+
+# Share the chains among the domains
+# Every domain gets enough chains to stay within the limit, and the rest go
+# to whichever domain has the longest chains.
+set shares {}
+dict for {domain flops} $domains {
+    dict set shares $domain [expr {max(1, int(ceil([llength $flops] / double($chain_max))))}]
+}
+while {[tcl::mathop::+ {*}[dict values $shares]] < $chain_count} {
+    set longest ""
+    set length 0
+    dict for {domain share} $shares {
+        set per_chain [expr {[llength [dict get $domains $domain]] / double($share)}]
+        if {$per_chain > $length} { set longest $domain; set length $per_chain }
+    }
+    dict incr shares $longest
+}
+if {[tcl::mathop::+ {*}[dict values $shares]] > $chain_count} {
+    utl::error FLW 21 "the flops need more than $chain_count chains of $chain_max"
+}
+
+# Order each domain in a serpentine of 5 um strips, south to north
+proc serpentine {flops} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set strip [expr {$y / [ord::microns_to_dbu 5.0]}]
+        set along [expr {$strip % 2 ? -$x : $x}]
+        lappend keyed [list $strip $along $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Move a synchronizer first stage away from the end of a chain
+proc settle_tail {chain} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        if {![is_first_stage $inst]} {
+            return [concat [lreplace $chain $index $index] [list $inst]]
+        }
+    }
+    utl::error FLW 22 "a chain holds only synchronizer first stages"
+}
+
+# Cut the chains
+set chains {}
+dict for {domain flops} $domains {
+    set ordered [serpentine $flops]
+    set share [dict get $shares $domain]
+    set total [llength $ordered]
+    for {set part 0} {$part < $share} {incr part} {
+        set first [expr {$part * $total / $share}]
+        set last [expr {($part + 1) * $total / $share - 1}]
+        lappend chains [list $domain [settle_tail [lrange $ordered $first $last]]]
+    }
+}
+
+# Join a chain's output to scan_out, past its port buffer if there is one
+proc drive_port {bterm net} {
+    set old [$bterm getNet]
+    set driver [expr {$old eq "NULL" ? "NULL" : [net_driver $old]}]
+    if {$driver ne "NULL" && [string match *dbITerm* $driver] && [is_buffer [$driver getInst]]} {
+        set input [[$driver getInst] findITerm A]
+        $input disconnect
+        $input connect $net
+        return
+    }
+    $bterm disconnect
+    $bterm connect $net
+    if {$driver ne "NULL" && [string match *dbITerm* $driver] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+    }
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+}
+
+# Stitch the chains
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set index 0
+foreach entry $chains {
+    lassign $entry domain chain
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        utl::error FLW 23 "scan port $index is missing"
+    }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    set net [past_buffers $net]
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set qn [$inst findITerm QN]
+        set net [$qn getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan"]
+            $qn connect $net
+        }
+    }
+    drive_port $scan_out $net
+    puts $report [format "%2d %-10s %4d %s -> %s" $index $domain [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    puts [format "scan: chain %2d %-10s %4d flops" $index $domain [llength $chain]]
+    incr index
+}
+close $report
