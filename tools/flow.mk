@@ -4,7 +4,7 @@
 # every later stage with laypnr in place of openroad. Stages are kept as
 # databases under FLOW_WORK, so a call redoes only what changed.
 
-LLS_NUM_VC ?= 8
+LLS_NUM_VC ?= 4
 FLOW_WORK ?= /var/cache/sombor/flow
 FLOW_VARIANT ?= base
 SYNTH_RTL ?= $(filter-out rtl/models/%,$(wildcard rtl/*.sv))
