@@ -1,7 +1,7 @@
 // Sombor-LLS link-layer stop
 
 `ifndef LLS_NUM_VC
-`define LLS_NUM_VC 8
+`define LLS_NUM_VC 4
 `endif
 
 module sombor_lls #(
