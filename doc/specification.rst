@@ -112,17 +112,32 @@ other clock to see the far reset. For ``rst_phy_tx_n`` and ``rst_phy_rx_n``
 that is 3 x 1.0 ns plus 3 x 0.709 ns, rounded up to 20 ns with margin for the
 release. For ``rst_reg_n`` it is 3 x 10 ns plus the two-flop return of the
 acknowledgment into ``clk_reg`` (20 ns), rounded up to 60 ns. ``rst_ring_n``
-must also outlast the flits already in the channel towards this block, because
-an initialization flit of the previous link session must never reach the new
-one. The assumed channel and PHY latency is 20 ns each way (see Throughput),
-so the remote's flits drain within 40 ns of the reset's start. Adding the
-synchronizers of the PHY clocks gives 60 ns, and 100 ns is specified.
+must also outlast the link's round trip, because no flit of the previous link
+session may reach the new one, in either direction: a flit that the remote
+sent before it learnt of the reset, and a reply to a flit that this block sent
+just before it. The assumed channel and PHY latency is 20 ns each way (see
+Throughput), and the two FIFOs and pipelines add about 20 ns, so a round trip
+takes about 60 ns. Adding the synchronizers of the PHY clocks gives about
+70 ns, and 100 ns is specified. The link model shows the loss that a shorter
+restart causes (see the protocol models).
 
 The ring stop shares ``rst_ring_n`` with this block. A ring-domain reset must
 also clear the ring stop's credit counters and in-flight transfers on every
 ``ring_*`` port of this block, because after the reset the block returns its
 initial credits again. A ring stop that keeps its counts across a reset of
 this block alone holds too many eject credits and loses inject credits.
+
+Each FIFO side synchronizes the other side's reset and an active flag. A
+side's own reset or the far reset empties it, and it accepts or presents a
+transfer only while its own active flag and the far side's synchronized one
+are both set. The FIFO holds 64 flits in its register files plus the head
+flit, which is prefetched into the register files' output registers, so the
+consumer registers it before any logic. The write side's count uses a read
+pointer that lags by the synchronizer, so it can only overstate the
+occupancy.
+
+In ``scan_mode`` the reset synchronizers' outputs are forced inactive, so that
+shifting does not clear registers.
 
 No port accepts a transfer while the logic behind it is in reset. During
 ``rst_ring_n`` every ``ring_*`` output and ``reg_ack`` are 0, and the
@@ -288,7 +303,10 @@ Initialization
 ~~~~~~~~~~~~~~
 
 After ``rst_ring_n`` or while ``CONTROL.link_enable`` is 0 the link is in
-initialization. In initialization the transmitter sends only initialization
+initialization. Once the bit is set again the link stays in initialization,
+sending nothing, for another 142 ring cycles (100 ns, the minimum length of
+``rst_ring_n``), because a clear and set shorter than the link's round trip
+lets flits of the old session reach the new one (see the protocol models). In initialization the transmitter sends only initialization
 flits, each with ``init_seen`` showing whether it has received an
 initialization flit since it entered this state. The receiver reacts to
 good-CRC flits as follows:
@@ -342,6 +360,18 @@ The ``ack``, ``nak`` and credit fields of every good-CRC flit in run are used,
 whatever its type and sequence number, because every header is written at
 transmission. An ``ack`` outside the range from the oldest unacknowledged to
 the next sequence number is a protocol error and is ignored.
+
+A sequenced flit is classified by its distance below the expected number,
+(expected - ``seq``) modulo 1024: 0 is in order, 1 to 512 is a duplicate, and
+any other distance lies ahead and shows a loss. A NAK episode ends only when
+the expected flit is accepted. A flit with a reserved type or slot code counts
+as a protocol error rather than a CRC error, and is otherwise treated like a
+corrupted flit. A flit whose slots break the slot rules (a data slot where
+none is due, a header or empty slot where data is due, a header after an empty
+slot) is accepted and acknowledged, counts as one protocol error, and its
+messages, with any message carried over from the previous flit, are dropped.
+The link credits of dropped messages are not returned, so a remote that
+breaks the slot rules loses credit until the link is initialized again.
 
 On a NAK the transmitter releases the flits below ``ack`` and replays from
 ``ack`` to its last sent flit, restarting a replay already running. On a
@@ -414,6 +444,67 @@ flowing. In initialization it writes initialization flits on the same rule.
 The PHY side reads one flit a ``clk_phy_tx`` cycle while the FIFO is not
 empty and drives ``phy_tx_valid`` with it.
 
+Packer details
+~~~~~~~~~~~~~~
+
+Every ejected message is written into its staging entry, also when it is
+granted at once. The granted entry is read in the cycle after the grant into a
+slot queue of 16 slots, kept as four blocks of four slots, one block a flit. A
+line message enters only while at most 11 slots are taken, a header-only
+message while at most 15. Twelve slots were measured to hold the packer at
+0.68 flits a ring cycle, because a slot stays taken for about three cycles
+between grant and flit, so 16 are used.
+
+The token bucket is applied to each block as messages enter it. A message may
+start in a block that already holds k starts while the bucket plus 7 minus
+5(k+1) stays at or above 0. When the block closes, the bucket becomes the
+smaller of 60 and its value plus 7 minus 5k. The bucket is full after reset and
+after each entry into run.
+
+A block leaves part-filled only when it holds a slot, no slot write is
+pending, and no message can enter in that cycle. A message held back by link
+credit or by the bucket does not hold back a part-filled flit. A flit of
+updates alone needs an empty slot queue under the same rule. Empty slots,
+absent updates and reserved header bits are sent as 0.
+
+Flits are built only in run. Entering run drops the slot queue and the flit
+register, clears the link-credit counts and limits and fills the bucket, while
+the staging entries keep their messages. A VC has link credit while its limit
+and its count of starts differ (modulo 256). A received limit is registered
+before use, so a limit that arrives in the cycle of entering run applies after
+the clear.
+
+The block returns its initial eject credits as consecutive pulses from the
+first cycle after reset, and its eight pool-update credits the same way, then
+one pool-update credit for each update placed in a flit.
+
+Transmit link details
+~~~~~~~~~~~~~~~~~~~~~
+
+A new flit is taken and written to the replay buffer in cycle t, merged in
+t+1, passes header insertion and the first CRC stage in t+1, the second CRC
+stage in t+2, and is written to the FIFO in t+3. A replay read issued in t
+writes the FIFO in t+5. ``TX_FIFO_LIMIT`` is compared with the FIFO's
+occupancy where a sequenced flit enters the pipe, so the FIFO can hold up to
+the limit plus the three flits in the pipe (five during a replay). Counting the
+pipe as well would leave 11 ring cycles of credit loop for 8 flits, below the
+PHY rate. Control and initialization flits need the FIFO and pipe together to
+hold fewer than two flits.
+
+No control flit is sent during a replay, because one sent behind a timeout
+replay would draw a NAK. New flits wait until the replay reads have drained.
+An acknowledgment is accepted while (next sequence number - ``ack``) modulo
+1024 is at most the number of flits in flight. A NAK whose ``ack`` equals the
+next sequence number starts nothing, and a NAK wins over a timeout in the same
+cycle. The timer reloads ``REPLAY_TIMEOUT`` when the window is empty, while a
+replay runs, on progress, and when a replay starts. A replay stops when the
+link leaves run. A new flit taken in the cycle in which a NAK is accepted is
+sent twice, and the receiver drops the copy as a duplicate.
+
+Each flit carries the live ``ack`` and credit fields, initialization flits
+included. ``credit_vc`` advances with every flit of any type. A NAK is sent in
+one control or sequenced flit for each rise of the receiver's request.
+
 Receive path
 ------------
 
@@ -472,6 +563,23 @@ Register accesses use a four-phase handshake from ``clk_reg`` into the ring
 domain. The registers themselves (``lls_csr``) are in the ring domain and are
 cleared by ``rst_ring_n``. The interface description lists them.
 
+The request is registered in ``clk_reg`` with its command (write, address and
+data) as it rises, and the ring domain samples those registers once the
+synchronized request arrives, so the command crosses as held data. The ring
+side acknowledges only a request that is still raised when the access
+completes, and a new request is passed on only once the synchronized
+acknowledge has fallen. An access takes 7 to 8 ``clk_reg`` cycles from the
+rise of ``reg_req`` to the fall of ``reg_ack``. A request outstanding across a
+ring reset is served after the reset, so a write in that window can take
+effect twice. ``reg_ack`` falls within four ``clk_reg`` cycles of the ring
+domain entering reset.
+
+The receive FIFO's overflows are counted in ``clk_phy_rx`` as a two-bit Gray
+count, which the register block synchronizes. A single toggle at 1 GHz sampled
+at 1.41 GHz could lose counts, and the Gray count is exact up to three
+overflows between samples. It is cleared by the ring reset only, because a
+clear by ``rst_phy_rx_n`` would look like new overflows to the ring side.
+
 Pass-through
 ------------
 
@@ -519,8 +627,10 @@ Memories
 Each wrapper carries its own simulation model with the Liberty pins. A write
 replaces the word (under the write mask, where there is one). A read and a
 write of one address in the same cycle return the old word. The register
-files' reads are registered: the address is taken at one clock edge and the
-data is valid after the next. The macros' Liberty views are typical only, so
+files' reads are registered: the address is taken at a clock edge and the
+data follows that same edge after the macro's clock-to-output delay (218 ps in
+the typical view), held until the next read. Logic that uses read data
+registers it first. The macros' Liberty views are typical only, so
 they are derated by 10%, and every figure that rests on them is an estimate.
 
 Throughput

@@ -43,6 +43,7 @@ module lls_csr #(
   logic [31:0]             read_data;
 
   logic                    link_enable_q;
+  logic [7:0]              link_hold_q;
   logic [3:0]              tx_fifo_limit_q;
   logic [15:0]             replay_timeout_q;
 
@@ -71,7 +72,20 @@ module lls_csr #(
   logic [1:0]              overflow_new;
   logic [8:0]              overflow_sum;
 
-  assign link_enable = link_enable_q;
+  // Hold the link off for 142 ring cycles after the bit is set again
+  // A clear and set shorter than the link's round trip would let flits of the
+  // old session reach the new one; 142 cycles are the 100 ns of the ring reset.
+  assign link_enable = link_enable_q && link_hold_q == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_hold_q <= 8'd0;
+    end else if (!link_enable_q) begin
+      link_hold_q <= 8'd142;
+    end else if (link_hold_q != 8'd0) begin
+      link_hold_q <= link_hold_q - 8'd1;
+    end
+  end
   assign tx_fifo_limit = tx_fifo_limit_q;
   assign replay_timeout = replay_timeout_q;
   assign region_size = region_size_q;
