@@ -31,6 +31,9 @@ module lls_replay (
   logic        ack_valid_q;
   logic [9:0]  ack_seq_q;
   logic        ack_nak_q;
+  logic [9:0]  behind_q;
+  logic [9:0]  behind_plus_one_q;
+  logic        wrote_q;
   logic [9:0]  ack_behind;
   logic        ack_in_range;
   logic        ack_accept;
@@ -46,8 +49,8 @@ module lls_replay (
   logic        active_q;
   logic [9:0]  read_seq_q;
   logic        read_issue;
-  logic        read_issue_q;
-  logic        read_row_q;
+  logic [4:0]  read_issue_q;
+  logic [4:0]  read_row_q;
   logic [9:0]  read_seq_pipe_q;
   logic [9:0]  read_seq_out_q;
 
@@ -65,13 +68,19 @@ module lls_replay (
       ack_valid_q <= ack_valid;
   end
 
+  // Subtract the ack from the sequence number a cycle early, for both
+  // outcomes of this cycle's write, so that the range check starts from
+  // registers.
   always_ff @(posedge clk) begin
     ack_seq_q <= ack_seq;
     ack_nak_q <= ack_nak;
+    behind_q <= next_seq_q - ack_seq;
+    behind_plus_one_q <= next_seq_q - ack_seq + 10'd1;
+    wrote_q <= write_valid;
   end
 
   // Check ack against window
-  assign ack_behind = next_seq_q - ack_seq_q;
+  assign ack_behind = wrote_q ? behind_plus_one_q : behind_q;
   assign ack_in_range = ack_behind <= in_flight_q;
   assign ack_accept = ack_valid_q && ack_in_range;
   assign advance = ack_accept && (ack_seq_q != oldest_q);
@@ -133,7 +142,7 @@ module lls_replay (
   end
 
   assign replay_active = active_q;
-  assign replay_busy = active_q || read_issue_q || read_valid;
+  assign replay_busy = active_q || read_issue_q[0] || read_valid;
 
   // Drive memory ports
   assign row_enable[0] = (write_valid && !next_seq_q[8]) || (read_issue && !read_seq_q[8]);
@@ -158,29 +167,38 @@ module lls_replay (
   lls_sram_256x128 u_ram_r1_c4 (.clk(clk), .enable(row_enable[1]), .write(write_valid), .addr(sram_addr), .wdata(sram_wdata[4]), .rdata(sram_rdata[1][4]));
 
   // Register read data
+  // Keep one copy of the read enable and row select for each column, so
+  // that no register drives more than 128 data bits.
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_issue_q <= 1'b0;
+      read_issue_q <= '0;
       read_valid <= 1'b0;
     end else begin
-      read_issue_q <= read_issue;
-      read_valid <= read_issue_q;
+      read_issue_q <= {5{read_issue}};
+      read_valid <= read_issue_q[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_row_q <= read_seq_q[8];
+    read_row_q <= {5{read_seq_q[8]}};
     read_seq_pipe_q <= read_seq_q;
-    if (read_issue_q) begin
-      read_entry <= {sram_rdata[read_row_q][4][59:0], sram_rdata[read_row_q][3], sram_rdata[read_row_q][2], sram_rdata[read_row_q][1], sram_rdata[read_row_q][0]};
+    if (read_issue_q[0])
       read_seq_out_q <= read_seq_pipe_q;
-    end
+  end
+
+  for (genvar c = 0; c < 5; c++) begin : g_read
+    localparam int WIDTH = (c == 4) ? 60 : 128;
+
+    always_ff @(posedge clk)
+      if (read_issue_q[c])
+        read_entry[128*c +: WIDTH] <= sram_rdata[read_row_q[c]][c][WIDTH-1:0];
   end
 
   // Check invariants
   a_window: assert property (@(posedge clk) rst || in_flight_q <= 10'(WINDOW));
   a_window_span: assert property (@(posedge clk) rst || in_flight_q == next_seq_q - oldest_q);
   a_port: assert property (@(posedge clk) rst || !(write_valid && read_issue));
+  a_behind: assert property (@(posedge clk) rst || !ack_valid_q || ack_behind == next_seq_q - ack_seq_q);
   a_write_open: assert property (@(posedge clk) rst || !write_valid || (window_open && !replay_busy));
   a_read_seq: assert property (@(posedge clk) rst || !read_valid || (read_entry[521:512] == read_seq_out_q));
 

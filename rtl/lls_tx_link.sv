@@ -71,12 +71,11 @@ module lls_tx_link #(
   logic [1:0]   header_type_q;
   logic [607:0] header_flit_q;
   logic [31:0]  crc;
-  logic         crc_valid_q;
-  logic [1:0]   crc_type_q;
+  logic         crc_flit_valid_q;
   logic [639:0] crc_flit_q;
 
   // Decide what enters the pipe
-  assign in_flight = 2'(merge_valid_q) + 2'(header_valid_q) + 2'(crc_valid_q);
+  assign in_flight = 2'(merge_valid_q) + 2'(header_valid_q) + 2'(crc_flit_valid_q);
   assign fifo_room = link_enable && fifo_wr_ready && (fifo_wr_count < 7'(tx_fifo_limit));
   assign fifo_low = link_enable && fifo_wr_ready && (fifo_wr_count + 7'(in_flight) < 7'd2);
   assign sequenced_ready = link_run && flit_valid && window_open && !replay_busy;
@@ -138,7 +137,12 @@ module lls_tx_link #(
   end
 
   // Insert header
-  assign credit_limit = adv_limit[8*credit_vc_q +: 8];
+  always_comb begin
+    credit_limit = '0;
+    for (int v = 0; v < NUM_VC; v++)
+      if (credit_vc_q == 3'(v))
+        credit_limit = adv_limit[8*v +: 8];
+  end
   assign nak_now = merge_valid_q && (merge_type_q != TYPE_INIT) && nak_request && !nak_done_q;
   assign header = {11'd0, init_seen && (merge_type_q == TYPE_INIT), merge_updates_q, merge_map_q, credit_limit, credit_vc_q, nak_now, rx_expected_seq, merge_seq_q, merge_type_q};
   assign header_flit = {merge_slots_q, header};
@@ -177,20 +181,21 @@ module lls_tx_link #(
   end
 
   // Second CRC stage
+  // Decide the write here, so that the FIFO's write valid comes straight
+  // from a register. A flit is therefore dropped if link_run or link_enable
+  // was 0 in the cycle before it reaches the FIFO.
   always_ff @(posedge clk) begin
     if (rst)
-      crc_valid_q <= 1'b0;
+      crc_flit_valid_q <= 1'b0;
     else
-      crc_valid_q <= header_valid_q;
+      crc_flit_valid_q <= header_valid_q && link_enable && (link_run || (header_type_q == TYPE_INIT));
   end
 
-  always_ff @(posedge clk) begin
-    crc_type_q <= header_type_q;
+  always_ff @(posedge clk)
     crc_flit_q <= {crc, header_flit_q};
-  end
 
   // Write transmit FIFO
-  assign fifo_wr_valid = crc_valid_q && link_enable && (link_run || (crc_type_q == TYPE_INIT));
+  assign fifo_wr_valid = crc_flit_valid_q;
   assign fifo_wr_flit = crc_flit_q;
 
   // Check invariants

@@ -43,6 +43,7 @@ module lls_tx_packer #(
   logic [ENTRIES-1:0][575:0] entry_msg;
   logic [ENTRIES-1:0]        entry_write;
   logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_line_q;
   logic [NUM_VC-1:0]         ej_here;
   logic [NUM_VC-1:0]         vc_full;
   logic                      ej_full;
@@ -73,20 +74,21 @@ module lls_tx_packer #(
 
   // Slot queue
   logic               write_valid_q;
-  logic               write_line_q;
   logic [2:0]         write_vc_q;
   logic [SLOTS-1:0]   write_pos_q;
-  logic [ENTRIES-1:0] write_entry_q;
-  logic [575:0]       write_msg;
+  logic [SLOTS-1:0]   write_pos_next;
+  logic [4:0][ENTRIES-1:0] piece_entry_q;
   logic [4:0][127:0]  piece;
-  logic [SLOTS-1:0][4:0] slot_sel;
-  logic [SLOTS-1:0]   slot_write;
+  logic [SLOTS-1:0][4:0] slot_sel_next;
+  logic [SLOTS-1:0][4:0] slot_sel_q;
+  logic [SLOTS-1:0]   slot_write_q;
   logic [SLOTS-1:0][127:0] slot_data;
   logic [SLOTS-1:0]   slot_header_q;
   logic [SLOTS-1:0]   slot_filled_q;
   logic [3:0]         write_ptr_q;
   logic [4:0]         reserved_q;
   logic [1:0]         head_block_q;
+  logic [3:0][3:0]    head_pick_q;
   logic               room_line_q;
   logic               room_header_q;
   logic [3:0]         grant_length;
@@ -161,13 +163,19 @@ module lls_tx_packer #(
     always_ff @(posedge entry_clk)
       msg_q <= ej_msg;
 
+    // Keep the line bit on the free-running clock as well, because the grant
+    // reads it and the gated copy arrives later.
+    always_ff @(posedge clk)
+      if (entry_write[e])
+        entry_line_q[e] <= ej_msg[63];
+
     assign entry_msg[e] = msg_q;
   end
 
   // Find head of each VC
   for (genvar v = 0; v < NUM_VC; v++) begin : g_head
     assign head_in_entry[v] = stage_count_q[v] != 2'd0;
-    assign head_line[v] = head_in_entry[v] ? entry_msg[v*DEPTH + ((DEPTH == 2) ? int'(stage_rd_ptr_q[v]) : 0)][63] : ej_msg[63];
+    assign head_line[v] = head_in_entry[v] ? entry_line_q[v*DEPTH + ((DEPTH == 2) ? int'(stage_rd_ptr_q[v]) : 0)] : ej_msg[63];
     assign candidate[v] = (head_in_entry[v] || ej_here[v]) && link_credit_q[v] && (head_line[v] ? room_line_q : room_header_q);
   end
 
@@ -296,12 +304,47 @@ module lls_tx_packer #(
     end
   end
 
+  // Track write pointer as one-hot
+  always_comb begin
+    write_pos_next = write_pos_q;
+    if (fire_partial)
+      write_pos_next = SLOTS'(1) << (4 * next_block);
+    else if (grant_line)
+      write_pos_next = {write_pos_q[SLOTS-6:0], write_pos_q[SLOTS-1:SLOTS-5]};
+    else if (grant_valid)
+      write_pos_next = {write_pos_q[SLOTS-2:0], write_pos_q[SLOTS-1]};
+  end
+
+  // Decode slot selects a cycle ahead
+  // The selects and the clock-gate enables of the slots come straight from
+  // these registers, because write_valid_q alone fanned out to every slot bit.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_sel
+    for (genvar k = 0; k < 5; k++) begin : g_piece
+      if (k == 0)
+        assign slot_sel_next[s][k] = grant_valid && write_pos_q[s];
+      else
+        assign slot_sel_next[s][k] = grant_line && write_pos_q[(s - k + SLOTS) % SLOTS];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    write_line_q <= grant_line;
+    if (rst || link_restart) begin
+      write_pos_q <= SLOTS'(1);
+      slot_sel_q <= '0;
+      slot_write_q <= '0;
+    end else begin
+      write_pos_q <= write_pos_next;
+      slot_sel_q <= slot_sel_next;
+      for (int s = 0; s < SLOTS; s++)
+        slot_write_q[s] <= slot_sel_next[s] != '0;
+    end
+  end
+
+  // Copy entry select per piece
+  always_ff @(posedge clk) begin
     write_vc_q <= grant_vc;
-    write_entry_q <= grant_entry;
-    for (int s = 0; s < SLOTS; s++)
-      write_pos_q[s] <= write_ptr_q == 4'(s);
+    for (int k = 0; k < 5; k++)
+      piece_entry_q[k] <= grant_entry;
   end
 
   // Count message starts
@@ -337,16 +380,15 @@ module lls_tx_packer #(
 
   // Select granted message
   always_comb begin
-    write_msg = '0;
-    for (int e = 0; e < ENTRIES; e++)
-      write_msg = write_msg | (entry_msg[e] & {576{write_entry_q[e]}});
+    piece[0] = {60'd0, 1'b0, write_vc_q, 64'd0};
+    for (int k = 1; k < 5; k++)
+      piece[k] = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      piece[0][63:0] = piece[0][63:0] | (entry_msg[e][63:0] & {64{piece_entry_q[0][e]}});
+      for (int k = 1; k < 5; k++)
+        piece[k] = piece[k] | (entry_msg[e][128*k-64 +: 128] & {128{piece_entry_q[k][e]}});
+    end
   end
-
-  assign piece[0] = {60'd0, 1'b0, write_vc_q, write_msg[63:0]};
-  assign piece[1] = write_msg[191:64];
-  assign piece[2] = write_msg[319:192];
-  assign piece[3] = write_msg[447:320];
-  assign piece[4] = write_msg[575:448];
 
   // Write slots
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -354,21 +396,15 @@ module lls_tx_packer #(
     logic [127:0] data_next;
     logic [127:0] data_q;
 
-    for (genvar k = 0; k < 5; k++) begin : g_piece
-      assign slot_sel[s][k] = write_valid_q && write_pos_q[(s - k + SLOTS) % SLOTS] && (k == 0 || write_line_q);
-    end
-
-    assign slot_write[s] = slot_sel[s] != '0;
-
     always_comb begin
       data_next = '0;
       for (int k = 0; k < 5; k++)
-        data_next = data_next | (piece[k] & {128{slot_sel[s][k]}});
+        data_next = data_next | (piece[k] & {128{slot_sel_q[s][k]}});
     end
 
     lls_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_write[s]),
+      .enable      (slot_write_q[s]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -381,8 +417,8 @@ module lls_tx_packer #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++)
-      if (slot_write[s])
-        slot_header_q[s] <= slot_sel[s][0];
+      if (slot_write_q[s])
+        slot_header_q[s] <= slot_sel_q[s][0];
   end
 
   // Read head block
@@ -390,7 +426,10 @@ module lls_tx_packer #(
     for (int i = 0; i < 4; i++) begin
       head_filled[i] = slot_filled_q[4*head_block_q + i];
       head_header[i] = slot_header_q[4*head_block_q + i];
-      head_data[i] = slot_data[4*head_block_q + i] & {128{head_filled[i]}};
+      head_data[i] = '0;
+      for (int b = 0; b < 4; b++)
+        head_data[i] = head_data[i] | (slot_data[4*b + i] & {128{head_pick_q[i][b]}});
+      head_data[i] = head_data[i] & {128{head_filled[i]}};
     end
   end
 
@@ -407,15 +446,20 @@ module lls_tx_packer #(
     if (rst || link_restart) begin
       slot_filled_q <= '0;
       head_block_q <= '0;
+      for (int i = 0; i < 4; i++)
+        head_pick_q[i] <= 4'b0001;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_write[s])
+        if (slot_write_q[s])
           slot_filled_q[s] <= 1'b1;
         else if ((fire_full || fire_partial) && (s / 4 == int'(head_block_q)))
           slot_filled_q[s] <= 1'b0;
       end
-      if (fire_full || fire_partial)
+      if (fire_full || fire_partial) begin
         head_block_q <= next_block;
+        for (int i = 0; i < 4; i++)
+          head_pick_q[i] <= {head_pick_q[i][2:0], head_pick_q[i][3]};
+      end
     end
   end
 
@@ -479,7 +523,7 @@ module lls_tx_packer #(
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_check_slot
-    a_slot_free: assert property (@(posedge clk) (rst || link_restart) || !slot_write[s] || !slot_filled_q[s]);
+    a_slot_free: assert property (@(posedge clk) (rst || link_restart) || !slot_write_q[s] || !slot_filled_q[s]);
   end
 
   a_bucket_max: assert property (@(posedge clk) rst || bucket_q <= 6'(BUCKET_MAX));

@@ -100,6 +100,9 @@ module lls_tx_link_tb;
   int           window_end = 0;
   int           window_phy_cycles = 0;
   int           window_sequenced = 0;
+  int           refused_writes = 0;
+  int           disabled_cycles = 0;
+  bit           rst_q = 1'b1;
 
   function automatic void fail(input string text);
     errors++;
@@ -140,8 +143,16 @@ module lls_tx_link_tb;
   // Transmit FIFO, PHY and channel
   always @(posedge clk) begin
     cycle++;
-    if (fifo_wr_valid)
+    if (fifo_wr_valid && !fifo_wr_ready)
+      refused_writes++;
+    else if (fifo_wr_valid)
       fifo.push_back(fifo_wr_flit);
+    disabled_cycles = link_enable ? 0 : disabled_cycles + 1;
+    if (fifo_wr_valid && disabled_cycles > 1)
+      fail("FIFO write with link_enable 0");
+    if (rst && rst_q && fifo_wr_valid)
+      fail("FIFO write during reset");
+    rst_q = rst;
     phy_phase += PHY_STEP;
     if (phy_phase >= 1000) begin
       phy_phase -= 1000;
@@ -264,6 +275,41 @@ module lls_tx_link_tb;
     assign adv_limit[8*v +: 8] = 8'(v * 3 + 1);
   end
 
+  // Stop the source, empty the channel and start the link again
+  task automatic restart_link(input bit with_reset);
+    sending = 0;
+    repeat (10) @(posedge clk);
+    blackout = 1;
+    if (with_reset) begin
+      link_run <= 1'b0;
+      init_seen <= 1'b0;
+      rst <= 1'b1;
+      repeat (5) @(posedge clk);
+      rst <= 1'b0;
+      @(posedge clk);
+      if (fifo_wr_valid || flit_ready)
+        fail("transfer in the first cycle after reset");
+      repeat (50) @(posedge clk);
+      init_seen <= 1'b1;
+      repeat (50) @(posedge clk);
+      link_run <= 1'b1;
+    end
+    fifo.delete();
+    channel.delete();
+    channel_time.delete();
+    ack_time.delete();
+    ack_event.delete();
+    remote_expected = '0;
+    remote_nak_pending = 1'b0;
+    nak_request <= 1'b0;
+    delivered = next_body;
+    link_restart <= 1'b1;
+    @(posedge clk);
+    link_restart <= 1'b0;
+    blackout = 0;
+    sending = 1;
+  endtask
+
   initial begin
     int permille;
     void'($urandom(SEED));
@@ -306,6 +352,31 @@ module lls_tx_link_tb;
     repeat (400) @(posedge clk);
     if (naks_in_headers != 1)
       fail($sformatf("%0d headers carried one NAK request", naks_in_headers));
+
+    // Refused FIFO writes, recovered by replay
+    $display("tx_link_tb: FIFO not ready");
+    fifo_wr_ready <= 1'b0;
+    repeat (40) @(posedge clk);
+    fifo_wr_ready <= 1'b1;
+    repeat (1000) @(posedge clk);
+    $display("tx_link_tb: %0d writes refused", refused_writes);
+    if (refused_writes == 0)
+      fail("no write met the FIFO not ready");
+
+    // Link disabled in mid-traffic
+    $display("tx_link_tb: link_enable 0");
+    link_enable <= 1'b0;
+    repeat (100) @(posedge clk);
+    link_enable <= 1'b1;
+    repeat (1000) @(posedge clk);
+
+    // Restart and reset in mid-traffic
+    $display("tx_link_tb: link_restart in mid-traffic");
+    restart_link(1'b0);
+    repeat (1500) @(posedge clk);
+    $display("tx_link_tb: reset in mid-traffic");
+    restart_link(1'b1);
+    repeat (1500) @(posedge clk);
 
     // Blackout longer than the timeout
     $display("tx_link_tb: channel blackout");
