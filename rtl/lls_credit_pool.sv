@@ -67,7 +67,9 @@ module lls_credit_pool (
 
   // Return engine state
   logic [127:0]     pending_q [BANKS];
-  logic [127:0]     above_q   [BANKS];
+  logic [15:0]      above_group_q [BANKS];
+  logic [15:0]      last_group_q  [BANKS];
+  logic [7:0]       above_inner_q [BANKS];
   logic [127:0]     known_q   [BANKS];
   logic [BANKS-1:0] cand_valid_q;
   logic [6:0]       cand_word_q [BANKS];
@@ -104,22 +106,40 @@ module lls_credit_pool (
   end
 
   // Pick the next pending agent above the last one returned
+  // The last returned word is kept as its group of eight and its place in the group, each decoded, so the mask
+  // of words above it costs one gate ahead of the search.
+  logic [127:0] above [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < 128; j++) begin
+        above[b][j] = above_group_q[b][j / 8] || (last_group_q[b][j / 8] && above_inner_q[b][j % 8]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (rst) begin
         cand_valid_q[b] <= 1'b0;
         cand_word_q[b] <= 7'd0;
-        above_q[b] <= '1;
+        above_group_q[b] <= '1;
+        last_group_q[b] <= '0;
+        above_inner_q[b] <= '0;
       end else begin
         cand_valid_q[b] <= (|pending_q[b]) && !return_issue[b];
-        if (|(pending_q[b] & above_q[b])) begin
-          cand_word_q[b] <= first_set(pending_q[b] & above_q[b]);
+        if (|(pending_q[b] & above[b])) begin
+          cand_word_q[b] <= first_set(pending_q[b] & above[b]);
         end else begin
           cand_word_q[b] <= first_set(pending_q[b]);
         end
         if (return_issue[b]) begin
-          for (int j = 0; j < 128; j++) begin
-            above_q[b][j] <= 7'(j) > cand_word_q[b];
+          for (int g = 0; g < 16; g++) begin
+            above_group_q[b][g] <= 4'(g) > cand_word_q[b][6:3];
+            last_group_q[b][g] <= 4'(g) == cand_word_q[b][6:3];
+          end
+          for (int i = 0; i < 8; i++) begin
+            above_inner_q[b][i] <= 3'(i) > cand_word_q[b][2:0];
           end
         end
       end
@@ -151,6 +171,9 @@ module lls_credit_pool (
   end
 
   // Read stage registers
+  // A return counts its word as written. Its agent is pending, so an update reached the word at least two cycles
+  // earlier, and the word was either written by then or is bypassed from the write stage. This keeps the valid-bit
+  // lookup off the candidate path.
   logic [BANKS-1:0] s1_valid_q;
   logic [BANKS-1:0] s1_return_q;
   logic [BANKS-1:0] s1_known_q;
@@ -166,7 +189,7 @@ module lls_credit_pool (
         s1_valid_q[b] <= op_valid[b];
       end
       s1_return_q[b] <= !upd_valid_q[b];
-      s1_known_q[b] <= known_q[b][op_word[b]];
+      s1_known_q[b] <= !upd_valid_q[b] || known_q[b][upd_word_q[b]];
       s1_word_q[b] <= op_word[b];
       s1_vc_q[b] <= upd_vc_q[b];
       s1_count_q[b] <= upd_count_q[b];
@@ -217,17 +240,28 @@ module lls_credit_pool (
   end
 
   // Add and saturate, with the previous op's write bypassed in
-  // The compare with the previous op is made a cycle early, because it sits ahead of the adder on the write-data path.
+  // Both sums are formed from registers and the bypass picks one at the end, because the bypass select arrives
+  // ahead of a long adder into the macro's write data otherwise.
   logic [63:0]      current [BANKS];
   logic [63:0]      write_data [BANKS];
 
   always_comb begin
-    logic [8:0] sum;
+    logic [8:0] sum_read;
+    logic [8:0] sum_bypass;
+    logic [7:0] new_read;
+    logic [7:0] new_bypass;
     for (int b = 0; b < BANKS; b++) begin
       current[b] = s2_hit_q[b] ? wr_data_q[b] : s2_data_q[b];
       for (int v = 0; v < 8; v++) begin
-        sum = {1'b0, current[b][8*v +: 8]} + {1'b0, s2_lane_q[b][8*v +: 8]};
-        write_data[b][8*v +: 8] = (s2_return_q[b] || sum[8]) ? {8{!s2_return_q[b]}} : sum[7:0];
+        sum_read = {1'b0, s2_data_q[b][8*v +: 8]} + {1'b0, s2_lane_q[b][8*v +: 8]};
+        sum_bypass = {1'b0, wr_data_q[b][8*v +: 8]} + {1'b0, s2_lane_q[b][8*v +: 8]};
+        new_read = sum_read[8] ? 8'hFF : sum_read[7:0];
+        new_bypass = sum_bypass[8] ? 8'hFF : sum_bypass[7:0];
+        if (s2_return_q[b]) begin
+          write_data[b][8*v +: 8] = 8'd0;
+        end else begin
+          write_data[b][8*v +: 8] = s2_hit_q[b] ? new_bypass : new_read;
+        end
       end
     end
   end
@@ -379,6 +413,9 @@ module lls_credit_pool (
     always_ff @(posedge clk) begin
       if (!rst) begin
         a_return_pending: assert (!return_issue[b] || pending_q[b][cand_word_q[b]]);
+        a_return_known: assert (!return_issue[b] || known_q[b][cand_word_q[b]]
+                                || (s1_valid_q[b] && s1_word_q[b] == cand_word_q[b])
+                                || (s2_valid_q[b] && s2_word_q[b] == cand_word_q[b]));
       end
     end
   end

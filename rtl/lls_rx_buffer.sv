@@ -58,6 +58,8 @@ module lls_rx_buffer #(
   logic [NUM_VC-1:0] credit_in_q;
   logic [NUM_VC-1:0] read_q;
   logic [NUM_VC-1:0] rr_mask_q;
+  logic [NUM_VC-1:0] holds_q;
+  logic [NUM_VC-1:0] credited_q;
 
   // Write one message into its region, drop it when the region is full
   logic [NUM_VC-1:0] write_select;
@@ -87,7 +89,7 @@ module lls_rx_buffer #(
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      request[v] = count_q[v] != 8'd0 && credit_q[v] != 8'd0;
+      request[v] = holds_q[v] && credited_q[v];
     end
     upper = request & rr_mask_q;
     grant = '0;
@@ -107,6 +109,26 @@ module lls_rx_buffer #(
   end
 
   // Pointers, occupancy and credits
+  // The counts step by one at most, so both neighbours and the nonzero flags are formed from the registers and the
+  // late grant only selects among them.
+  logic [7:0] count_up   [NUM_VC];
+  logic [7:0] count_down [NUM_VC];
+  logic [7:0] credit_up   [NUM_VC];
+  logic [7:0] credit_down [NUM_VC];
+  logic [NUM_VC-1:0] count_one;
+  logic [NUM_VC-1:0] credit_one;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      count_up[v] = count_q[v] + 8'd1;
+      count_down[v] = count_q[v] - 8'd1;
+      credit_up[v] = credit_q[v] + 8'd1;
+      credit_down[v] = credit_q[v] - 8'd1;
+      count_one[v] = count_q[v] == 8'd1;
+      credit_one[v] = credit_q[v] == 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VC; v++) begin
       if (rst) begin
@@ -114,9 +136,21 @@ module lls_rx_buffer #(
         tail_q[v] <= 7'(v * DEFAULT_SIZE);
         count_q[v] <= 8'd0;
         credit_q[v] <= 8'd0;
+        holds_q[v] <= 1'b0;
+        credited_q[v] <= 1'b0;
       end else begin
-        count_q[v] <= count_q[v] + 8'(write[v]) - 8'(grant[v]);
-        credit_q[v] <= credit_q[v] + 8'(credit_in_q[v]) - 8'(grant[v]);
+        case ({write[v], grant[v]})
+          2'b10: count_q[v] <= count_up[v];
+          2'b01: count_q[v] <= count_down[v];
+          default: count_q[v] <= count_q[v];
+        endcase
+        case ({credit_in_q[v], grant[v]})
+          2'b10: credit_q[v] <= credit_up[v];
+          2'b01: credit_q[v] <= credit_down[v];
+          default: credit_q[v] <= credit_q[v];
+        endcase
+        holds_q[v] <= write[v] || (holds_q[v] && !(grant[v] && count_one[v]));
+        credited_q[v] <= credit_in_q[v] || (credited_q[v] && !(grant[v] && credit_one[v]));
         // Move an empty queue to its base, so a new size takes effect.
         if (!write[v] && (count_q[v] == 8'd0 || (count_q[v] == 8'd1 && grant[v]))) begin
           head_q[v] <= base_q[v][6:0];
@@ -351,6 +385,7 @@ module lls_rx_buffer #(
         a_occupancy: assert (count_q[v] <= size[v]);
         a_write_in_region: assert (!write[v] || (write_addr >= base_q[v][6:0] && write_addr <= last_q[v][6:0]));
         a_inject_credit: assert (!(credit_in_q[v] && credit_q[v] == 8'hFF));
+        a_holds: assert (holds_q[v] == (count_q[v] != 8'd0) && credited_q[v] == (credit_q[v] != 8'd0));
       end
     end
   end

@@ -31,8 +31,6 @@ module lls_rx_link #(
   output logic         protocol_error
 );
 
-  localparam int QUEUE_DEPTH = 4;
-
   localparam logic [1:0] TYPE_CONTROL = 2'd0;
   localparam logic [1:0] TYPE_SEQUENCED = 2'd1;
   localparam logic [1:0] TYPE_INIT = 2'd2;
@@ -42,44 +40,46 @@ module lls_rx_link #(
   localparam logic [1:0] SLOT_DATA = 2'd2;
   localparam logic [1:0] SLOT_RESERVED = 2'd3;
 
-  // Pop only into a reserved place in the flit queue
-  // A place is held from the pop until the flit is dropped or taken by the unpacker, so the pipe never has to stall.
-  logic [2:0] reserved_q;
-  logic       taken_q;
-  logic       dropped_q;
-  logic       pop;
+  // Hold the read register while the flit queue could overflow
+  // The CRC stage cannot stall, so the read register moves on only when the flit queue will still have room for
+  // it after the flit ahead of it lands, counting the flit that the unpacker takes in this cycle.
+  logic [1:0] queue_used_q;
+  logic       valid0_q;
+  logic       valid1_q;
+  logic       take;
+  logic       advance;
 
-  assign fifo_rd_ready = reserved_q < 3'(QUEUE_DEPTH) || taken_q || dropped_q;
-  assign pop = fifo_rd_valid && fifo_rd_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reserved_q <= 3'd0;
-    end else begin
-      reserved_q <= reserved_q + 3'(pop) - 3'(taken_q) - 3'(dropped_q);
-    end
-  end
+  assign take = flit_valid && flit_ready;
+  assign advance = 3'(queue_used_q) + 3'(valid1_q) <= 3'(take) + 3'd1;
+  assign fifo_rd_ready = !valid0_q || advance;
 
   // FIFO read register
   logic [639:0] flit0_q;
-  logic         valid0_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid0_q <= 1'b0;
-    end else begin
-      valid0_q <= pop;
+    end else if (fifo_rd_ready) begin
+      valid0_q <= fifo_rd_valid;
     end
-    flit0_q <= fifo_rd_flit;
+    if (fifo_rd_ready) begin
+      flit0_q <= fifo_rd_flit;
+    end
   end
 
   // First CRC stage and early decode
+  // The sequence number is compared with each value that the expected number can take at the next edge, and the
+  // second stage picks one, so the late accept only selects.
   logic [639:0] flit1_q;
-  logic         valid1_q;
   logic         slot_reserved1_q;
   logic         bank_clash1_q;
   logic [2:0]   bound1_q;
+  logic [3:0]   type1_q;
+  logic [2:0]   in_order1_q;
+  logic [2:0]   duplicate1_q;
   logic [31:0]  crc;
+  logic [9:0]   expected_q;
+  logic [9:0]   expected_after [3];
 
   lls_crc32 u_crc (
     .clk  (clk),
@@ -87,12 +87,17 @@ module lls_rx_link #(
     .crc  (crc)
   );
 
+  assign expected_after[0] = expected_q;
+  assign expected_after[1] = expected_q + 10'd1;
+  assign expected_after[2] = 10'd0;
+
   always_ff @(posedge clk) begin
     logic [2:0] bound;
+    logic [9:0] distance;
     if (rst) begin
       valid1_q <= 1'b0;
     end else begin
-      valid1_q <= valid0_q;
+      valid1_q <= valid0_q && advance;
     end
     flit1_q <= flit0_q;
     slot_reserved1_q <= 1'b0;
@@ -107,12 +112,17 @@ module lls_rx_link #(
     end
     bound1_q <= bound;
     bank_clash1_q <= flit0_q[42] && flit0_q[63] && flit0_q[44:43] == flit0_q[65:64];
+    for (int t = 0; t < 4; t++) begin
+      type1_q[t] <= flit0_q[1:0] == 2'(t);
+    end
+    for (int h = 0; h < 3; h++) begin
+      distance = expected_after[h] - flit0_q[11:2];
+      in_order1_q[h] <= distance == 10'd0;
+      duplicate1_q[h] <= distance != 10'd0 && (!distance[9] || distance[8:0] == 9'd0);
+    end
   end
 
   // Second CRC stage and sequence check
-  logic [1:0] flit_type;
-  logic [9:0] seq;
-  logic [9:0] distance;
   logic       crc_ok;
   logic       corrupt;
   logic       good;
@@ -124,27 +134,41 @@ module lls_rx_link #(
   logic       reinit;
   logic       accept;
   logic       loss;
+  logic       is_control;
+  logic       is_sequenced;
+  logic       is_init;
+  logic       is_reserved;
   logic       run_q;
   logic       init_seen_q;
-  logic [9:0] expected_q;
   logic       episode_q;
   logic       first_q;
+  logic       accepted_q;
+  logic       cleared_q;
 
   always_comb begin
-    flit_type = flit1_q[1:0];
-    seq = flit1_q[11:2];
+    is_control = type1_q[TYPE_CONTROL];
+    is_sequenced = type1_q[TYPE_SEQUENCED];
+    is_init = type1_q[TYPE_INIT];
+    is_reserved = type1_q[TYPE_RESERVED];
     remote_seen = flit1_q[84];
     crc_ok = crc == flit1_q[639:608];
-    corrupt = !crc_ok || flit_type == TYPE_RESERVED || (flit_type == TYPE_SEQUENCED && slot_reserved1_q);
+    corrupt = !crc_ok || is_reserved || (is_sequenced && slot_reserved1_q);
     good = valid1_q && !corrupt;
-    in_order = seq == expected_q;
-    distance = expected_q - seq;
-    duplicate = distance != 10'd0 && (!distance[9] || distance[8:0] == 9'd0);
-    handle = link_enable && good && (flit_type == TYPE_CONTROL || flit_type == TYPE_SEQUENCED) && (run_q || init_seen_q);
-    enter_run = link_enable && good && !run_q && ((flit_type == TYPE_INIT && remote_seen) || (handle && !run_q));
-    reinit = link_enable && good && run_q && flit_type == TYPE_INIT && !remote_seen;
-    accept = handle && flit_type == TYPE_SEQUENCED && in_order;
-    loss = link_enable && valid1_q && ((run_q && corrupt) || (handle && !in_order && !(flit_type == TYPE_SEQUENCED && duplicate)));
+    if (cleared_q) begin
+      in_order = in_order1_q[2];
+      duplicate = duplicate1_q[2];
+    end else if (accepted_q) begin
+      in_order = in_order1_q[1];
+      duplicate = duplicate1_q[1];
+    end else begin
+      in_order = in_order1_q[0];
+      duplicate = duplicate1_q[0];
+    end
+    handle = link_enable && good && (is_control || is_sequenced) && (run_q || init_seen_q);
+    enter_run = link_enable && good && !run_q && ((is_init && remote_seen) || handle);
+    reinit = link_enable && good && run_q && is_init && !remote_seen;
+    accept = handle && is_sequenced && in_order;
+    loss = link_enable && valid1_q && ((run_q && corrupt) || (handle && !in_order && !(is_sequenced && duplicate)));
   end
 
   // Link state
@@ -162,7 +186,7 @@ module lls_rx_link #(
       end else if (enter_run) begin
         run_q <= 1'b1;
         init_seen_q <= 1'b1;
-      end else if (!run_q && good && flit_type == TYPE_INIT) begin
+      end else if (!run_q && good && is_init) begin
         init_seen_q <= 1'b1;
       end
       if (reinit) begin
@@ -175,6 +199,17 @@ module lls_rx_link #(
       end else if (enter_run) begin
         first_q <= 1'b1;
       end
+    end
+  end
+
+  // Which value the expected number took at the last edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_q <= 1'b0;
+      cleared_q <= 1'b1;
+    end else begin
+      accepted_q <= accept;
+      cleared_q <= !link_enable || reinit;
     end
   end
 
@@ -210,69 +245,73 @@ module lls_rx_link #(
       pool_updates <= '0;
       crc_error <= 1'b0;
       protocol_error <= 1'b0;
-      dropped_q <= 1'b0;
-      taken_q <= 1'b0;
     end else begin
       link_restart <= enter_run;
       ack_valid <= handle;
       credit_valid <= handle && 4'(flit1_q[25:23]) < 4'(NUM_VC);
-      pool_updates[20:0] <= accept ? flit1_q[62:42] : 21'd0;
-      pool_updates[41:21] <= (accept && !bank_clash1_q) ? flit1_q[83:63] : 21'd0;
+      pool_updates[0] <= accept && flit1_q[42];
+      pool_updates[21] <= accept && !bank_clash1_q && flit1_q[63];
       crc_error <= valid1_q && !crc_ok;
       protocol_error <= (valid1_q && crc_ok && corrupt) || (accept && bank_clash1_q);
-      dropped_q <= valid1_q && !accept;
-      taken_q <= flit_valid && flit_ready;
     end
+    // Update fields count only under their valid bits, so they load without the accept.
+    pool_updates[20:1] <= flit1_q[62:43];
+    pool_updates[41:22] <= flit1_q[83:64];
     ack_seq <= flit1_q[21:12];
     ack_nak <= flit1_q[22];
     credit_vc <= flit1_q[25:23];
     credit_limit <= flit1_q[33:26];
   end
 
-  // Flit queue towards the unpacker
-  // The free entry at the write pointer loads every cycle, so the late accept moves only the pointer.
-  logic [7:0]   queue_map   [QUEUE_DEPTH];
-  logic [511:0] queue_slots [QUEUE_DEPTH];
-  logic [2:0]   queue_bound [QUEUE_DEPTH];
-  logic         queue_first [QUEUE_DEPTH];
-  logic [1:0]   queue_wr_q;
-  logic [1:0]   queue_rd_q;
-  logic [2:0]   queue_used_q;
+  // Flit queue towards the unpacker, head in entry 0
+  // The first free entry loads the second-stage flit every cycle, so the late accept moves only the count.
+  logic [7:0]   queue_map   [2];
+  logic [511:0] queue_slots [2];
+  logic [2:0]   queue_bound [2];
+  logic         queue_first [2];
+  logic [1:0]   remaining;
+
+  assign remaining = queue_used_q - 2'(take);
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (queue_wr_q == 2'(e) && queue_used_q != 3'(QUEUE_DEPTH)) begin
-        queue_map[e] <= flit1_q[41:34];
-        queue_slots[e] <= flit1_q[607:96];
-        queue_bound[e] <= bound1_q;
-        queue_first[e] <= first_q || enter_run;
-      end
+    if (remaining == 2'd0) begin
+      queue_map[0] <= flit1_q[41:34];
+      queue_slots[0] <= flit1_q[607:96];
+      queue_bound[0] <= bound1_q;
+      queue_first[0] <= first_q || enter_run;
+    end else if (take) begin
+      queue_map[0] <= queue_map[1];
+      queue_slots[0] <= queue_slots[1];
+      queue_bound[0] <= queue_bound[1];
+      queue_first[0] <= queue_first[1];
+    end
+    if (remaining != 2'd2) begin
+      queue_map[1] <= flit1_q[41:34];
+      queue_slots[1] <= flit1_q[607:96];
+      queue_bound[1] <= bound1_q;
+      queue_first[1] <= first_q || enter_run;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_wr_q <= 2'd0;
-      queue_rd_q <= 2'd0;
-      queue_used_q <= 3'd0;
+      queue_used_q <= 2'd0;
     end else begin
-      queue_wr_q <= queue_wr_q + 2'(accept);
-      queue_rd_q <= queue_rd_q + 2'(flit_valid && flit_ready);
-      queue_used_q <= queue_used_q + 3'(accept) - 3'(flit_valid && flit_ready);
+      queue_used_q <= remaining + 2'(accept);
     end
   end
 
-  assign flit_valid = queue_used_q != 3'd0;
-  assign flit_first = queue_first[queue_rd_q];
-  assign flit_slot_map = queue_map[queue_rd_q];
-  assign flit_slots = queue_slots[queue_rd_q];
-  assign flit_bound = queue_bound[queue_rd_q];
+  assign flit_valid = queue_used_q != 2'd0;
+  assign flit_first = queue_first[0];
+  assign flit_slot_map = queue_map[0];
+  assign flit_slots = queue_slots[0];
+  assign flit_bound = queue_bound[0];
 
   // Invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      a_reserved_bound: assert (reserved_q <= 3'(QUEUE_DEPTH) && queue_used_q <= reserved_q);
-      a_queue_room: assert (!accept || queue_used_q != 3'(QUEUE_DEPTH));
+      a_queue_bound: assert (queue_used_q <= 2'd2 && 3'(queue_used_q) + 3'(valid1_q) <= 3'd2);
+      a_queue_room: assert (!accept || remaining != 2'd2);
       a_nak_in_run: assert (!nak_request || run_q);
     end
   end

@@ -14,8 +14,6 @@ module lls_rx_unpacker (
   output logic         protocol_error
 );
 
-  localparam int QUEUE_DEPTH = 6;
-
   localparam logic [1:0] SLOT_EMPTY = 2'd0;
   localparam logic [1:0] SLOT_HEADER = 2'd1;
   localparam logic [1:0] SLOT_DATA = 2'd2;
@@ -30,17 +28,14 @@ module lls_rx_unpacker (
     assign line[i] = flit_slots[128*i + 63];
   end
 
-  // Take a flit while the queue has room for its messages
-  // The bound counts every message that can complete in the flit, so it is safe to reserve before the flit is unpacked.
-  // Room is kept as registered flags (bit k set for room of k or more), so that ready is only a pick by the bound.
-  logic [2:0] queue_used_q;
-  logic [2:0] staged_count_q;
-  logic [4:0] room_q;
-  logic       queue_pop;
+  // Write the head flit's messages one a cycle, then take it
+  // The flit stays in the link's queue while its messages go out. The bound counts every message that completes in
+  // the flit, so the flit is taken in the cycle that writes its last message, or at once when it has none.
+  logic [1:0] sent_q;
+  logic [3:0] done_q;
   logic       take;
 
-  assign queue_pop = queue_used_q != 3'd0;
-  assign flit_ready = room_q[flit_bound];
+  assign flit_ready = 3'(sent_q) + 3'd1 >= flit_bound;
   assign take = flit_valid && flit_ready;
 
   // Check the slot sequence against the partial message
@@ -89,16 +84,88 @@ module lls_rx_unpacker (
     due_out = due;
   end
 
-  // Assemble the completed messages of the flit
-  // A line message never completes in the flit that holds its header, so at most one line completes a flit, the one carried over.
+  // Pick the next message
+  // A line that started in the previous flit always completes first, from the part-message register. Messages
+  // without a line follow in slot order and depend only on their own slot, so the select stays off the slot check.
+  logic [3:0]   short_header;
+  logic [3:0]   next_header;
+  logic         line_next;
+  logic [2:0]   offset;
+  logic [511:0] line_data;
+  logic [63:0]  header_word;
+  logic [3:0]   header_vc;
   logic [63:0]  part_header_q;
   logic [3:0]   part_vc_q;
   logic [127:0] part_word_q [3];
-  logic [1:0]   line_header;
-  logic         line_started;
-  logic [2:0]   offset;
-  logic [511:0] line_data;
-  logic [2:0]   done_count;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      short_header[i] = code[i] == SLOT_HEADER && !line[i] && !done_q[i];
+    end
+    next_header = 4'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (short_header[i]) begin
+        next_header = 4'd0;
+        next_header[i] = 1'b1;
+      end
+    end
+    line_next = due_in != 3'd0 && sent_q == 2'd0;
+    header_word = 64'd0;
+    header_vc = 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      header_word = header_word | (next_header[i] ? slot[i][63:0] : 64'd0);
+      header_vc = header_vc | (next_header[i] ? slot[i][67:64] : 4'd0);
+    end
+    offset = 3'd4 - due_in;
+    for (int w = 0; w < 4; w++) begin
+      line_data[128*w +: 128] = slot[2'(3'(w) - offset)];
+    end
+    for (int w = 0; w < 3; w++) begin
+      if (3'(w) < offset) line_data[128*w +: 128] = part_word_q[w];
+    end
+  end
+
+  // Message register towards the receive buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      msg_valid <= 1'b0;
+    end else begin
+      msg_valid <= flit_valid && !malformed && (line_next || short_header != 4'd0);
+    end
+    if (line_next) begin
+      msg_vc <= part_vc_q;
+      msg_data <= {line_data, part_header_q};
+    end else begin
+      msg_vc <= header_vc;
+      msg_data <= {512'd0, header_word};
+    end
+  end
+
+  // Flit progress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q <= 2'd0;
+      done_q <= 4'd0;
+      due_q <= 3'd0;
+      protocol_error <= 1'b0;
+    end else begin
+      protocol_error <= take && malformed;
+      if (take) begin
+        sent_q <= 2'd0;
+        done_q <= 4'd0;
+        due_q <= malformed ? 3'd0 : due_out;
+      end else if (flit_valid) begin
+        sent_q <= sent_q + 2'd1;
+        if (!line_next) begin
+          done_q <= done_q | next_header;
+        end
+      end
+    end
+  end
+
+  // Keep the header and words of a line that continues in the next flit
+  logic [1:0] line_header;
+  logic       line_started;
 
   always_comb begin
     line_header = 2'd0;
@@ -109,78 +176,8 @@ module lls_rx_unpacker (
         line_started = 1'b1;
       end
     end
-    offset = 3'd4 - due_in;
-    for (int w = 0; w < 4; w++) begin
-      line_data[128*w +: 128] = slot[2'(3'(w) - offset)];
-    end
-    for (int w = 0; w < 3; w++) begin
-      if (3'(w) < offset) line_data[128*w +: 128] = part_word_q[w];
-    end
-    done_count = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      done_count = done_count + 3'(complete[i]);
-    end
   end
 
-  // Room after this cycle's pop, write and take
-  logic [2:0] used_next;
-  logic [3:0] room_free;
-  logic [3:0] room_after_take;
-
-  always_comb begin
-    used_next = queue_used_q - 3'(queue_pop) + staged_count_q;
-    room_free = 4'(QUEUE_DEPTH) + 4'(used_next != 3'd0) - 4'(used_next);
-    room_after_take = room_free - (malformed ? 4'd0 : 4'(done_count));
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
-      if (rst) begin
-        room_q[k] <= 1'b1;
-      end else begin
-        room_q[k] <= (take ? room_after_take : room_free) >= 4'(k);
-      end
-    end
-  end
-
-  // Staging register between unpacking and the queue
-  logic [3:0]   staged_valid_q;
-  logic [3:0]   staged_line_q;
-  logic [63:0]  staged_header_q [4];
-  logic [3:0]   staged_vc_q [4];
-  logic [511:0] staged_data_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_valid_q <= 4'd0;
-      staged_count_q <= 3'd0;
-      due_q <= 3'd0;
-      protocol_error <= 1'b0;
-    end else begin
-      staged_valid_q <= (take && !malformed) ? complete : 4'd0;
-      staged_count_q <= (take && !malformed) ? done_count : 3'd0;
-      protocol_error <= take && malformed;
-      if (take) begin
-        due_q <= malformed ? 3'd0 : due_out;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      staged_line_q[i] <= due_in != 3'd0 && 3'(i) == due_in - 3'd1;
-      if (due_in != 3'd0 && 3'(i) == due_in - 3'd1) begin
-        staged_header_q[i] <= part_header_q;
-        staged_vc_q[i] <= part_vc_q;
-      end else begin
-        staged_header_q[i] <= slot[i][63:0];
-        staged_vc_q[i] <= slot[i][67:64];
-      end
-    end
-    staged_data_q <= line_data;
-  end
-
-  // Keep the header and words of a line that continues in the next flit
   always_ff @(posedge clk) begin
     if (take && line_started) begin
       part_header_q <= slot[line_header][63:0];
@@ -191,58 +188,20 @@ module lls_rx_unpacker (
     end
   end
 
-  // Write queue, head in entry 0
-  logic [63:0]  queue_header_q [QUEUE_DEPTH];
-  logic [3:0]   queue_vc_q     [QUEUE_DEPTH];
-  logic [511:0] queue_line_q   [QUEUE_DEPTH];
-  logic [2:0]   position [4];
+  // Invariants
+  logic [2:0] complete_count;
 
   always_comb begin
-    logic [2:0] next;
-    next = queue_used_q - 3'(queue_pop);
+    complete_count = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      position[i] = next;
-      next = next + 3'(staged_valid_q[i]);
+      complete_count = complete_count + 3'(complete[i]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
-        queue_header_q[e] <= queue_header_q[e+1];
-        queue_vc_q[e] <= queue_vc_q[e+1];
-        queue_line_q[e] <= queue_line_q[e+1];
-      end
-    end
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (staged_valid_q[i] && position[i] == 3'(e)) begin
-          queue_header_q[e] <= staged_header_q[i];
-          queue_vc_q[e] <= staged_vc_q[i];
-          queue_line_q[e] <= staged_line_q[i] ? staged_data_q : 512'd0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_used_q <= 3'd0;
-    end else begin
-      queue_used_q <= queue_used_q - 3'(queue_pop) + staged_count_q;
-    end
-  end
-
-  // The buffer takes the head every cycle
-  assign msg_valid = queue_pop;
-  assign msg_vc = queue_vc_q[0];
-  assign msg_data = {queue_line_q[0], queue_header_q[0]};
-
-  // Invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      a_queue_bound: assert (4'(queue_used_q) + 4'(staged_count_q) <= 4'(QUEUE_DEPTH));
-      a_bound_covers: assert (!(take && !malformed) || done_count <= flit_bound);
+      a_bound_exact: assert (!flit_valid || malformed || complete_count == flit_bound);
+      a_line_first: assert (!flit_valid || malformed || !line_next || complete[due_in - 3'd1]);
     end
   end
 

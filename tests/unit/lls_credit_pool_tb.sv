@@ -90,6 +90,44 @@ module lls_credit_pool_tb;
     end
   end
 
+  // Round robin: the lowest pending word above the last one returned, else the lowest pending word
+  logic [6:0] last_returned [4];
+  logic [6:0] rule_word [4];
+  int         order_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < 4; b++) last_returned[b] = 7'd127;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (dut.return_issue[b]) begin
+          if (dut.cand_word_q[b] != rule_word[b]) begin
+            $display("FAIL: bank %0d returned word %0d, round robin gives %0d", b, dut.cand_word_q[b], rule_word[b]);
+            errors++;
+          end
+          order_checked++;
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        logic found;
+        found = 1'b0;
+        for (int j = 0; j < 128; j++) begin
+          if (!found && j > int'(last_returned[b]) && dut.pending_q[b][j]) begin
+            rule_word[b] = 7'(j);
+            found = 1'b1;
+          end
+        end
+        for (int j = 0; j < 128; j++) begin
+          if (!found && dut.pending_q[b][j]) begin
+            rule_word[b] = 7'(j);
+            found = 1'b1;
+          end
+        end
+        if (dut.return_issue[b]) last_returned[b] = dut.cand_word_q[b];
+      end
+    end
+  end
+
   task automatic send(input logic [20:0] first, input logic [20:0] second);
     @(negedge clk);
     pool_updates = {second, first};
@@ -225,6 +263,12 @@ module lls_credit_pool_tb;
     send(pack_update(9'd9, 3'd2, 8'd4), '0);
     idle(40);
     check_all("after reset");
+
+    $display("round robin: %0d returns checked", order_checked);
+    if (order_checked < 1000) begin
+      $display("FAIL: too few returns to check the round robin");
+      errors++;
+    end
 
     if (errors == 0) $display("PASS lls_credit_pool_tb");
     else $display("FAIL lls_credit_pool_tb: %0d errors", errors);

@@ -161,6 +161,20 @@ module rx_path_tb;
   int           acks = 0;
   int           inject_owed [NUM_VC];
   int           crd_owed = 4;
+  int           written = 0;
+  int           first_write = 0;
+  int           last_write = 0;
+  int           cycle = 0;
+
+  // Count receive-buffer writes
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst && msg_valid) begin
+      if (written == 0) first_write <= cycle;
+      last_write <= cycle;
+      written <= written + 1;
+    end
+  end
 
   function automatic logic [639:0] make_flit(input logic [1:0] flit_type, input logic [9:0] seq, input logic [7:0] slot_map,
                                              input logic [511:0] slots, input logic [41:0] updates, input logic seen);
@@ -469,12 +483,18 @@ module rx_path_tb;
     end
     first_pop = pops;
     cycles = 0;
+    written = 0;
     while (fifo_head != fifo_tail) begin
       @(negedge clk);
       cycles++;
     end
     $display("  %0d header flits in %0d cycles", pops - first_pop, cycles);
     check_delivered("header flits");
+    $display("  %0d messages written in %0d cycles", written, last_write - first_write + 1);
+    if (written * 100 < (last_write - first_write + 1) * 99) begin
+      $display("FAIL: header messages below one a cycle");
+      errors++;
+    end
     expect_count("protocol errors", protocol_errors, 4);
 
     // The remote resets with a line message left open
