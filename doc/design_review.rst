@@ -65,8 +65,9 @@ Serious
    * - R7
      - A back-to-back replay of flits that start four messages each needs
        2.84 buffer writes a ring cycle.
-     - Limit on message starts (see D4 for its form). Assertions on the
-       receive write queue.
+     - Limit on message starts (see D4 for its form). The unpacker writes one
+       message a cycle and holds the flit until its last message is written,
+       so a burst waits in the receive FIFO.
      - ``replay_burst`` run
 
 Minor

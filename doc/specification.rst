@@ -408,8 +408,9 @@ flit adds 7 tokens, each message start costs 5, the bucket holds at most 60
 tokens, and a flit may start a message only if the bucket stays at or above
 0. Over any n consecutive sequenced flits at most 12 + 1.4 n messages start,
 which bounds the buffer's writes to 1.4 x 0.709 = 0.99 a ring cycle plus a
-burst of 12, however the flits are replayed. The burst is absorbed by the
-receive write queue and the receive FIFO (see Receive path).
+burst of 12, however the flits are replayed. The burst waits in the receive
+FIFO (see Receive path), where 12 messages at one a ring cycle hold back at
+most 9 flits of the 64.
 
 Transmit path
 -------------
@@ -512,20 +513,23 @@ The receive pipe runs on ``clk_ring`` after the receive FIFO:
 
 #. FIFO read register
 #. first CRC-check stage
-#. second CRC-check stage with the sequence check (``lls_rx_link``)
-#. unpacker: slot unpacking and message assembly (``lls_rx_unpacker``)
-#. receive write queue and receive-buffer write (``lls_rx_buffer``)
+#. second CRC-check stage with the sequence check, into a two-entry flit
+   queue (``lls_rx_link``)
+#. unpacker message register (``lls_rx_unpacker``)
+#. receive-buffer write (``lls_rx_buffer``)
 #. receive-buffer read register
 #. inject port register
 
-``phy_rx_valid`` writes the flit into the receive FIFO in the same
-``clk_phy_rx`` cycle. If the FIFO is full the flit is dropped and counted in
-``STATUS_ERRORS``, and replay recovers it. The unpacker takes at most one flit
-a ring cycle and writes each complete message into a write queue of six
-entries. It takes a flit only while the queue has room for every message that
-completes in that flit, so the queue never overflows, and a burst of starts
-waits in the receive FIFO instead. The queue writes one message a ring cycle
-into the receive buffer.
+``phy_rx_valid`` writes the flit into the receive FIFO in the cycle after the
+port register. If the FIFO is full the flit is dropped and counted in
+``STATUS_ERRORS``, and replay recovers it. The unpacker writes the messages of
+the flit at the head of the queue one a ring cycle into its message register,
+which feeds the receive buffer, and takes the flit in the cycle in which it
+writes its last message. A line message continued from the previous flit is
+written first, from a part-message register. The FIFO read register holds
+whenever the queue could overflow, so a burst of message starts waits in the
+receive FIFO. A flit popped from the FIFO in cycle t writes its first message
+into the receive buffer in t+4.
 
 The receive buffer holds one message in each 640-bit entry, in one region for
 each VC. A region's size is ``RX_REGION_SIZE`` of that VC (128 / ``NUM_VC``
