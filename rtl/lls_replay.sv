@@ -195,11 +195,11 @@ module lls_replay (
   end
 
   // Check invariants
-  a_window: assert property (@(posedge clk) rst || in_flight_q <= 10'(WINDOW));
-  a_window_span: assert property (@(posedge clk) rst || in_flight_q == next_seq_q - oldest_q);
-  a_port: assert property (@(posedge clk) rst || !(write_valid && read_issue));
-  a_behind: assert property (@(posedge clk) rst || !ack_valid_q || ack_behind == next_seq_q - ack_seq_q);
-  a_write_open: assert property (@(posedge clk) rst || !write_valid || (window_open && !replay_busy));
-  a_read_seq: assert property (@(posedge clk) rst || !read_valid || (read_entry[521:512] == read_seq_out_q));
+  a_window: assert property (@(posedge clk) rst !== 1'b0 || in_flight_q <= 10'(WINDOW));
+  a_window_span: assert property (@(posedge clk) rst !== 1'b0 || in_flight_q == next_seq_q - oldest_q);
+  a_port: assert property (@(posedge clk) rst !== 1'b0 || !(write_valid && read_issue));
+  a_behind: assert property (@(posedge clk) rst !== 1'b0 || !ack_valid_q || ack_behind == next_seq_q - ack_seq_q);
+  a_write_open: assert property (@(posedge clk) rst !== 1'b0 || !write_valid || (window_open && !replay_busy));
+  a_read_seq: assert property (@(posedge clk) rst !== 1'b0 || !read_valid || (read_entry[521:512] == read_seq_out_q));
 
 endmodule

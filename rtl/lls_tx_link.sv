@@ -199,7 +199,7 @@ module lls_tx_link #(
   assign fifo_wr_flit = crc_flit_q;
 
   // Check invariants
-  a_one_source: assert property (@(posedge clk) rst || 4'(read_valid) + 4'(take) + 4'(send_control) + 4'(send_init) <= 4'd1);
-  a_no_take_in_replay: assert property (@(posedge clk) rst || !take || !replay_active);
+  a_one_source: assert property (@(posedge clk) rst !== 1'b0 || 4'(read_valid) + 4'(take) + 4'(send_control) + 4'(send_init) <= 4'd1);
+  a_no_take_in_replay: assert property (@(posedge clk) rst !== 1'b0 || !take || !replay_active);
 
 endmodule

@@ -519,18 +519,18 @@ module lls_tx_packer #(
 
   // Check invariants
   for (genvar e = 0; e < ENTRIES; e++) begin : g_check_entry
-    a_entry_free: assert property (@(posedge clk) rst || !entry_write[e] || !entry_valid[e]);
+    a_entry_free: assert property (@(posedge clk) rst !== 1'b0 || !entry_write[e] || !entry_valid[e]);
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_check_slot
-    a_slot_free: assert property (@(posedge clk) (rst || link_restart) || !slot_write_q[s] || !slot_filled_q[s]);
+    a_slot_free: assert property (@(posedge clk) (rst !== 1'b0 || link_restart) || !slot_write_q[s] || !slot_filled_q[s]);
   end
 
-  a_bucket_max: assert property (@(posedge clk) rst || bucket_q <= 6'(BUCKET_MAX));
-  a_bucket_start: assert property (@(posedge clk) rst || !grant_valid || start_allowed(bucket_q, block_starts_q));
-  a_reserved_max: assert property (@(posedge clk) rst || reserved_q <= 5'(SLOTS));
-  a_grant_onehot: assert property (@(posedge clk) rst || (grant & (grant - 1'b1)) == '0);
-  a_slots_packed: assert property (@(posedge clk) rst || !flit_valid || ((flit_slot_map[1:0] != 2'd0 || flit_slot_map[7:2] == '0) && (flit_slot_map[3:2] != 2'd0 || flit_slot_map[7:4] == '0) && (flit_slot_map[5:4] != 2'd0 || flit_slot_map[7:6] == '0)));
-  a_update_banks: assert property (@(posedge clk) rst || !(flit_valid && flit_updates[21]) || (flit_updates[0] && (flit_updates[2:1] != flit_updates[23:22])));
+  a_bucket_max: assert property (@(posedge clk) rst !== 1'b0 || bucket_q <= 6'(BUCKET_MAX));
+  a_bucket_start: assert property (@(posedge clk) rst !== 1'b0 || !grant_valid || start_allowed(bucket_q, block_starts_q));
+  a_reserved_max: assert property (@(posedge clk) rst !== 1'b0 || reserved_q <= 5'(SLOTS));
+  a_grant_onehot: assert property (@(posedge clk) rst !== 1'b0 || (grant & (grant - 1'b1)) == '0);
+  a_slots_packed: assert property (@(posedge clk) rst !== 1'b0 || !flit_valid || ((flit_slot_map[1:0] != 2'd0 || flit_slot_map[7:2] == '0) && (flit_slot_map[3:2] != 2'd0 || flit_slot_map[7:4] == '0) && (flit_slot_map[5:4] != 2'd0 || flit_slot_map[7:6] == '0)));
+  a_update_banks: assert property (@(posedge clk) rst !== 1'b0 || !(flit_valid && flit_updates[21]) || (flit_updates[0] && (flit_updates[2:1] != flit_updates[23:22])));
 
 endmodule
