@@ -52,3 +52,19 @@ vc3:
 	  if [ "$$(tail -1 $(VC3_WORK)/workload_$$lines.log)" != "BENCH PASS" ]; then echo "vc3: $$lines% FAILED"; failed=$$((failed+1)); fi; \
 	done; \
 	test $$failed -eq 0
+
+# Require known control outputs after reset, from X, on the RTL
+.PHONY: xcheck xcheck-bad
+xcheck: $(SIM_WORK)/rtl.f
+	$(POPPY) sim -f $(SIM_WORK)/rtl.f tests/xcheck/xcheck_tb.sv --top xcheck_tb --timescale 1ps/1ps \
+	  > $(SIM_WORK)/xcheck.log 2>&1; status=$$?; tail -3 $(SIM_WORK)/xcheck.log; \
+	test $$status -eq 0 && grep -q "^PASS xcheck_tb" $(SIM_WORK)/xcheck.log
+
+# Show that the check fails when the ring reset stays unknown
+xcheck-bad: $(SIM_WORK)/rtl.f
+	@if $(POPPY) sim -f $(SIM_WORK)/rtl.f tests/xcheck/xcheck_tb.sv --top xcheck_tb --timescale 1ps/1ps \
+	  +unknown_reset > $(SIM_WORK)/xcheck_bad.log 2>&1 && grep -q "^PASS" $(SIM_WORK)/xcheck_bad.log; then \
+	  echo "xcheck-bad: the check passed on a bad input"; exit 1; \
+	else \
+	  grep "xcheck:" $(SIM_WORK)/xcheck_bad.log | tail -2; echo "xcheck-bad: failed as expected"; \
+	fi
