@@ -27,17 +27,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ring", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "clk_phy_tx", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_phy_rx", "period_ns": 0.9997, "target_ns": 0.9997},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_ring",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "clk_phy_tx",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_phy_rx",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_ring_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_ring_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_phy_tx_n", "active": "low", "sync": false},
-    {"port": "rst_phy_rx_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_phy_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_phy_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sombor_lls_tb",
@@ -52,13 +88,39 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=retries",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=pools",
+      "+test=vc_hold",
+      "+test=stale_credit",
+      "+test=header_replay"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lls_scoreboard.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sombor_lls_func.sdc"]},
-  "goal": {"figure": "bench_tx_flit_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sombor_lls_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_flit_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -401,7 +401,8 @@ Meeting requests
        or may not take effect, and the order is free
    * - register write of ``STATUS_ERRORS`` in the cycle of a count
      - the clear wins
-   * - access in the first cycle after a reset ends
+   * - access in the first cycle after a reset ends (as the specification,
+       Resets, defines the end for each port)
      - served normally; an eject or update needs a credit that the block
        returns after the reset, so the first transfer follows the first
        credit

@@ -139,9 +139,38 @@ occupancy.
 In ``scan_mode`` the reset synchronizers' outputs are forced inactive, so that
 shifting does not clear registers.
 
-No port accepts a transfer while the logic behind it is in reset. During
-``rst_ring_n`` every ``ring_*`` output and ``reg_ack`` are 0, and the
-credit-return and inject outputs start only after the reset has ended.
+No port accepts a transfer while the logic behind it is in reset. The logic
+behind a port leaves reset when its synchronizer releases, which is later than
+the reset input by the synchronizer's stages, so a reset ends for its ports as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - First cycle in which the ports take a transfer or a credit
+   * - ``rst_ring_n``
+     - the fourth ``clk_ring`` cycle after ``rst_ring_n`` rises (``ring_*``)
+   * - ``rst_phy_rx_n``
+     - the eighth ``clk_phy_rx`` cycle after ``rst_phy_rx_n`` rises
+       (``phy_rx_*``), since the receive FIFO also waits for its ring side to
+       see the release
+   * - ``rst_phy_tx_n``
+     - ``phy_tx_valid`` stays 0 until the FIFO has a flit
+   * - ``rst_reg_n``
+     - a request held on ``reg_req`` is served once both domains are out of
+       reset
+
+The ring stop synchronizes the same ``rst_ring_n`` with the same number of
+stages, so its initial credits arrive no earlier than the fourth cycle. A PHY
+holds ``phy_rx_valid`` at 0 for eight cycles after its reset, and a flit sent
+earlier is dropped and recovered by replay.
+
+During ``rst_ring_n`` every valid and credit output of the ring ports and
+``reg_ack`` are 0. The data outputs (``ring_inj_vc``, ``ring_inj_msg``,
+``ring_crd_agent``, ``ring_crd_count``) carry meaning only with their valid,
+and are not cleared by reset. Inject and credit-return outputs start only
+after the reset has ended.
 
 Ring ports
 ----------
