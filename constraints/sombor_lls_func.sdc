@@ -14,7 +14,10 @@ source constraints/resets.sdc
 source constraints/crossings.sdc
 
 # Scan ports
-# scan_in reaches only scan inputs, which scan_en holds off in this mode.
-set_false_path -from [get_ports scan_in*]
-# scan_out is read by the tester only while shifting.
-set_false_path -to [get_ports scan_out*]
+# scan_in reaches only scan inputs, which scan_en holds off in this mode, and
+# scan_out is read by the tester only while shifting. Both are static here, so
+# they keep a one-period bound and no hold check.
+set_max_delay 709 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 709 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]

@@ -13,10 +13,12 @@ source constraints/shift.sdc
 source constraints/resets.sdc
 
 # Functional ports
+# While shifting every register takes its scan input and the tester ignores
+# the functional outputs, so these ports carry no data. They keep a bound of
+# one ring period and no hold check.
 set functional_inputs [get_ports -filter "direction == input" {ring_* phy_* io_* reg_*}]
 set functional_outputs [get_ports -filter "direction == output" {ring_* phy_* io_* reg_*}]
-# While shifting every register takes its scan input, so no functional input
-# reaches a register that is read.
-set_false_path -from $functional_inputs
-# The tester ignores the functional outputs while shifting.
-set_false_path -to $functional_outputs
+set_max_delay 709 -ignore_clock_latency -from $functional_inputs
+set_max_delay 709 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
