@@ -92,12 +92,15 @@
       "+test=workload",
       "+test=retries",
       "+test=resets",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
       "+test=reset_sweep",
       "+test=registers",
       "+test=pools",
       "+test=vc_hold",
       "+test=stale_credit",
-      "+test=header_replay"
+      "+test=header_replay",
+      "+test=link_restart"
     ],
     "timescale": "1ns/1ps"
   },
