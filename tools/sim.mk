@@ -14,7 +14,7 @@ SIM_CELLS = $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 UNIT_TESTS = $(notdir $(basename $(wildcard tests/unit/*_tb.sv)))
 BENCH_FILES = $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: unit vc3
+.PHONY: unit throughput
 
 $(SIM_WORK)/rtl.f: $(SIM_RTL)
 	@mkdir -p $(SIM_WORK)
@@ -37,20 +37,34 @@ unit: $(SIM_WORK)/rtl.f
 	echo "unit: $$failed failed"; \
 	test $$failed -eq 0
 
-# Repeat the workload at three VCs, at 75% and 60% line messages
-VC3_WORK = $(SIM_WORK)/vc3
-vc3:
-	@mkdir -p $(VC3_WORK)
-	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert \
-	  +define+LLS_NUM_VC=3 --top-module sombor_lls_tb --Mdir $(VC3_WORK)/obj \
-	  $(SIM_RTL) $(BENCH_FILES) -o vc3_bench > $(VC3_WORK)/build.log 2>&1 || { tail -20 $(VC3_WORK)/build.log; exit 1; }
+# Repeat the workload at three VCs and near the ring port's limit
+# Each case builds the bench at its VC count and requires both figures of at
+# least 995 permille. Messages at 46% lines average 2.84 slots, the least that
+# keeps the link full at one message a ring cycle.
+THROUGHPUT_WORK = $(SIM_WORK)/throughput
+THROUGHPUT_CASES = 3:75 3:60 3:46 4:46
+
+throughput:
+	@mkdir -p $(THROUGHPUT_WORK)
 	@failed=0; \
-	for lines in 75 60; do \
-	  echo "vc3: workload at $$lines% lines"; \
-	  $(VC3_WORK)/obj/vc3_bench +test=workload +lines=$$lines +period_ns=0.709 > $(VC3_WORK)/workload_$$lines.log 2>&1; \
-	  grep FIGURE $(VC3_WORK)/workload_$$lines.log; \
-	  if [ "$$(tail -1 $(VC3_WORK)/workload_$$lines.log)" != "BENCH PASS" ]; then echo "vc3: $$lines% FAILED"; failed=$$((failed+1)); fi; \
+	for vc in 3 4; do \
+	  $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --timescale 1ns/1ps \
+	    +define+LLS_NUM_VC=$$vc --top-module sombor_lls_tb --Mdir $(THROUGHPUT_WORK)/vc$$vc \
+	    $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
+	    || { echo "throughput: build at $$vc VCs failed"; tail -20 $(THROUGHPUT_WORK)/build_vc$$vc.log; exit 1; }; \
 	done; \
+	for case in $(THROUGHPUT_CASES); do \
+	  vc=$${case%%:*}; lines=$${case##*:}; log=$(THROUGHPUT_WORK)/vc$${vc}_lines$$lines.log; \
+	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +period_ns=0.709 > $$log 2>&1; \
+	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
+	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "throughput: $$vc VCs, $$lines% lines: tx $$tx rx $$rx permille, $$verdict"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log || [ -z "$$tx" ] || [ -z "$$rx" ] || [ $$tx -lt 995 ] || [ $$rx -lt 995 ]; then \
+	    failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	echo "throughput: $$failed cases below the goal or failing"; \
 	test $$failed -eq 0
 
 # Require known control outputs after reset, from X, on the RTL
