@@ -497,8 +497,8 @@ credit or by the bucket does not hold back a part-filled flit. A flit of
 updates alone needs an empty slot queue under the same rule. Empty slots,
 absent updates and reserved header bits are sent as 0.
 
-Flits are built only in run. Entering run drops the slot queue and the flit
-register, clears the link-credit counts and limits and fills the bucket, while
+Flits are built only in run. Leaving run drops the flit register, and
+entering run drops the slot queue and the flit register again, clears the link-credit counts and limits and fills the bucket, while
 the staging entries keep their messages. A VC has link credit while its limit
 and its count of starts differ (modulo 256). A received limit is registered
 before use, so a limit that arrives in the cycle of entering run applies after
@@ -527,8 +527,14 @@ An acknowledgment is accepted while (next sequence number - ``ack``) modulo
 1024 is at most the number of flits in flight. A NAK whose ``ack`` equals the
 next sequence number starts nothing, and a NAK wins over a timeout in the same
 cycle. The timer reloads ``REPLAY_TIMEOUT`` when the window is empty, while a
-replay runs, on progress, and when a replay starts. A replay stops when the
-link leaves run. A new flit taken in the cycle in which a NAK is accepted is
+replay runs, on progress, and when a replay starts. In the first cycle of run the transmit link takes no flit and builds no
+control flit, because the sequence numbers of the new session take effect at
+the end of that cycle. In every cycle outside run, control and sequenced flits
+in the transmit pipe and replay reads already issued are dropped, and only
+initialization flits pass, so no flit of one session is sent in the next. The
+transmit FIFO is not emptied when the link leaves run, so at most one flit
+written in the cycle after run falls leaves ahead of the first initialization
+flit, while the remote is still in the old session. A new flit taken in the cycle in which a NAK is accepted is
 sent twice, and the receiver drops the copy as a duplicate.
 
 Each flit carries the live ``ack`` and credit fields, initialization flits

@@ -168,9 +168,10 @@ module lls_replay (
 
   // Register read data
   // Keep one copy of the read enable and row select for each column, so
-  // that no register drives more than 128 data bits.
+  // that no register drives more than 128 data bits. Reads in flight are
+  // dropped when the link leaves run, so that none reaches the next session.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !link_run) begin
       read_issue_q <= '0;
       read_valid <= 1'b0;
     end else begin

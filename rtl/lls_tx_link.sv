@@ -42,6 +42,7 @@ module lls_tx_link #(
   logic [1:0]   in_flight;
   logic         replay_busy;
   logic         window_open;
+  logic         run_ready;
   logic [9:0]   next_seq;
   logic         sequenced_ready;
   logic         take;
@@ -75,13 +76,16 @@ module lls_tx_link #(
   logic [639:0] crc_flit_q;
 
   // Decide what enters the pipe
+  // Nothing enters in the first cycle of run, because the sequence number is
+  // still that of the previous session until link_restart has cleared it.
   assign in_flight = 2'(merge_valid_q) + 2'(header_valid_q) + 2'(crc_flit_valid_q);
   assign fifo_room = link_enable && fifo_wr_ready && (fifo_wr_count < 7'(tx_fifo_limit));
   assign fifo_low = link_enable && fifo_wr_ready && (fifo_wr_count + 7'(in_flight) < 7'd2);
-  assign sequenced_ready = link_run && flit_valid && window_open && !replay_busy;
-  assign flit_ready = link_run && window_open && !replay_busy && fifo_room;
+  assign run_ready = link_run && !link_restart;
+  assign sequenced_ready = run_ready && flit_valid && window_open && !replay_busy;
+  assign flit_ready = run_ready && window_open && !replay_busy && fifo_room;
   assign take = flit_valid && flit_ready;
-  assign send_control = link_run && !replay_busy && !sequenced_ready && fifo_low;
+  assign send_control = run_ready && !replay_busy && !sequenced_ready && fifo_low;
   assign send_init = !link_run && !read_valid && fifo_low;
 
   lls_replay u_replay (
@@ -111,7 +115,7 @@ module lls_tx_link #(
     if (rst)
       merge_valid_q <= 1'b0;
     else
-      merge_valid_q <= read_valid || take || send_control || send_init;
+      merge_valid_q <= (read_valid && link_run) || take || send_control || send_init;
   end
 
   always_ff @(posedge clk) begin
@@ -168,11 +172,13 @@ module lls_tx_link #(
     .crc  (crc)
   );
 
+  // Drop control and sequenced flits at every stage while the link is out of
+  // run, so that a session that ends after a single cycle still loses them.
   always_ff @(posedge clk) begin
     if (rst)
       header_valid_q <= 1'b0;
     else
-      header_valid_q <= merge_valid_q;
+      header_valid_q <= merge_valid_q && (link_run || merge_type_q == TYPE_INIT);
   end
 
   always_ff @(posedge clk) begin
@@ -182,8 +188,8 @@ module lls_tx_link #(
 
   // Second CRC stage
   // Decide the write here, so that the FIFO's write valid comes straight
-  // from a register. A flit is therefore dropped if link_run or link_enable
-  // was 0 in the cycle before it reaches the FIFO.
+  // from a register. A flit is therefore also dropped if link_enable was 0 in
+  // the cycle before it reaches the FIFO.
   always_ff @(posedge clk) begin
     if (rst)
       crc_flit_valid_q <= 1'b0;

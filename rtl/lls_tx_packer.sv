@@ -492,8 +492,10 @@ module lls_tx_packer #(
   assign upd_credit_return = upd_credit_q != 4'd0;
 
   // Flit register
+  // Drop a waiting flit when the link leaves run, because it belongs to the
+  // session that has ended.
   always_ff @(posedge clk) begin
-    if (rst || link_restart)
+    if (rst || !link_run || link_restart)
       flit_valid <= 1'b0;
     else if (load_ok)
       flit_valid <= fire;
@@ -529,6 +531,7 @@ module lls_tx_packer #(
   a_bucket_max: assert property (@(posedge clk) rst !== 1'b0 || bucket_q <= 6'(BUCKET_MAX));
   a_bucket_start: assert property (@(posedge clk) rst !== 1'b0 || !grant_valid || start_allowed(bucket_q, block_starts_q));
   a_reserved_max: assert property (@(posedge clk) rst !== 1'b0 || reserved_q <= 5'(SLOTS));
+  a_flit_in_run: assert property (@(posedge clk) rst !== 1'b0 || $past(link_run) || !flit_valid);
   a_grant_onehot: assert property (@(posedge clk) rst !== 1'b0 || (grant & (grant - 1'b1)) == '0);
   a_slots_packed: assert property (@(posedge clk) rst !== 1'b0 || !flit_valid || ((flit_slot_map[1:0] != 2'd0 || flit_slot_map[7:2] == '0) && (flit_slot_map[3:2] != 2'd0 || flit_slot_map[7:4] == '0) && (flit_slot_map[5:4] != 2'd0 || flit_slot_map[7:6] == '0)));
   a_update_banks: assert property (@(posedge clk) rst !== 1'b0 || !(flit_valid && flit_updates[21]) || (flit_updates[0] && (flit_updates[2:1] != flit_updates[23:22])));

@@ -102,6 +102,10 @@ module lls_tx_link_tb;
   int           window_sequenced = 0;
   int           refused_writes = 0;
   int           disabled_cycles = 0;
+  int           run_low_cycles = 0;
+  int           session_takes = 0;
+  int           body_of_seq [1024];
+  int           left_in_replay = 0;
   bit           rst_q = 1'b1;
 
   function automatic void fail(input string text);
@@ -131,6 +135,18 @@ module lls_tx_link_tb;
       flit_valid <= 1'b0;
     end else begin
       int body;
+
+      // Record which body each sequence number carries in this session
+      if (link_restart) begin
+        session_takes = 0;
+        foreach (body_of_seq[s])
+          body_of_seq[s] = -1;
+      end
+      if (flit_valid && flit_ready) begin
+        body_of_seq[session_takes % 1024] = next_body;
+        session_takes++;
+      end
+
       body = (flit_valid && flit_ready) ? next_body + 1 : next_body;
       next_body = body;
       flit_valid <= sending != 0;
@@ -153,6 +169,20 @@ module lls_tx_link_tb;
     if (rst && rst_q && fifo_wr_valid)
       fail("FIFO write during reset");
     rst_q = rst;
+
+    // Check that no flit of an ended session is written
+    run_low_cycles = link_run ? 0 : run_low_cycles + 1;
+    if (fifo_wr_valid && fifo_wr_flit[1:0] != TYPE_INIT && run_low_cycles > 1)
+      fail("control or sequenced flit written out of run");
+    if (fifo_wr_valid && fifo_wr_flit[1:0] == TYPE_SEQUENCED) begin
+      int body;
+      body = body_of_seq[fifo_wr_flit[11:2]];
+      if (body < 0 || fifo_wr_flit[607:96] != body_slots(body))
+        fail($sformatf("sequenced flit %0d written, but not taken in this session", fifo_wr_flit[11:2]));
+    end
+    if (fifo_wr_valid && fifo_wr_flit[1:0] == TYPE_CONTROL && 10'(session_takes - int'(fifo_wr_flit[11:2])) > 10'd4)
+      fail($sformatf("control flit with sequence %0d written after %0d takes in this session", fifo_wr_flit[11:2], session_takes));
+
     phy_phase += PHY_STEP;
     if (phy_phase >= 1000) begin
       phy_phase -= 1000;
@@ -275,13 +305,32 @@ module lls_tx_link_tb;
     assign adv_limit[8*v +: 8] = 8'(v * 3 + 1);
   end
 
-  // Stop the source, empty the channel and start the link again
+  // Empty the channel and enter run as the receive link does
+  // Run rises together with the one-cycle link_restart pulse.
+  task automatic enter_run();
+    fifo.delete();
+    channel.delete();
+    channel_time.delete();
+    ack_time.delete();
+    ack_event.delete();
+    remote_expected = '0;
+    remote_nak_pending = 1'b0;
+    nak_request <= 1'b0;
+    delivered = next_body;
+    link_run <= 1'b1;
+    link_restart <= 1'b1;
+    @(posedge clk);
+    link_restart <= 1'b0;
+    blackout = 0;
+  endtask
+
+  // Stop the source and start the link again
   task automatic restart_link(input bit with_reset);
     sending = 0;
     repeat (10) @(posedge clk);
     blackout = 1;
+    link_run <= 1'b0;
     if (with_reset) begin
-      link_run <= 1'b0;
       init_seen <= 1'b0;
       rst <= 1'b1;
       repeat (5) @(posedge clk);
@@ -292,22 +341,29 @@ module lls_tx_link_tb;
       repeat (50) @(posedge clk);
       init_seen <= 1'b1;
       repeat (50) @(posedge clk);
-      link_run <= 1'b1;
+    end else begin
+      @(posedge clk);
     end
-    fifo.delete();
-    channel.delete();
-    channel_time.delete();
-    ack_time.delete();
-    ack_event.delete();
-    remote_expected = '0;
-    remote_nak_pending = 1'b0;
-    nak_request <= 1'b0;
-    delivered = next_body;
-    link_restart <= 1'b1;
-    @(posedge clk);
-    link_restart <= 1'b0;
-    blackout = 0;
+    enter_run();
     sending = 1;
+  endtask
+
+  // Leave run for a few cycles with the source still valid
+  // Wait for a replay first, so that replay reads are in flight as well.
+  task automatic leave_run(input int gap);
+    int waited;
+    waited = 0;
+    while (!replay_active && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat ($urandom_range(3)) @(posedge clk);
+    if (replay_active)
+      left_in_replay++;
+    blackout = 1;
+    link_run <= 1'b0;
+    repeat (gap) @(posedge clk);
+    enter_run();
   endtask
 
   initial begin
@@ -316,6 +372,8 @@ module lls_tx_link_tb;
     link_run = 1'b0;
     link_restart = 1'b0;
     init_seen = 1'b0;
+    foreach (body_of_seq[s])
+      body_of_seq[s] = -1;
     rx_expected_seq = 10'd0;
     nak_request = 1'b0;
     ack_valid = 1'b0;
@@ -377,6 +435,16 @@ module lls_tx_link_tb;
     $display("tx_link_tb: reset in mid-traffic");
     restart_link(1'b1);
     repeat (1500) @(posedge clk);
+
+    // Leave run and enter it again after 1 to 6 cycles
+    $display("tx_link_tb: link leaves run in mid-traffic");
+    for (int gap = 1; gap <= 6; gap++) begin
+      leave_run(gap);
+      repeat (800) @(posedge clk);
+    end
+    $display("tx_link_tb: left run 6 times, %0d of them during a replay", left_in_replay);
+    if (left_in_replay == 0)
+      fail("the link never left run during a replay");
 
     // Blackout longer than the timeout
     $display("tx_link_tb: channel blackout");
