@@ -361,8 +361,9 @@ module lls_rx_buffer #(
 
   always_ff @(posedge clk) begin
     read1_vc_q <= read_vc;
+    // Take the injected VC from the entry, which stored it with the message
     if (read1_valid_q) begin
-      read2_vc_q <= read1_vc_q;
+      read2_vc_q <= read_word[578:576];
       read2_msg_q <= read_word[575:0];
     end
     if (read2_valid_q) begin
