@@ -48,9 +48,14 @@ set_design_rules -same_polarity
 
 read_rtl -top $top -define LLS_NUM_VC=$num_vc {*}$::env(SYNTH_RTL)
 
+# Keep the hand-built clock muxes
+foreach clock {ring phy_tx phy_rx reg} {
+    set_dont_touch [list u_clk_${clock}_mux.u_mux u_clk_${clock}_mux.u_select_inv]
+}
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+synthesize -effort medium -stages $::env(SYNTH_REPORTS)/stages
 write_netlist $::env(SYNTH_NETLIST)
 
 # Reports
