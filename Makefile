@@ -6,10 +6,14 @@ OUT = build/signoff
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/scan.mk
+include tools/eqcheck.mk
+include scripts/check.mk
+include flow/checks.mk
 
-.PHONY: all ci lock bench early check-floorplan model signoff clean
+.PHONY: all ci lock bench early model signoff clean
 
-all: place
+all: finish
 
 # Sign-off groups that need only the sources
 lock:
@@ -29,6 +33,8 @@ model:
 # Continuous integration
 ci:
 	$(MAKE) unit
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
 	$(MAKE) bench
 	$(MAKE) place-def
 	$(MAKE) check-floorplan

@@ -14,8 +14,13 @@ set ::bands(replay_width) [expr {5 * (2 * 16.72 + 6.0)}]
 set ::bands(stage2_width) 30.0
 set ::bands(buffer_width) [expr {5 * 8.36 + 2 * 6.0}]
 set ::bands(middle_height) 84.0
+set ::bands(pool_width) [expr {4 * 8.36 + 2 * 6.0}]
 set ::bands(fifo_width) [expr {10 * 8.36 + 5 * 6.0}]
 set ::bands(fifo_height) 28.0
+
+# Macros snap to the 48 nm M4 track grid, which can lift the FIFO row past
+# the top of the core, so the row is set one track lower.
+set ::bands(track) 0.048
 
 # Derive the band edges from the core
 proc core_box {} {
@@ -33,7 +38,9 @@ proc band_edges {} {
     dict set edges replay_x1 [expr {$x0 + $::bands(replay_x) + $::bands(replay_width)}]
     dict set edges buffer_x0 [expr {[dict get $edges replay_x1] + $::bands(stage2_width)}]
     dict set edges buffer_x1 [expr {[dict get $edges buffer_x0] + $::bands(buffer_width)}]
-    dict set edges fifo_y0 [expr {$y1 - $::bands(fifo_height)}]
+    dict set edges pool_x1 [expr {$x1 - 2.0}]
+    dict set edges pool_x0 [expr {[dict get $edges pool_x1] - $::bands(pool_width)}]
+    dict set edges fifo_y0 [expr {$y1 - $::bands(fifo_height) - $::bands(track)}]
     dict set edges tx_fifo_x0 [expr {$x0 + ($width / 2 - $::bands(fifo_width)) / 2}]
     dict set edges rx_fifo_x0 [expr {$x0 + $width / 2 + ($width / 2 - $::bands(fifo_width)) / 2}]
     dict set edges tx_fifo_x1 [expr {[dict get $edges tx_fifo_x0] + $::bands(fifo_width)}]

@@ -18,7 +18,11 @@ export LLS_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 MACROS = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
-export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+# The 128x64 register file is read from a run-time copy of its abstract,
+# whose supply bars stop short of the pin edge.
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	$(WORK_HOME)/platform/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -35,7 +39,7 @@ export DONT_USE_CELLS
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.556
 export CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/die.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/pins.tcl
 export IO_PLACER_H = M4
@@ -58,12 +62,24 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/place_repair.tcl
 export SCAN_CHAINS = 24
 export SCAN_CHAIN_MAX = 1000
+
+# Clock tree
+# Repair after the tree runs in the hook, after the constraints are read
+# again against the built tree.
+export PRE_CTS_TCL = $(FLOW_ROOT)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report_setup.tcl

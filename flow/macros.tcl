@@ -21,6 +21,20 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
+# Find every macro of a memory, in column order
+proc find_columns {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "${pattern}(\\d+)\\.u_macro\$" [$inst getName] -> column]} {
+            lappend found [list $column $inst]
+        }
+    }
+    if {[llength $found] == 0} {
+        utl::error FLW 4 "no macro matches $pattern"
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
 # Place a row of macros in facing pairs and block their pin channels
 proc place_row {insts x y channel} {
     set block [ord::get_db_block]
@@ -53,29 +67,22 @@ for {set column 0} {$column < 5} {incr column} {
 }
 place_row $replay [dict get $edges replay_x0] [dict get $edges middle_y0] $channel
 
-# Receive buffer: two rows of five beyond the stage-2 channel
+# Receive buffer: two rows beyond the stage-2 channel
+# Synthesis drops a column whose read data is never used, so the rows take
+# whatever columns are left, the lower row first.
 set middle_y [dict get $edges middle_y0]
-foreach {first y} [list 0 $middle_y 5 [expr {$middle_y + 33.6}]] {
-    set row {}
-    for {set column $first} {$column < $first + 5} {incr column} {
-        lappend row [find_macro "*u_rx_buffer.u_mem_c${column}.u_macro"]
-    }
-    place_row $row [dict get $edges buffer_x0] $y $channel
-}
+set columns [find_columns {u_rx_buffer\.u_mem_c}]
+set split [expr {([llength $columns] + 1) / 2}]
+place_row [lrange $columns 0 [expr {$split - 1}]] [dict get $edges buffer_x0] $middle_y $channel
+place_row [lrange $columns $split end] [dict get $edges buffer_x0] [expr {$middle_y + 33.6}] $channel
 
 # PHY FIFOs along the north edge, each centred in its half
 foreach fifo {u_tx_fifo u_rx_fifo} half {0 1} {
-    set row {}
-    for {set column 0} {$column < 10} {incr column} {
-        lappend row [find_macro "*${fifo}.u_mem_c${column}.u_macro"]
-    }
     set x [dict get $edges [expr {$half ? "rx_fifo_x0" : "tx_fifo_x0"}]]
-    place_row $row $x [dict get $edges fifo_y0] $channel
+    place_row [find_columns "${fifo}\\.u_mem_c"] $x [dict get $edges fifo_y0] $channel
 }
 
-# Credit pools on the south edge, below the receive buffer
-set pools {}
-for {set bank 0} {$bank < 4} {incr bank} {
-    lappend pools [find_macro "*u_credit_pool.u_bank_${bank}.u_macro"]
-}
-place_row $pools [dict get $edges buffer_x0] [dict get $edges core_y0] $channel
+# Credit pools in the south-east corner
+# They stand east of the receive buffer, so that the inject port below the
+# buffer reaches the south edge without passing between macros.
+place_row [find_columns {u_credit_pool\.u_bank_}] [dict get $edges pool_x0] [dict get $edges core_y0] $channel

@@ -19,8 +19,10 @@ pins_on top $core_x0 $middle_x {phy_tx_valid phy_tx_flit* rst_phy_tx_n}
 pins_on top $middle_x $core_x1 {phy_rx_valid phy_rx_flit* rst_phy_rx_n}
 
 # South: ring ports, eject and updates west, inject and credit returns east
+# The credit pools stand on the south edge, so no pin is put below them.
 pins_on bottom $core_x0 [expr {$middle_x - 4}] {ring_ej_* ring_upd_*}
-pins_on bottom [expr {$middle_x + 4}] $core_x1 {ring_inj_* ring_crd_*}
+pins_on bottom [expr {$middle_x + 4}] [expr {$pool_x0 - 30}] {ring_inj_*}
+pins_on bottom [expr {$pool_x0 - 28}] [expr {$pool_x0 - 2}] {ring_crd_*}
 pins_on bottom [expr {$middle_x - 4}] [expr {$middle_x + 4}] {rst_ring_n}
 
 # West: pass-through in, register port and scan controls
@@ -39,7 +41,9 @@ set clock_pins [list \
     clk_scan M5 [expr {$middle_x + 1.0}] 0 \
     clk_phy_tx M5 [expr {($tx_fifo_x0 + $tx_fifo_x1) / 2}] $die_y1 \
     clk_phy_rx M5 [expr {($rx_fifo_x0 + $rx_fifo_x1) / 2}] $die_y1]
+# Leave the pin size to the layer's own minimum and move the pin onto a
+# track at the die edge, or the router reports width and off-track faults.
 foreach {name layer x y} $clock_pins {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.048 0.4}
-    puts [format "pins: %-10s fixed at %.2f %.2f on %s" $name $x $y $layer]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    puts [format "pins: %-10s fixed near %.2f %.2f on %s" $name $x $y $layer]
 }

@@ -35,8 +35,25 @@ while {[tcl::mathop::+ {*}[dict values $shares]] < $chain_count} {
     }
     dict incr shares $longest
 }
-if {[tcl::mathop::+ {*}[dict values $shares]] > $chain_count} {
-    utl::error FLW 21 "the flops need more than $chain_count chains of $chain_max"
+
+# Trim the largest domain when the chains run out
+# Its chains are filled to the limit and the flops left over stay unstitched,
+# so that placement can still be judged. The overflow is reported here and
+# fails the floorplan check.
+set overflow 0
+while {[tcl::mathop::+ {*}[dict values $shares]] > $chain_count} {
+    set largest ""
+    dict for {domain share} $shares {
+        if {$largest eq "" || $share > [dict get $shares $largest]} { set largest $domain }
+    }
+    dict incr shares $largest -1
+}
+dict for {domain share} $shares {
+    set excess [expr {[llength [dict get $domains $domain]] - $share * $chain_max}]
+    if {$excess > 0} {
+        utl::warn FLW 21 "$domain needs [expr {$share + ($excess + $chain_max - 1) / $chain_max}] chains of $chain_max but gets $share, so $excess flops stay unstitched"
+        incr overflow $excess
+    }
 }
 
 # Order each domain in a serpentine of 5 um strips, south to north
@@ -49,6 +66,23 @@ proc serpentine {flops} {
         lappend keyed [list $strip $along $inst]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Keep the flops of each clock gate together
+# A gated branch of the tree ends tens of ps apart from the free one, and
+# every step of a chain between the two needs hold buffers. Each gate's flops
+# are therefore chained as one run, the runs ordered from south to north.
+proc gate_runs {flops} {
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set runs {}
+    dict for {net members} $groups {
+        set south [tcl::mathfunc::min {*}[lmap inst $members { lindex [$inst getLocation] 1 }]]
+        lappend runs [list $south [serpentine $members]]
+    }
+    concat {*}[lmap run [lsort -integer -index 0 $runs] { lindex $run 1 }]
 }
 
 # Move a synchronizer first stage away from the end of a chain
@@ -65,9 +99,9 @@ proc settle_tail {chain} {
 # Cut the chains
 set chains {}
 dict for {domain flops} $domains {
-    set ordered [serpentine $flops]
+    set ordered [gate_runs $flops]
     set share [dict get $shares $domain]
-    set total [llength $ordered]
+    set total [expr {min([llength $ordered], $share * $chain_max)}]
     for {set part 0} {$part < $share} {incr part} {
         set first [expr {$part * $total / $share}]
         set last [expr {($part + 1) * $total / $share - 1}]
@@ -128,4 +162,6 @@ foreach entry $chains {
     puts [format "scan: chain %2d %-10s %4d flops" $index $domain [llength $chain]]
     incr index
 }
+puts $report "unstitched $overflow"
 close $report
+puts "scan: $overflow flops left unstitched"

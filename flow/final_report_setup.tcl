@@ -1,0 +1,7 @@
+# Final report setup
+
+# Give M8 and M9 a resistance
+# The platform leaves both at zero, which stops the grid analysis of the
+# final report. The values are the extraction rules' own.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
