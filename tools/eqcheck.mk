@@ -3,7 +3,7 @@
 EQCHECK ?= eqcheck
 GATESYN ?= gatesyn
 LLS_NUM_VC ?= 4
-FLOW_WORK ?= /var/cache/sombor/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/sombor_lls/$(FLOW_VARIANT)
 SYNTH_DIR ?= $(FLOW_WORK)/synth/$(FLOW_VARIANT)

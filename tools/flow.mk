@@ -5,7 +5,7 @@
 # databases under FLOW_WORK, so a call redoes only what changed.
 
 LLS_NUM_VC ?= 4
-FLOW_WORK ?= /var/cache/sombor/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 SYNTH_RTL ?= $(filter-out rtl/models/%,$(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/sombor_lls_flow.sdc
@@ -17,6 +17,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sombor_lls/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sombor_lls/$(FLOW_VARIANT)
 SYNTH_DIR = $(FLOW_WORK)/synth/$(FLOW_VARIANT)
 SYNTH_NETLIST = $(SYNTH_DIR)/sombor_lls.v
+REGFILE_LEF = $(FLOW_WORK)/platform/fakeregfile_128x64.lef
 
 # The stock Makefile reruns synthesis on every call unless its two outputs
 # are marked old with -o (full paths).
@@ -27,9 +28,19 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route flow-clean
+.PHONY: synth floorplan place cts route finish flow-clean
 
-synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(REGFILE_LEF)
+
+# Run-time copy of the 128x64 register file's abstract
+# The kit's copy runs its M4 supply bars to 48 nm from the pin edge, past
+# its own M4 obstruction, and the router then leaves spacing faults and
+# shorts at the pins beside the bars. The copy starts the bars 96 nm in, as
+# the 64x64 register file does.
+$(REGFILE_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	sed 's/RECT 0\.048 \([0-9.]*\) 8\.312 /RECT 0.096 \1 8.264 /' $< > $@
+	@echo "platform: $$(grep -c 'RECT 0.096 .* 8.264' $@) supply bars moved in $@"
 
 $(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR) $(FLOW_LOGS)
@@ -59,11 +70,33 @@ cts: synth
 route: synth
 	$(ORFS) route
 
+finish: synth
+	$(ORFS) finish
+
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(SYNTH_DIR) \
 	  $(FLOW_WORK)/objects/asap7/sombor_lls/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/reports/asap7/sombor_lls/$(FLOW_VARIANT)
 
-.PHONY: place-timing
+.PHONY: place-timing place-def route-timing
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+route-timing: finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_timing.tcl RUN_LOG_NAME_STEM=6_route_timing
+
+# Placed DEF for the floorplan check and the early sign-off
+# The other tools cannot read laypnr's database, so the layout is handed on
+# as DEF.
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+place-def: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_def.tcl RUN_LOG_NAME_STEM=3_place_def
+
+# The stock Makefile does not see changes of the layout scripts, so their
+# stages are removed first.
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(REGFILE_LEF) $(wildcard flow/*.tcl) flow/config.mk
+	rm -f $(FLOW_RESULTS)/2_*.odb $(FLOW_RESULTS)/3_*.odb
+	$(ORFS) place

@@ -1,7 +1,7 @@
 # Scan shift simulation of the final netlist
 
 POPPY ?= poppy
-FLOW_WORK ?= /var/cache/sombor/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS ?= $(FLOW_WORK)/results/asap7/sombor_lls/$(FLOW_VARIANT)
 
