@@ -24,3 +24,31 @@ check-floorplan-bad:
 	grep -q "crosses clk_phy_tx clk_ring" $(FLOW_WORK)/floorplan_bad.log || { echo "check: the mixed chain was not found"; exit 1; }; \
 	grep -q "ends on the synchronizer stage" $(FLOW_WORK)/floorplan_bad.log || { echo "check: the synchronizer at a chain end was not found"; exit 1; }; \
 	echo "check: the bad case failed as expected"
+
+# Routed design gate
+# Each mode at each corner in a session of its own. A miss passes only where
+# signoff/pending lists it under the sign-off check that judges it.
+ROUTE_GATE = LAYOUT=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef \
+	DRC_REPORT=$(FLOW_WORK)/reports/asap7/sombor_lls/$(FLOW_VARIANT)/5_route_drc.rpt \
+	PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: route-gate route-gate-bad
+
+route-gate: $(FLOW_RESULTS)/6_final.def
+	$(ROUTE_GATE) MODE=func CORNERS=slow $(OPENROAD) -no_init -exit scripts/route_gate.tcl
+	$(ROUTE_GATE) MODE=func CORNERS=fast $(OPENROAD) -no_init -exit scripts/route_gate.tcl
+	$(ROUTE_GATE) MODE=shift CORNERS=slow $(OPENROAD) -no_init -exit scripts/route_gate.tcl
+	$(ROUTE_GATE) MODE=shift CORNERS=fast $(OPENROAD) -no_init -exit scripts/route_gate.tcl
+
+# The bad case: one router marker and the ring clock at half its period,
+# with an empty pending list, must fail on both.
+route-gate-bad: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(CHECK_LOGS)
+	@echo "gate: running on a bad case, which must fail"
+	@$(ROUTE_GATE) MODE=func CORNERS=slow DRC_REPORT=tests/cases/route_drc_bad.rpt PENDING=/dev/null \
+	  EXTRA_SDC=tests/cases/period_cut.sdc $(OPENROAD) -no_init -exit scripts/route_gate.tcl \
+	  > $(CHECK_LOGS)/route_gate_bad.log 2>&1; status=$$?; grep '^gate:' $(CHECK_LOGS)/route_gate_bad.log; \
+	if [ $$status -eq 0 ]; then echo "gate: the bad case passed"; exit 1; fi; \
+	grep -q '^gate: FAIL drc:' $(CHECK_LOGS)/route_gate_bad.log || { echo "gate: the marker was not found"; exit 1; }; \
+	grep -q '^gate: FAIL setup:' $(CHECK_LOGS)/route_gate_bad.log || { echo "gate: the cut period was not found"; exit 1; }; \
+	echo "gate: the bad case failed as expected"
