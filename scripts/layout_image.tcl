@@ -7,10 +7,15 @@ foreach lef [glob $platform/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} { read_lef $platform/$macro.lef }
 read_def $::env(DEF)
 
-# Draw without the power grid
-# The grid covers the whole core on M5 to M9 and would hide the placement.
-save_image -resolution 0.25 \
+# Draw the cells and macros without wires, at RESOLUTION um a pixel
+# The grid covers the whole core on M5 to M9, and the signal wires cover the
+# cells, so both would hide the placement.
+save_image -resolution $::env(RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {Nets/Reset false} \
+    -display_option {{Nets/Tie off} false} \
     $::env(IMAGE)
 puts "image: wrote $::env(IMAGE)"
