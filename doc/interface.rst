@@ -352,7 +352,10 @@ may start once ``reg_ack`` is 0. An access takes about 10 ``clk_reg`` cycles.
      - 128 / ``NUM_VC``
      - bits 7:0, receive entries of VC v
 
-Addresses without a register read as 0, and writes to them are ignored. A
+Addresses without a register read as 0, and writes to them are ignored.
+Bits above a register's width read as 0 and are ignored on a write; no
+register is wider than 16 bits, so ``reg_wdata`` bits 31:16 are never
+used. A
 write to ``TX_FIFO_LIMIT`` outside 1 to 8, or to ``REPLAY_TIMEOUT`` of 0, is
 ignored. A write to ``RX_REGION_SIZE`` is ignored unless ``link_enable`` is 0
 and the receive buffer is empty, or if it would make the sizes add up to more

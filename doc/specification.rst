@@ -692,3 +692,123 @@ The assumed PHY and channel latency is 20 ns each way. A link-credit round
 trip is then about 40 ns of channel plus about 60 ns of pipeline and FIFO
 latency on the two sides. The 128 receive entries cover it at one message a
 flit, 128 flits or 128 ns at 1 GHz.
+
+Size
+----
+
+``NUM_VC`` is 4. The first synthesis of the whole design at each setting
+from 3 to 8 gave 90,000 to 94,500 cells before scan, clock trees and repair,
+far above the 80,000 placed cells aimed at, and fewest registers at 4 (the
+runs record of the trial synthesis gives the table). The VC count moves the
+size little, because each VC costs a 576-bit staging entry while fewer VCs
+need the second eject entry of each VC. Four VCs therefore come nearest the
+aim with no function cut. After the receive pipeline was cut down, synthesis
+gives 70,700 cells (19,900 registers); scan, the clock trees, hold and setup
+repair and the port buffers bring the routed design to about 96,000 cells
+without fill and taps.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Figures are from the core's lower-left
+corner.
+
+- The core is 340.2 um by 195.5 um inside a 1.08 um margin, so the die is
+  342.4 um by 197.6 um (67,660 um2). Its size is the smallest at which every
+  band below fits; the standard cells then fill about 54% of the core.
+- The ring ports stand on the south edge: eject and pool updates west of the
+  middle, inject east of it, and the credit returns just west of the credit
+  pools. ``clk_ring`` and ``clk_scan`` stand at the middle of the south edge.
+- The PHY ports stand on the north edge, transmit in the west half and
+  receive in the east half, each over its FIFO row of ten register files;
+  each PHY clock stands over the middle of its FIFO row.
+- The pass-through enters on the west edge and leaves on the east edge,
+  between the heights of the middle macro band; its three stages are placed
+  by script near the west edge, in the 30 um channel between the replay
+  buffer and the receive buffer, and near the east edge.
+- The middle band, 50 um above the south edge, holds the replay buffer (ten
+  256x128 memories in five facing pairs) from 24 um in, then the stage-2
+  channel, then the receive buffer (ten 128x64 register files in two rows
+  of five facing pairs). The 50 um south band below them keeps every row
+  taller than 14 um, below which rows get no taps, and holds the packer, the
+  eject port and the receive-side logic near their ports.
+- The four credit-pool banks stand in the south-east corner, east of the
+  receive buffer, so that the inject port below the buffer reaches the south
+  edge without passing between macros; no pin stands below them.
+- Every macro is in R0 or MY with its pins facing its logic, with 6 um pin
+  channels between facing pairs, blocked to standard cells.
+- Signals use M2 to M7; clock nets use M5 and above for their trunks.
+
+Power grid
+----------
+
+VDD and VSS run on M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 straps
+every 10.8 um, and M8 and M9 straps every 25 um. The block's supply pins are
+its M9 straps. The macros' M4 supply bars are joined by M5 straps of their
+own to the M6 straps. The cut pitch of the vias above M6 is set to the
+design rules' spacing.
+
+The static IR drop is judged with the package's bumps assumed every 50 um in
+each direction for each rail, each a 16 um pad over an M9 strap of its rail.
+That is an assumption for the package owner to confirm (integration notes).
+
+Clock trees
+-----------
+
+Each clock has its own tree from its port; the clock muxes of the shift mode
+are built by hand ahead of the trees and kept as built. The memory clock pins
+are held off the tree while it is built and are then each driven from a copy
+of the leaf buffer of the nearest register of their clock, so that they take
+the latency of the registers around them. The planned clock schedule (the
+clock schedule document) then moves the memory groups and the credit-pool
+loop registers by their planned offsets, and the constraints are read again
+against the built tree before setup and hold repair.
+
+Targets: insertion delay at most 380 ps and skew at most 60 ps among the
+unscheduled registers of each clock at the slow corner; each scheduled group
+within 150 ps of its clock's mean and achieved within 30 ps of plan;
+hold buffers under 7% of standard-cell area at the fast corner; SLVT cells at
+most 32%.
+
+Verification plan
+-----------------
+
+The self-checking testbench, written from this specification and the
+interface description, runs twelve runs under a watchdog each:
+
+- ``workload``: the sustained workload, 75% line messages over every VC with
+  acknowledgments inside the replay window; it prints the transmit and
+  receive flit figures and gives the activity for power.
+- ``retries``: corrupted flits, lost sequenced and control flits, NAK and
+  timeout, with recovery checked by the scoreboard.
+- ``resets`` (three seeds) and ``reset_sweep``: each reset alone in
+  mid-traffic at its minimum length, and all together, from a random start
+  state, with an access in the first cycle after each reset ends, and a
+  sweep of the reset over each cycle of a transfer between clocks.
+- ``registers``: every register, and a remote that ignores the message
+  start rate until the receive FIFO overflows, seen in the error counts.
+- ``pools``: a credit-pool update and a return of one agent racing at each
+  offset, saturation, and one bank serving every agent.
+- ``vc_hold``: one VC's link credits held at a limit, so that every bit of
+  the limit is compared.
+- ``stale_credit``: ``link_enable`` cleared and set again within a round
+  trip in mid-traffic, and the first limit after the re-initialization.
+- ``header_replay``: header-only flits replayed back to back.
+- ``link_restart``: the link leaving run and starting again, every flit of
+  the old session dropped.
+
+The design review table names the run that covers each finding.
+
+A project test repeats the workload with three VCs and near the ring port's
+limit of 2.84 slots a message. Unit tests cover the CRC, the synchronizers,
+the FIFO and the memory wrappers; a four-state simulation checks that no
+control output is unknown after reset; a scan shift simulation checks every
+chain of the final netlist; an equivalence proof compares the final netlist
+with the RTL. Mutants and coverage run through the sign-off command.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names. From then on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message.
