@@ -20,16 +20,25 @@ out, and adds it to the hold margin of the group's inputs.
 
 Every path already has setup slack at placement, so the schedule is set for
 hold. The memories' inputs need about 50 ps of hold at every corner, and on
-the 6,200 memory input pins that hold is the largest use of hold buffers. A
-memory group is therefore clocked early by 60 ps, the hold time plus the hold
-uncertainty, or by less where that would leave under 60 ps of setup slack into
-it, which the wires of routing need. The offset is rounded down to 5 ps and
-always lies within 150 ps of the mean. The loop registers of the credit pool
-time against their own banks and against the update path in both directions,
-with about 75 ps on each side, so they stay at the mean. A first schedule
-that balanced setup alone clocked the memories 60 to 150 ps late and took the
-hold buffers from 6.5% to 10% of cell area, against the 7% budget. You can
-repeat the slack figures with ``scripts/schedule_slack.tcl`` on the placed DEF.
+the 6,200 memory input pins that hold is the largest use of hold buffers.
+Clocking the memories early would save hold buffers, but this tree offers no
+early point near a memory: a memory clock pin can only be moved earlier by
+hanging it from a net higher up the tree, which loads that net and delays
+every unscheduled register below it. The routed runs that did so (the runs
+table) clocked the memories 20 to 60 ps early and took the hold buffers from
+7.1% to 3.6% of cell area, but raised the skew of the ring clock at its
+unscheduled registers from 51 ps to between 89 and 127 ps, against the
+60 ps target, and one of them pushed its insertion delay past 380 ps. A
+first schedule that balanced setup alone clocked the memories 60 to 150 ps
+late and took the hold buffers to 10%.
+
+Each group is therefore planned at its clock's mean arrival (offset 0): the
+memory clock pins are driven from copies of the leaf buffers of the
+registers around them, and the credit-pool loop registers, which time
+against their own banks and against the update path in both directions with
+about 75 ps on each side, stay on the tree as built. A net is moved only
+where its pins miss the plan by more than 20 ps. You can repeat the slack
+figures with ``scripts/schedule_slack.tcl`` on the placed DEF.
 
 Groups
 ------
@@ -52,45 +61,45 @@ the paths into and out of the group (in / out), before the offset and with it.
    * - replay
      - ``clk_ring``
      - ``u_tx_link.u_replay.u_ram_r*_c*.u_macro``
-     - -60
+     - 0
      - 149 / 266
-     - 89 / 326
+     - 149 / 266
    * - rx_buffer
      - ``clk_ring``
      - ``u_rx_buffer.u_mem_c*.u_macro``
-     - -30
+     - 0
      - 90 / 294
-     - 60 / 324
+     - 90 / 294
    * - tx_fifo_write
      - ``clk_ring``
      - ``u_tx_fifo.u_mem_c*.u_macro``
-     - -60
+     - 0
      - 180 / none
-     - 120 / none
+     - 180 / none
    * - tx_fifo_read
      - ``clk_phy_tx``
      - ``u_tx_fifo.u_mem_c*.u_macro``
-     - -60
+     - 0
      - 350 / 684
-     - 290 / 744
+     - 350 / 684
    * - rx_fifo_write
      - ``clk_phy_rx``
      - ``u_rx_fifo.u_mem_c*.u_macro``
-     - -60
+     - 0
      - 442 / none
-     - 382 / none
+     - 442 / none
    * - rx_fifo_read
      - ``clk_ring``
      - ``u_rx_fifo.u_mem_c*.u_macro``
-     - -60
+     - 0
      - 125 / 330
-     - 65 / 390
+     - 125 / 330
    * - credit_banks
      - ``clk_ring``
      - ``u_credit_pool.u_bank_*.u_macro``
-     - -15
+     - 0
      - 75 / 340
-     - 60 / 355
+     - 75 / 340
    * - credit_loop
      - ``clk_ring``
      - ``u_credit_pool.s1_* u_credit_pool.s2_* u_credit_pool.wr_*``

@@ -6,7 +6,11 @@ set schedule_table $schedule_root/doc/clock_schedule.rst
 if {[info exists ::env(CLOCK_SCHEDULE)]} { set schedule_table $::env(CLOCK_SCHEDULE) }
 set schedule_groups [read_clock_schedule $schedule_table]
 set delay_cell BUFx4_ASAP7_75t_SL
-set tolerance 10.0
+# A leaf net is moved only when its pins miss the target by more than this.
+# Moving a net up the tree loads the upper nets and delays the unscheduled
+# registers below them: routed runs that moved memory nets by 30 to 60 ps
+# took the skew of the ring clock from 51 ps to 89 to 127 ps.
+set tolerance 20.0
 set block [ord::get_db_block]
 
 # Arrival of a rising edge at the slow corner, midway between early and late

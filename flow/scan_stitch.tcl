@@ -119,8 +119,21 @@ proc drive_port {bterm net} {
         $input connect $net
         return
     }
+    # No port buffer is left where synthesis tied the output low, so the
+    # port gets one of its own, placed at the chain's last flop; the flop's
+    # output net also feeds its logic, and every port needs a buffer.
+    set block [ord::get_db_block]
+    set source [net_driver $net]
+    set base [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${base}_buffer"]
+    lassign [[$source getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "${base}_port"]
+    [$buffer findITerm Y] connect $port_net
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $port_net
     if {$driver ne "NULL" && [string match *dbITerm* $driver] && [llength [$old getITerms]] == 1} {
         odb::dbInst_destroy [$driver getInst]
     }

@@ -1,0 +1,91 @@
+Layout runs
+===========
+
+Each row is one run of the flow at full size. Timing is the flow's own
+reading of the extracted design (``make route-timing``) or, at placement,
+of the placed design with estimated wires; "hold" is the worst hold slack at
+the fast corner over all clocks. Tree figures are those of the layout checks
+(``make check-layout``) at the slow corner among unscheduled registers of
+``clk_ring``. Hold buffers are a share of standard-cell area. GR overflow is
+the global router's count of edges over their adjusted capacity after its
+extra passes; in every run below each such edge still had free tracks, and
+no edge was short of real tracks.
+
+Runs R2 to R4 were made before the runs of this record's later rows, from
+the same flow with the earlier scripts named in their records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Cells
+     - ``clk_ring`` setup WNS (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Skew / insertion (ps)
+     - GR overflow / DRC
+     - Decided
+   * - R1
+     - synthesis, 3 to 8 VCs
+     - 90,100 to 94,500
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``NUM_VC`` = 4 (``01_trial_synthesis.rst``)
+   * - R2
+     - placement, RTL ``763f809``
+     - 84,487
+     - +26.6
+     - 
+     - 
+     - 
+     - none at the estimate
+     - placed timing met on every clock; the floorplan stands
+   * - R3
+     - routed, no schedule
+     - 
+     - 
+     - 
+     - 6.50%
+     - 51 / 294
+     - 
+     - the tree as built meets its targets
+   * - R4
+     - routed, setup-balancing schedule
+     - 
+     - 
+     - 
+     - 9.96%
+     - 
+     - 
+     - a schedule that clocks memories late costs hold buffers
+   * - R5
+     - routed, memories scheduled early (``618d930``)
+     - 95,595
+     - +17.4
+     - +8.5
+     - 7.12%
+     - 89 / 318
+     - 262 / 0
+     - first whole sign-off (``05_first_signoff.rst``)
+   * - R6
+     - routed, bounded tree skew, nets hung one level higher
+     - 88,886
+     - +43.4
+     - +4.0
+     - 3.57%
+     - 105 / 413
+     - 206 / 0
+     - early memories save hold buffers but widen the tree (``06_schedule.rst``)
+   * - R7
+     - routed, stock tree, nets hung one level higher, wide M8 and M9
+     - 108,208
+     - -7.8
+     - -70.2
+     - 13.24%
+     - 127 / 847
+     - 291 / 0
+     - hanging nets high on a shallow tree breaks it (``06_schedule.rst``)
