@@ -100,3 +100,27 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(REGFILE_LEF) $(wildcard flow/*.tcl) flow/config.mk
 	rm -f $(FLOW_RESULTS)/2_*.odb $(FLOW_RESULTS)/3_*.odb
 	$(ORFS) place
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes slow delays. The fast session reads
+# a copy of the final constraints whose port drivers name the fast library. The views and the
+# final GDS, netlist, parasitics and constraints are gathered in HANDOFF.
+HANDOFF ?= build/handoff
+
+.PHONY: handoff
+handoff: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	sed 's/_SS_nldm_/_FF_nldm_/g' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_fast.sdc
+	ln -sf 6_final.odb $(FLOW_RESULTS)/6_final_fast.odb
+	ln -sf 6_final.spef $(FLOW_RESULTS)/6_final_fast.spef
+	$(ORFS) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_final_fast
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/sombor_lls.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/sombor_lls.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/sombor_lls.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF)/sombor_lls_final.sdc
+	cp constraints/*.sdc $(HANDOFF)/
+	cp $(FLOW_RESULTS)/sombor_lls.lef $(HANDOFF)/sombor_lls.lef
+	cp $(FLOW_RESULTS)/sombor_lls_slow.lib $(FLOW_RESULTS)/sombor_lls_fast.lib $(HANDOFF)/
+	@ls -l $(HANDOFF)
