@@ -89,3 +89,12 @@ the same flow with the earlier scripts named in their records.
      - 127 / 847
      - 291 / 0
      - hanging nets high on a shallow tree breaks it (``06_schedule.rst``)
+   * - R8
+     - routed, every group at the mean, wide M8 and M9 (``b24c08f``)
+     - 95,413
+     - +13.9
+     - +6.2
+     - 7.18%
+     - 76 / 293
+     - 157 / 0
+     - the layout of record (``08_final.rst``)
