@@ -46,13 +46,19 @@ Power
 
 The block's grid runs to M9, with supply pins on M9. Static IR drop is judged
 with the die's supply landing on the block at bump sites every 50 um in each
-direction for each rail. This is an assumption for the package owner to
-confirm. The block's own share of the drop budget is stated with the sign-off
+direction for each rail, each a 16 um pad over an M9 strap of its rail:
+VDD bumps on the VDD straps at x = 9.68 um + 50k, VSS bumps on the VSS
+straps at x = 31.08 um + 50k, both at y = 25 um + 50k from the die's
+lower-left corner. This is an assumption for the package owner to confirm.
+Each rail has a 2 um M9 strap every 12.5 um. The memories' power in that
+analysis is the specification's figure (3 mW for a 256x128 memory, 1.5 mW
+for a register file). The block's own drop is stated with the sign-off
 figures in the README.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty timing models for the slow and
-fast corners, the final netlist, SPEF and the SDC of each mode into
-``build/views/``.
+``make handoff`` writes the GDS, the abstract LEF, Liberty timing models for
+the slow and fast corners (each written in a session of its own), the final
+netlist, SPEF, the flow's final SDC and the SDC of each mode into
+``build/handoff/``.
