@@ -32,8 +32,10 @@ Sign-off checks
 
 The whole run takes about 100 minutes at this size, 95 of them in the port
 audit of the timing checks, so R8 was judged in three ``--only`` runs. The
-port audit behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` ran
-in the first of them, with ``--record``. Excerpt::
+first of them, with ``--record``, wrote ``runs/signoff.csv`` and ran the
+port audit behind ``clocks``; ``sdc``, ``constrained`` and ``exceptions``
+were not run on R8 and pass on R5, whose constraints are the same.
+Excerpt::
 
     PASS  placement    4 of 4 items passed
     PASS  structure    7 of 7 items passed
@@ -43,6 +45,10 @@ in the first of them, with ``--record``. Excerpt::
             fail slew/shift/SS: 3 pins over; worst hold44256/Y 0.423 ns (at most 0.32), hold44258/Y 0.4139 ns (at most 0.32)
     PASS  slack        36 of 36 items passed
     PASS  power        6 of 6 items passed
+    FAIL  clocks       16 of 19 items passed
+            fail port_skew/func/SS/clk_ring: 0.045305 ns (at most 0.03545), u_passthru.stage3_q[73]$_DFF_P_/CLK at 0.2888, mean 0.2435; 21 of 2355 port registers over
+            fail port_skew/func/TT/clk_ring: 0.03887 ns (at most 0.03545), u_passthru.stage3_q[73]$_DFF_P_/CLK at 0.2214, mean 0.1825; 7 of 2355 port registers over
+            fail port_skew/func/FF/clk_ring: 0.037811 ns (at most 0.03545), u_passthru.stage3_q[73]$_DFF_P_/CLK at 0.187, mean 0.1492; 7 of 2355 port registers over
     PASS  routing      5 of 5 items passed
     PASS  ir           2 of 2 items passed
     PASS  lock         2 of 2 items passed
@@ -57,6 +63,7 @@ in the first of them, with ``--record``. Excerpt::
     PASS  lvs          7 of 7 items passed
     PASS  drc          3 of 3 items passed
 
+Power 171 mW at the workload, the memories at the specification's figure.
 IR drop: VDD 13.9 mV (1.98%), VSS 16.8 mV (2.41%), fed at 252 points a rail
 (28 bumps as 16 um pads). The bench, mutants and coverage are those of the
 whole run on R5, since the RTL is the same.
@@ -72,6 +79,7 @@ lie in the 14 rules that stock blocks break too and are not judged.
 Still open
 ----------
 
-``clocks`` (port skew), ``electrical`` (three slews), and the project's
+``clocks`` (port skew, 45.3 ps against 35.45 ps, down from 65 ps on R5),
+``electrical`` (three slews), and the project's
 ``clock_tree``, ``clock_schedule`` and ``hold_buffers`` targets, with their
 figures in ``signoff/pending``.
