@@ -91,3 +91,7 @@ min = 995
 [[goal]]
 figure = "bench_rx_flit_permille"
 min = 995
+
+[[goal]]
+figure = "die_area_um2"
+max = 67700
