@@ -50,3 +50,15 @@ check-layout-bad: $(FINAL_DEF) $(FINAL_SPEF)
 	$(call expect_failure,clock_tree,$(FINAL_TIMING) EXTRA_SDC=tests/cases/clock_late.sdc $(LAYOUT_CHECK) scripts/check_clock_tree.tcl)
 	$(call expect_failure,schedule,$(FINAL_TIMING) SCHEDULE=tests/cases/clock_schedule_bad.rst $(LAYOUT_CHECK) scripts/check_schedule.tcl)
 	@echo "check: every bad case failed as expected"
+
+# Clock latency at the tree step against the routed design
+# Both dumps are timed at the slow corner. The tree step's wires are priced
+# as the tree step prices them, the routed ones from the extracted SPEF.
+CORRELATION_SCHEDULED = u_tx_link.u_replay.u_ram,u_rx_buffer.u_mem,u_tx_fifo.u_mem,u_rx_fifo.u_mem,u_credit_pool.u_bank_,u_credit_pool.s1_,u_credit_pool.s2_,u_credit_pool.wr_
+
+.PHONY: clock-correlation
+clock-correlation: $(FLOW_RESULTS)/4_cts.def $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECK_LOGS)
+	LAYOUT=$(FLOW_RESULTS)/4_cts.def DUMP=$(CHECK_LOGS)/clock_tree_step.tsv $(LAYOUT_CHECK) scripts/clock_dump.tcl
+	$(FINAL_TIMING) DUMP=$(CHECK_LOGS)/clock_routed.tsv $(LAYOUT_CHECK) scripts/clock_dump.tcl
+	python3 scripts/clock_correlation.py clk_ring $(CHECK_LOGS)/clock_tree_step.tsv $(CHECK_LOGS)/clock_routed.tsv $(CORRELATION_SCHEDULED)

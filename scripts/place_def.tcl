@@ -1,6 +1,7 @@
-# Placed DEF
+# Stage DEF
 
+set stage [expr {[info exists ::env(DEF_STAGE)] ? $::env(DEF_STAGE) : "3_place"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-write_def $::env(RESULTS_DIR)/3_place.def
-puts "place: wrote $::env(RESULTS_DIR)/3_place.def"
+load_design $stage.odb $stage.sdc
+write_def $::env(RESULTS_DIR)/$stage.def
+puts "layout: wrote $::env(RESULTS_DIR)/$stage.def"
