@@ -95,6 +95,10 @@ place-def: $(PLACED_DEF)
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_def.tcl RUN_LOG_NAME_STEM=3_place_def
 
+# Tree-step DEF for the clock correlation
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
+	DEF_STAGE=4_cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_def.tcl RUN_LOG_NAME_STEM=4_cts_def
+
 # The stock Makefile does not see changes of the layout scripts, so their
 # stages are removed first.
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(REGFILE_LEF) $(wildcard flow/*.tcl) flow/config.mk
