@@ -31,47 +31,61 @@ lock:
 	$(SIGNOFF) lock
 
 bench: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/bench
+	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(OUT)/bench
 
 # Constraints and taps on the placed design
 early: place-def $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(OUT)/early
+	$(SIGNOFF) run $(CONFIG) -j 4 --early $(PLACED_DEF) --out $(OUT)/early
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C models
 
 # Continuous integration
-# The layout targets whose misses are listed in signoff/pending still run;
-# a miss fails only where the list does not name it.
-define listed_or_fail
-	@$(MAKE) --no-print-directory $(1) || \
-	  { grep -q '^$(2) ' signoff/pending && echo "ci: $(1) missed, listed in signoff/pending as $(2)"; } || \
-	  { echo "ci: $(1) failed and signoff/pending does not list $(2)"; exit 1; }
-endef
+# After the memory views, three branches run side by side: the simulations
+# and the bench, the early sign-off of the placed design, and the rest of
+# the flow with its checks. The early sign-off takes the longest, so it
+# starts as soon as placement ends. Each step writes its own log and its
+# time to build/ci/times. A layout check whose miss is listed in
+# signoff/pending still runs, and fails CI only where the list lacks it.
+CI_STEP = scripts/ci_step.sh
+
+.PHONY: ci ci-simulation ci-place ci-early ci-layout
 
 ci:
-	$(MAKE) unit
-	$(MAKE) xcheck
-	$(MAKE) xcheck-bad
-	$(MAKE) bench
-	$(MAKE) finish
-	$(MAKE) place-def
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) route-gate
-	$(MAKE) route-gate-bad
-	$(MAKE) eqcheck
-	$(MAKE) scan-shift
-	$(MAKE) scan-shift-bad
-	$(call listed_or_fail,check-utilization,utilization)
-	$(call listed_or_fail,check-clock-tree,clock_tree)
-	$(call listed_or_fail,check-schedule,clock_schedule)
-	$(call listed_or_fail,check-hold-buffers,hold_buffers)
-	$(call listed_or_fail,check-slvt,slvt)
-	$(MAKE) check-layout-bad
-	$(MAKE) early
+	@rm -rf build/ci
+	@$(CI_STEP) macro-views
+	@$(MAKE) --no-print-directory -j 3 ci-simulation ci-early ci-layout
+	@sort -k3 -n -r build/ci/times | awk '{printf "ci: %-20s exit %s, %5d s\n", $$1, $$2, $$3}'
 	@echo "ci: all steps passed"
+
+ci-simulation:
+	@$(CI_STEP) unit
+	@$(CI_STEP) xcheck
+	@$(CI_STEP) xcheck-bad
+	@$(CI_STEP) bench
+
+ci-place:
+	@$(CI_STEP) place-def
+
+ci-early: ci-place
+	@$(CI_STEP) early
+
+ci-layout: ci-place
+	@$(CI_STEP) check-floorplan
+	@$(CI_STEP) check-floorplan-bad
+	@$(CI_STEP) finish
+	@$(CI_STEP) route-gate
+	@$(CI_STEP) route-gate-bad
+	@$(CI_STEP) eqcheck
+	@$(CI_STEP) scan-shift
+	@$(CI_STEP) scan-shift-bad
+	@$(CI_STEP) check-utilization utilization
+	@$(CI_STEP) check-clock-tree clock_tree
+	@$(CI_STEP) check-schedule clock_schedule
+	@$(CI_STEP) check-hold-buffers hold_buffers
+	@$(CI_STEP) check-slvt slvt
+	@$(CI_STEP) check-layout-bad
 
 # Layout picture for the README
 # Drawn at 0.2 um a pixel so that the rows show, then halved and reduced to
