@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # CI step runner
 # usage: ci_step.sh TARGET [PENDING_KEY]
-# Runs one make target into its own log and adds its time to build/ci/times.
+# Runs one make target, serially, into its own log and adds its time to build/ci/times.
 # With a pending key, a miss passes only while signoff/pending lists the key.
 set -u
 target=$1
@@ -10,7 +10,7 @@ logs=build/ci
 mkdir -p $logs
 
 start=$(date +%s)
-make --no-print-directory "$target" > $logs/$target.log 2>&1
+make -j1 --no-print-directory "$target" > $logs/$target.log 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 echo "$target $status $seconds" >> $logs/times
