@@ -11,34 +11,57 @@ both read the table below, so a change of schedule is made here only.
 Derivation
 ----------
 
-The offsets come from the placed design with ideal clocks. For each group,
-the worst setup slack at the slow corner is found on the paths that end at
-its members and on the paths that start at them, leaving out paths inside the
-group and paths between clocks, whose bound ignores clock latency. Clocking a
-group earlier by an offset takes it from the slack in and adds it to the slack
-out, and adds it to the hold margin of the group's inputs.
+The offsets come from the placed design with ideal clocks and from the
+routed runs. For each group, the worst setup slack at the slow corner is
+found on the paths that end at its members and on the paths that start at
+them, leaving out paths inside the group and paths between clocks, whose
+bound ignores clock latency. Clocking a group earlier by an offset takes it
+from the slack in, adds it to the slack out, and adds it to the hold margin
+of the group's inputs. You can repeat the slack figures with
+``scripts/schedule_slack.tcl`` on the placed DEF.
 
-Every path already has setup slack at placement, so the schedule is set for
-hold. The memories' inputs need about 50 ps of hold at every corner, and on
-the 6,200 memory input pins that hold is the largest use of hold buffers.
-Clocking the memories early would save hold buffers, but this tree offers no
-early point near a memory: a memory clock pin can only be moved earlier by
-hanging it from a net higher up the tree, which loads that net and delays
-every unscheduled register below it. The routed runs that did so (the runs
-table) clocked the memories 20 to 60 ps early and took the hold buffers from
-7.1% to 3.6% of cell area, but raised the skew of the ring clock at its
-unscheduled registers from 51 ps to between 89 and 127 ps, against the
-60 ps target, and one of them pushed its insertion delay past 380 ps. A
-first schedule that balanced setup alone clocked the memories 60 to 150 ps
-late and took the hold buffers to 10%.
+The memory inputs need about 50 ps of hold at every corner, and on the 6,200
+memory input pins that hold is the largest use of hold buffers. The wish for
+each memory group is therefore 50 ps early, limited so that at least 40 ps of
+its slack in remains for the tree and the routing (the credit banks, with
+75 ps in, at most 35 ps early).
 
-Each group is therefore planned at its clock's mean arrival (offset 0): the
-memory clock pins are driven from copies of the leaf buffers of the
-registers around them, and the credit-pool loop registers, which time
+Each memory group is clocked by a branch of its own. The memory clock pins are
+taken off the net before the tree is built, and after it a head buffer beside
+the tree's root buffer, on the clock's root net, starts a chain of repeaters
+(at most 90 um apart) to the group. There, one driver for each row of
+memories feeds one leaf buffer at each memory. No register net of the tree
+carries a memory load, so the tree keeps its skew. Delay buffers ahead of
+the drivers bring a branch that is early to its target. A branch cannot be
+made faster than its chain, so the earliest offset that it reaches bounds
+the plan:
+
+- The ring clock's root is at the middle of the south edge. The credit banks
+  (155 um away) are reached 30 ps early and the replay buffer (140 um) 1 to
+  23 ps early in the routed runs, so it is planned 10 ps early. The receive
+  buffer (168 um, two rows) and the two FIFO rows on the north edge (237 um)
+  are reached at the mean, so they are planned at 0.
+- The PHY trees are shallow, and their root buffers already see the clock at
+  60 ps (transmit) of a 145 ps mean. A branch that drives ten 25 fF memory
+  pins along a 100 um row arrives 18 to 26 ps after the mean on the receive
+  side and 20 to 43 ps after it on the transmit side, so the two PHY sides
+  of the FIFOs are planned 20 and 30 ps late. Their slack in and out exceeds
+  300 ps.
+
+With these offsets the hold buffers stay under 4% of standard-cell area,
+against the 7% budget, because the kit's hold buffers (``HB1xp67`` to
+``HB4xp67``) are allowed for hold repair. The credit-pool loop registers time
 against their own banks and against the update path in both directions with
-about 75 ps on each side, stay on the tree as built. A net is moved only
-where its pins miss the plan by more than 20 ps. You can repeat the slack
-figures with ``scripts/schedule_slack.tcl`` on the placed DEF.
+75 to 106 ps on each side, so they stay on the tree as built (offset 0), and
+a leaf net of theirs is moved only where its pins miss the plan by more than
+20 ps.
+
+Earlier runs hung memory pins from register-tree nets (runs R5 to R8): the
+loads delayed every register below those nets and took the ring clock's skew
+to between 76 and 127 ps. The clock correlation table (``make
+clock-correlation``) shows that the routed tree follows the tree step's
+estimate to within 6.5 ps (standard deviation), so the skew came from those
+loads, not from routing.
 
 Groups
 ------
@@ -61,9 +84,9 @@ the paths into and out of the group (in / out), before the offset and with it.
    * - replay
      - ``clk_ring``
      - ``u_tx_link.u_replay.u_ram_r*_c*.u_macro``
-     - 0
+     - -10
      - 149 / 266
-     - 149 / 266
+     - 139 / 276
    * - rx_buffer
      - ``clk_ring``
      - ``u_rx_buffer.u_mem_c*.u_macro``
@@ -79,15 +102,15 @@ the paths into and out of the group (in / out), before the offset and with it.
    * - tx_fifo_read
      - ``clk_phy_tx``
      - ``u_tx_fifo.u_mem_c*.u_macro``
-     - 0
+     - 30
      - 350 / 684
-     - 350 / 684
+     - 380 / 654
    * - rx_fifo_write
      - ``clk_phy_rx``
      - ``u_rx_fifo.u_mem_c*.u_macro``
-     - 0
+     - 20
      - 442 / none
-     - 442 / none
+     - 462 / none
    * - rx_fifo_read
      - ``clk_ring``
      - ``u_rx_fifo.u_mem_c*.u_macro``
@@ -97,9 +120,9 @@ the paths into and out of the group (in / out), before the offset and with it.
    * - credit_banks
      - ``clk_ring``
      - ``u_credit_pool.u_bank_*.u_macro``
-     - 0
+     - -30
      - 75 / 340
-     - 75 / 340
+     - 45 / 370
    * - credit_loop
      - ``clk_ring``
      - ``u_credit_pool.s1_* u_credit_pool.s2_* u_credit_pool.wr_*``

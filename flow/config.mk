@@ -73,12 +73,16 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# From the tree step to the routed design, 99.5% of the hold endpoints lost
+# at most 10 ps of slack and none lost more than it had (make
+# hold-correlation), so repair keeps that much in hand.
 export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(FLOW_ROOT)/fastroute.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

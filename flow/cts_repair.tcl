@@ -1,47 +1,5 @@
 # Repair after the clock tree
 
-# Drive each memory clock pin from its own leaf buffer
-# A memory clock pin loads as much as 25 registers, so it gets a copy of the
-# leaf buffer of the nearest register that shared its clock net before the
-# tree, fed from the same net. The memory then takes the latency of the
-# registers around it.
-set block [ord::get_db_block]
-set joined 0
-foreach entry $::memory_clocks {
-    lassign $entry iterm net_name flops
-    set x [[$iterm getBBox] xCenter]
-    set y [[$iterm getBBox] yCenter]
-    set nearest ""
-    set distance 0
-    foreach flop $flops {
-        lassign [$flop getLocation] flop_x flop_y
-        set length [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$nearest eq "" || $length < $distance} {
-            set nearest $flop
-            set distance $length
-        }
-    }
-    if {$nearest eq ""} {
-        utl::error FLW 30 "no register shares the clock net $net_name of [[$iterm getInst] getName]"
-    }
-    set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
-    set leaf_inst [$leaf getInst]
-    set input_net [[$leaf_inst findITerm A] getNet]
-    set name "clkbuf_memory_$joined"
-    set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block "clknet_memory_$joined"]
-    $output_net setSigType CLOCK
-    [$buffer findITerm Y] connect $output_net
-    $iterm connect $output_net
-    incr joined
-}
-global_connect
-detailed_placement
-puts "cts: $joined memory clock pins given their own leaf buffer"
-
 # Apply the clock schedule
 source [file join [file dirname [info script]] clock_schedule.tcl]
 
@@ -56,7 +14,13 @@ report_clock_latency
 
 # Repair setup, then hold with its margin
 repair_timing_helper -setup
+# Free the kit's hold buffers for hold repair
+# The platform's pattern for weak cells also bars HB1xp67 to HB4xp67, which
+# give more delay for their area than BUFx2. They are barred again after.
+set hold_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

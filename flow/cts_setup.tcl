@@ -6,9 +6,9 @@
 set_wire_rc -clock -layer M5
 
 # Take the memory clock pins off the tree
-# The tree builder would give the memory clock pins a tree of their own and
-# clock them well ahead of their registers, which costs hold buffers on
-# every memory input. They are joined to the register tree once it is built.
+# The tree builder would put the memory clock pins on a tree of their own
+# and balance it only coarsely against the registers. Each memory group gets
+# a branch of its own after the tree is built, clocked at its planned offset.
 set ::memory_clocks {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -17,12 +17,9 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        set flops {}
-        foreach sink [$net getITerms] {
-            set sink_inst [$sink getInst]
-            if {[string match SDFH* [[$sink_inst getMaster] getName]]} { lappend flops $sink_inst }
-        }
-        lappend ::memory_clocks [list $iterm [$net getName] $flops]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        lappend ::memory_clocks [list $iterm [$net getName] $clocks]
         $iterm disconnect
     }
 }
