@@ -62,3 +62,11 @@ clock-correlation: $(FLOW_RESULTS)/4_cts.def $(FINAL_DEF) $(FINAL_SPEF)
 	LAYOUT=$(FLOW_RESULTS)/4_cts.def DUMP=$(CHECK_LOGS)/clock_tree_step.tsv $(LAYOUT_CHECK) scripts/clock_dump.tcl
 	$(FINAL_TIMING) DUMP=$(CHECK_LOGS)/clock_routed.tsv $(LAYOUT_CHECK) scripts/clock_dump.tcl
 	python3 scripts/clock_correlation.py clk_ring $(CHECK_LOGS)/clock_tree_step.tsv $(CHECK_LOGS)/clock_routed.tsv $(CORRELATION_SCHEDULED)
+
+# Hold slack at the tree step against the routed design, fast corner
+.PHONY: hold-correlation
+hold-correlation: $(FLOW_RESULTS)/4_cts.def $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECK_LOGS)
+	LAYOUT=$(FLOW_RESULTS)/4_cts.def CORNERS=fast DUMP=$(CHECK_LOGS)/hold_tree_step.tsv $(LAYOUT_CHECK) scripts/hold_dump.tcl
+	$(FINAL_TIMING) CORNERS=fast DUMP=$(CHECK_LOGS)/hold_routed.tsv $(LAYOUT_CHECK) scripts/hold_dump.tcl
+	python3 scripts/hold_correlation.py $(CHECK_LOGS)/hold_tree_step.tsv $(CHECK_LOGS)/hold_routed.tsv

@@ -34,11 +34,23 @@ ROUTE_GATE = LAYOUT=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spe
 
 .PHONY: route-gate route-gate-bad
 
+# The four sessions run side by side, each into its own log.
 route-gate: $(FLOW_RESULTS)/6_final.def
-	$(ROUTE_GATE) MODE=func CORNERS=slow $(OPENROAD) -no_init -exit scripts/route_gate.tcl
-	$(ROUTE_GATE) MODE=func CORNERS=fast $(OPENROAD) -no_init -exit scripts/route_gate.tcl
-	$(ROUTE_GATE) MODE=shift CORNERS=slow $(OPENROAD) -no_init -exit scripts/route_gate.tcl
-	$(ROUTE_GATE) MODE=shift CORNERS=fast $(OPENROAD) -no_init -exit scripts/route_gate.tcl
+	@mkdir -p $(CHECK_LOGS)
+	@pids=""; \
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  $(ROUTE_GATE) MODE=$$mode CORNERS=$$corner $(OPENROAD) -no_init -exit scripts/route_gate.tcl \
+	    > $(CHECK_LOGS)/route_gate_$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  echo "gate: $$run"; grep '^gate:' $(CHECK_LOGS)/route_gate_$$run.log; \
+	done; \
+	echo "gate: $$failed of 4 sessions failed"; \
+	test $$failed -eq 0
 
 # The bad case: one router marker and the ring clock at half its period,
 # with an empty pending list, must fail on both.
