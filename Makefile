@@ -35,27 +35,28 @@ bench: $(MACRO_VIEWS)
 
 # Constraints and taps on the placed design
 early: place-def $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) -j 4 --early $(PLACED_DEF) --out $(OUT)/early
+	$(SIGNOFF) run $(CONFIG) -j 6 --early $(PLACED_DEF) --out $(OUT)/early
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C models
 
 # Continuous integration
-# After the memory views, three branches run side by side: the simulations
-# and the bench, the early sign-off of the placed design, and the rest of
-# the flow with its checks. The early sign-off takes the longest, so it
-# starts as soon as placement ends. Each step writes its own log and its
-# time to build/ci/times. A layout check whose miss is listed in
-# signoff/pending still runs, and fails CI only where the list lacks it.
+# After the memory views, four branches run side by side: the simulations
+# and the bench, the early sign-off of the placed design, the routed-design
+# gate with eqcheck and the scan simulation, and the layout target checks.
+# The early sign-off takes the longest, so it starts as soon as placement
+# ends. Each step writes its own log and its time to build/ci/times. A layout
+# check whose miss is listed in signoff/pending still runs, and fails CI only
+# where the list lacks it.
 CI_STEP = scripts/ci_step.sh
 
-.PHONY: ci ci-simulation ci-place ci-early ci-layout
+.PHONY: ci ci-simulation ci-place ci-early ci-route ci-gate ci-checks
 
 ci:
 	@rm -rf build/ci
 	@$(CI_STEP) macro-views
-	@$(MAKE) --no-print-directory -j 3 ci-simulation ci-early ci-layout
+	@$(MAKE) --no-print-directory -j 4 ci-simulation ci-early ci-gate ci-checks
 	@sort -k3 -n -r build/ci/times | awk '{printf "ci: %-20s exit %s, %5d s\n", $$1, $$2, $$3}'
 	@echo "ci: all steps passed"
 
@@ -71,15 +72,19 @@ ci-place:
 ci-early: ci-place
 	@$(CI_STEP) early
 
-ci-layout: ci-place
+ci-route: ci-place
 	@$(CI_STEP) check-floorplan
 	@$(CI_STEP) check-floorplan-bad
 	@$(CI_STEP) finish
+
+ci-gate: ci-route
 	@$(CI_STEP) route-gate
 	@$(CI_STEP) route-gate-bad
 	@$(CI_STEP) eqcheck
 	@$(CI_STEP) scan-shift
 	@$(CI_STEP) scan-shift-bad
+
+ci-checks: ci-route
 	@$(CI_STEP) check-utilization utilization
 	@$(CI_STEP) check-clock-tree clock_tree
 	@$(CI_STEP) check-schedule clock_schedule
