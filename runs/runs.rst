@@ -98,3 +98,57 @@ the same flow with the earlier scripts named in their records.
      - 76 / 293
      - 157 / 0
      - the layout of record (``08_final.rst``)
+   * - R9a
+     - routed, a branch for each memory group, five heads on the root net
+     - 93,323
+     - +28.4
+     - +6.4
+     - 6.06%
+     - 36 / 312
+     - 20 / 0
+     - own memory branches take the skew from 76 to 36 ps; the heads slowed the root driver (``09_memory_branches.rst``)
+   * - R9b
+     - R9a with the kit's hold buffers allowed
+     - 88,673
+     - +36.3
+     - +2.8
+     - 3.30%
+     - 37 / 313
+     - 24 / 0
+     - HB1xp67 to HB4xp67 halve the hold-buffer area
+   * - R9c
+     - one shared head on the root net
+     - 89,554
+     - +31.9
+     - +5.7
+     - 4.01%
+     - 34 / 274
+     - 37 / 0
+     - groups reach 0 to 31 ps early, short of a 40 to 50 ps plan
+   * - R9d
+     - heads on the trunk's first three levels
+     - 88,975
+     - +31.0
+     - +8.5
+     - 3.57%
+     - 32 / 273
+     - 26 / 0
+     - trunk taps arrive no earlier than the root
+   * - R9e
+     - trunk taps, plan from each branch's reach
+     - 89,119
+     - +18.9
+     - +9.2
+     - 3.78%
+     - 35 / 265
+     - 22 / 0
+     - deeper taps arrive later; ``rx_buffer`` misses by 33 ps
+   * - R9f
+     - root head, a driver for each row, plan from reach (``532daad``)
+     - 89,467
+     - +48.7
+     - +7.2
+     - 3.99%
+     - 32 / 271
+     - 17 / 0
+     - every clock, schedule and hold target met on the frozen netlist
