@@ -70,6 +70,11 @@ package lls_bench;
     $display("FIGURE %s %0d", name, value);
   endfunction
 
+  function automatic void stall(string name, longint value);
+    if (finished) return;
+    $display("STALL %s %0d", name, value);
+  endfunction
+
   // Channel faults, index 0 towards the block, 1 from the block
   typedef struct {
     int corrupt_permille;
@@ -152,6 +157,26 @@ package lls_bench;
   int ring_eject_credits [8];
   int ring_update_credits = 0;
 
+  // Throughput window and the stalls seen at the ports in it
+  bit measuring = 1'b0;
+  longint stall_ring_cycles = 0;
+  longint stall_eject_no_credit = 0;
+  longint stall_inject_held = 0;
+  longint stall_block_part_filled = 0;
+  longint stall_block_start_limit = 0;
+
+  function automatic void clear_stalls();
+    stall_ring_cycles = 0;
+    stall_eject_no_credit = 0;
+    stall_inject_held = 0;
+    stall_block_part_filled = 0;
+    stall_block_start_limit = 0;
+    for (int side = 0; side < 2; side++) begin
+      remote_short_credit[side] = 0;
+      remote_short_tokens[side] = 0;
+    end
+  endfunction
+
   function automatic void set_defaults(int vcs);
     num_vc = vcs;
     for (int side = 0; side < 2; side++) begin
@@ -215,6 +240,8 @@ package lls_bench;
     ring_updates_sent = 0;
     ring_crd_outstanding = 0;
     ring_update_credits = 0;
+    measuring = 1'b0;
+    clear_stalls();
     error_count = 0;
     first_error = "";
     finished = 1'b0;

@@ -569,6 +569,12 @@ module lls_remote_model
       endcase
     end
 
+    // Count the block's part-filled flits, and those that its start limit closed
+    if (SIDE == 0 && measuring && header.slot_map[7:6] == SLOT_EMPTY) begin
+      stall_block_part_filled++;
+      if (far_bucket < 5 * (starts + 1)) stall_block_start_limit++;
+    end
+
     far_bucket -= 5 * starts;
     if (far_bucket < 0)
       fail($sformatf("remote %0d: flit %0d starts %0d messages, beyond 12 + 1.4 n over the last n flits",

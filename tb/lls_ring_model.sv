@@ -109,13 +109,19 @@ module lls_ring_model
     logic [NUM_VC-1:0] credits = '0;
 
     // Inject credits, returned at once unless held
+    bit held = 1'b0;
+    if (measuring) stall_ring_cycles++;
     if (cycles_since_reset < ring_credit_delay) cycles_since_reset++;
     for (int vc = 0; vc < NUM_VC; vc++)
-      if (inject_outstanding[vc] < ring_inject_initial && !ring_inject_hold_mask[vc]
-          && cycles_since_reset >= ring_credit_delay) begin
-        credits[vc] = 1'b1;
-        inject_outstanding[vc]++;
+      if (inject_outstanding[vc] < ring_inject_initial) begin
+        if (!ring_inject_hold_mask[vc] && cycles_since_reset >= ring_credit_delay) begin
+          credits[vc] = 1'b1;
+          inject_outstanding[vc]++;
+        end else begin
+          held = 1'b1;
+        end
       end
+    if (measuring && held) stall_inject_held++;
     ring_inj_credit <= credits;
 
     // Credit-return credits
@@ -137,7 +143,8 @@ module lls_ring_model
       ring_ej_vc <= 4'(NUM_VC + random_below(16 - NUM_VC));
     end else if (ring_eject_enable && ring_eject_budget != 0 && chance(ring_eject_permille)) begin
       int first = random_below(NUM_VC);
-      for (int i = 0; i < NUM_VC; i++) begin
+      bit sent = 1'b0;
+      for (int i = 0; i < NUM_VC && !sent; i++) begin
         int vc = (first + i) % NUM_VC;
         if (ring_eject_vc_mask[vc] && ring_eject_credits[vc] > 0) begin
           message_t message = lls_scoreboard::make_message(0, vc, chance(10 * ring_eject_line_percent));
@@ -148,9 +155,10 @@ module lls_ring_model
           ring_ejects[vc]++;
           if (ring_eject_budget > 0) ring_eject_budget--;
           lls_scoreboard::ring_ejected(vc, message);
-          break;
+          sent = 1'b1;
         end
       end
+      if (measuring && !sent) stall_eject_no_credit++;
     end
 
     // Pool updates for the remote socket

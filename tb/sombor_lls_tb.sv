@@ -247,16 +247,19 @@ module sombor_lls_tb;
   end
 
   // Throughput
-  bit measuring = 1'b0;
   longint tx_cycles = 0;
   longint tx_full = 0;
+  longint tx_idle = 0;
+  longint tx_control = 0;
   longint rx_cycles = 0;
   longint rx_full = 0;
 
   always @(negedge clk_phy_tx)
     if (measuring) begin
       tx_cycles++;
-      if (phy_tx_valid === 1'b1 && full_sequenced(phy_tx_flit)) tx_full++;
+      if (phy_tx_valid !== 1'b1) tx_idle++;
+      else if (header_of(phy_tx_flit).kind != KIND_SEQUENCED) tx_control++;
+      else if (full_sequenced(phy_tx_flit)) tx_full++;
     end
 
   always @(negedge clk_phy_rx)
@@ -479,6 +482,21 @@ module sombor_lls_tb;
   endtask
 
   // Sustained workload and throughput
+  task automatic measure(real window_ns, output int tx_permille, output int rx_permille);
+    tx_cycles = 0;
+    tx_full = 0;
+    tx_idle = 0;
+    tx_control = 0;
+    rx_cycles = 0;
+    rx_full = 0;
+    clear_stalls();
+    measuring = 1'b1;
+    wait_ns(window_ns);
+    measuring = 1'b0;
+    tx_permille = int'((1000 * tx_full) / (tx_cycles > 0 ? tx_cycles : 1));
+    rx_permille = int'((1000 * rx_full) / (rx_cycles > 0 ? rx_cycles : 1));
+  endtask
+
   task automatic test_workload();
     int lines = 75;
     real window_ns = 3000.0;
@@ -494,24 +512,23 @@ module sombor_lls_tb;
     wait_ns(1500);
 
     progress($sformatf("workload: measuring over %0.0f ns", window_ns));
-    tx_cycles = 0;
-    tx_full = 0;
-    rx_cycles = 0;
-    rx_full = 0;
-    remote_short_credit[0] = 0;
-    remote_short_tokens[0] = 0;
-    measuring = 1'b1;
-    wait_ns(window_ns);
-    measuring = 1'b0;
-    tx_permille = int'((1000 * tx_full) / (tx_cycles > 0 ? tx_cycles : 1));
-    rx_permille = int'((1000 * rx_full) / (rx_cycles > 0 ? rx_cycles : 1));
+    measure(window_ns, tx_permille, rx_permille);
     progress($sformatf("workload: %0d of %0d transmit and %0d of %0d receive PHY cycles carried full flits",
                        tx_full, tx_cycles, rx_full, rx_cycles));
-    progress($sformatf("workload: remote flits left part empty for want of link credit %0d, of message-start tokens %0d",
-                       remote_short_credit[0], remote_short_tokens[0]));
     figure("tx_flit_permille", tx_permille);
     figure("rx_flit_permille", rx_permille);
     progress($sformatf("workload: %0d pool updates sent, %0d returns", ring_updates_sent, ring_returns));
+
+    // Stalls seen at the ports in the window
+    stall("ring_cycles", stall_ring_cycles);
+    stall("eject_no_credit", stall_eject_no_credit);
+    stall("tx_idle", tx_idle);
+    stall("tx_control", tx_control);
+    stall("tx_part_filled", stall_block_part_filled);
+    stall("tx_start_limit", stall_block_start_limit);
+    stall("rx_no_link_credit", remote_short_credit[0]);
+    stall("rx_start_limit", remote_short_tokens[0]);
+    stall("inject_held", stall_inject_held);
 
     // Send only lines for a while, so most received flits both end a message and start one
     progress("workload: 2000 ns of line messages only");
