@@ -110,6 +110,7 @@ package lls_bench;
   bit remote_lossless [2];
   bit remote_ignore_tokens [2];
   int remote_same_bank_next [2];
+  int remote_line_slots [2];
   pool_update_t remote_directed_updates [2][$];
 
   bit remote_in_run [2];
@@ -197,6 +198,7 @@ package lls_bench;
       remote_lossless[side] = 1'b0;
       remote_ignore_tokens[side] = 1'b0;
       remote_same_bank_next[side] = 0;
+      remote_line_slots[side] = 0;
       remote_directed_updates[side].delete();
       remote_in_run[side] = 1'b0;
       remote_sessions[side] = 0;

@@ -202,6 +202,7 @@ module lls_remote_model
       if (chosen < 0) break;
       tx_vc_next = (chosen + 1) % NUM_VC;
       message = source[chosen].pop_front();
+      if (remote_line_slots[SIDE] != 0) message[63] = remote_line_slots[SIDE][filled];
       flit[96 + 128 * filled +: 128] = header_slot(message, chosen);
       header.slot_map[2 * filled +: 2] = SLOT_HEADER;
       filled++;

@@ -534,6 +534,20 @@ module sombor_lls_tb;
     progress("workload: 2000 ns of line messages only");
     traffic(1'b1, 100);
     wait_ns(2000);
+
+    // Lines start only in slots 1 and 3, so the remote repeats three flits that end 1, 2 and
+    // 1 messages. The unpacker takes them in 4 ring cycles, against 4.23 for three PHY cycles.
+    progress("workload: the remote starts lines only in slots 1 and 3");
+    traffic(1'b1, lines);
+    remote_line_slots[0] = 4'b1010;
+    wait_ns(300);
+    measure(1500.0, tx_permille, rx_permille);
+    remote_line_slots[0] = 0;
+    progress($sformatf("workload: %0d of %0d receive PHY cycles carried full flits with lines in slots 1 and 3 (%0d permille)",
+                       rx_full, rx_cycles, rx_permille));
+    if (rx_permille < 995)
+      fail($sformatf("workload: with lines only in slots 1 and 3 the receive side carried %0d permille of full flits, below 995",
+                     rx_permille));
     drain(5000);
 
     // Check that a clean channel needed no replay and lost nothing
