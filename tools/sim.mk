@@ -37,20 +37,27 @@ unit: $(SIM_WORK)/rtl.f
 	echo "unit: $$failed failed"; \
 	test $$failed -eq 0
 
-# Repeat the workload at three VCs and near the ring port's limit
-# Each case builds the bench at its VC count and requires both figures of at
-# least 995 permille. Messages at 46% lines average 2.84 slots, the least that
-# keeps the link full at one message a ring cycle.
+# Repeat the workload at each VC count and line share
+# Each case builds the bench at its VC count with the stage stall counters bound
+# in, and requires both figures of at least 995 permille. Messages at 46% lines
+# average 2.84 slots, the least that keeps the link full at one message a ring
+# cycle; 54% and 60% load the ring port 90% and 83%. Every case runs, and the
+# stall counts of each land in stalls.txt.
 THROUGHPUT_WORK = $(SIM_WORK)/throughput
-THROUGHPUT_CASES = 3:75 3:60 3:46 4:46
+THROUGHPUT_VCS = 3 4 8
+THROUGHPUT_CASES = 3:75 3:46 4:46 3:54 4:54 8:54 3:60 4:60 8:60
+THROUGHPUT_PROBE = tests/throughput/lls_stall_probe.sv
+VERILATE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	--top-module sombor_lls_tb
 
 throughput:
 	@mkdir -p $(THROUGHPUT_WORK)
+	@rm -f $(THROUGHPUT_WORK)/stalls.txt
 	@failed=0; \
-	for vc in 3 4; do \
-	  $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --timescale 1ns/1ps \
-	    +define+LLS_NUM_VC=$$vc --top-module sombor_lls_tb --Mdir $(THROUGHPUT_WORK)/vc$$vc \
-	    $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
+	for vc in $(THROUGHPUT_VCS); do \
+	  echo "throughput: building the bench at $$vc VCs"; \
+	  $(VERILATE) --assert +define+LLS_NUM_VC=$$vc --Mdir $(THROUGHPUT_WORK)/vc$$vc \
+	    $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(THROUGHPUT_PROBE) -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
 	    || { echo "throughput: build at $$vc VCs failed"; tail -20 $(THROUGHPUT_WORK)/build_vc$$vc.log; exit 1; }; \
 	done; \
 	for case in $(THROUGHPUT_CASES); do \
@@ -60,12 +67,42 @@ throughput:
 	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
 	  echo "throughput: $$vc VCs, $$lines% lines: tx $$tx rx $$rx permille, $$verdict"; \
-	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log || [ -z "$$tx" ] || [ -z "$$rx" ] || [ $$tx -lt 995 ] || [ $$rx -lt 995 ]; then \
+	  awk -v run="$$vc:$$lines" '/^STALL / && !seen[$$2]++ {print run, $$2, $$3}' $$log >> $(THROUGHPUT_WORK)/stalls.txt; \
+	  awk -v run="$$vc:$$lines" '$$1 == run {line = line " " $$2 " " $$3} END {print "throughput:   stalls" line}' \
+	    $(THROUGHPUT_WORK)/stalls.txt; \
+	  if ! grep -q "^STALL unpacker_message" $$log; then \
+	    echo "throughput:   the stall counters printed nothing"; failed=$$((failed+1)); \
+	  elif [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log || [ -z "$$tx" ] || [ -z "$$rx" ] || [ $$tx -lt 995 ] || [ $$rx -lt 995 ]; then \
 	    failed=$$((failed+1)); \
 	  fi; \
 	done; \
-	echo "throughput: $$failed cases below the goal or failing"; \
+	echo "throughput: $$failed cases below the goal or failing (stall counts in $(THROUGHPUT_WORK)/stalls.txt)"; \
 	test $$failed -eq 0
+
+# Show that the workload's receive rate check fails on a bad unpacker
+# The patched RTL counts a line header in slot 3 as a message that ends in its
+# flit, so the unpacker holds such a flit a cycle longer. Assertions are off, as
+# in the sign-off's mutants, because the unpacker's own bound check would stop
+# the run first.
+RATE_BAD_WORK = $(SIM_WORK)/rate_bad
+
+.PHONY: rate-bad
+rate-bad:
+	@rm -rf $(RATE_BAD_WORK)
+	@mkdir -p $(RATE_BAD_WORK)
+	@cp -r rtl $(RATE_BAD_WORK)/rtl
+	@patch -s -p1 -d $(RATE_BAD_WORK) < tests/cases/rx_bound_slot3.patch
+	@echo "rate-bad: building the bench on the patched RTL"
+	@$(VERILATE) --no-assert --Mdir $(RATE_BAD_WORK)/obj \
+	  $(addprefix $(RATE_BAD_WORK)/,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) -o bench > $(RATE_BAD_WORK)/build.log 2>&1 \
+	  || { echo "rate-bad: build failed"; tail -20 $(RATE_BAD_WORK)/build.log; exit 1; }
+	@$(RATE_BAD_WORK)/obj/bench +test=workload +period_ns=0.709 > $(RATE_BAD_WORK)/workload.log 2>&1; \
+	grep -E "^FIGURE|slots 1 and 3|^BENCH" $(RATE_BAD_WORK)/workload.log; \
+	if grep -q "^BENCH FAIL workload: workload: with lines only in slots 1 and 3" $(RATE_BAD_WORK)/workload.log; then \
+	  echo "rate-bad: failed as expected"; \
+	else \
+	  echo "rate-bad: the workload did not fail on the receive rate check"; exit 1; \
+	fi
 
 # Require known control outputs after reset, from X, on the RTL
 .PHONY: xcheck xcheck-bad
