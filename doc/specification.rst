@@ -693,6 +693,96 @@ trip is then about 40 ns of channel plus about 60 ns of pipeline and FIFO
 latency on the two sides. The 128 receive entries cover it at one message a
 flit, 128 flits or 128 ns at 1 GHz.
 
+Stage bounds
+~~~~~~~~~~~~
+
+With a share p of line messages, a message averages s = 1 + 4p slots and a
+full flit carries 4/s messages. At one flit a PHY cycle the link needs 0.709
+flits and 2.84/s messages a ring cycle. The table gives what each stage can
+carry, from the behaviour described above, against that need at 46%, 54% and
+60% lines (s = 2.84, 3.16 and 3.40, which load the eject port 100%, 90% and
+83%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Stage
+     - Bound a ring cycle
+     - Need at 46%, 54%, 60%
+   * - eject port and packer grant
+     - 1 message
+     - 1.00, 0.90, 0.83 messages
+   * - eject credit loop, ring stop with one register each way (4 cycles)
+     - NUM_VC x entries / 4 messages: 1.5 at 3 VCs, 1.0 at 4, 2.0 at 8
+     - as above
+   * - eject credit loop, testbench ring model (2 cycles)
+     - 3.0 messages at 3 VCs, 2.0 at 4, 4.0 at 8
+     - as above
+   * - packer start limit (7 tokens a flit, 5 a start)
+     - 1.4 starts a flit, 0.99 messages
+     - 1.41, 1.27, 1.18 starts a flit
+   * - transmit FIFO and pipe
+     - 1 flit, with 8 flits plus 3 in the pipe against a write-count loop of
+       about 8 flits
+     - 0.709 flits
+   * - unpacker
+     - s / (4 + p) flits: 0.637, 0.696, 0.739
+     - 0.709 flits
+   * - receive-buffer write
+     - 1 message, 1.41 messages a flit
+     - 1.00, 0.90, 0.83 messages
+   * - inject port and inject credits, testbench ring model (5-cycle loop,
+       4 credits a VC)
+     - 1 message, 0.8 messages a VC
+     - 1 / NUM_VC of the above a VC
+   * - link credits (128 entries)
+     - 128 messages in flight, which at 46% lines cover a round trip of
+       91 ns
+     - the round trip times the message rate
+
+The unpacker writes one message a ring cycle and takes a flit in the cycle of
+its last message, so a flit that ends m messages costs max(1, m) ring cycles.
+A flit whose slot 0 holds a line header ends no message and still costs a
+cycle. Such flits are the share of slots that hold line headers, p/s, so a
+flit costs (4 + p)/s ring cycles on average. The unpacker keeps up with 0.709
+flits a ring cycle only while p is at least 0.558 (3.23 slots a message). Below
+that the receive FIFO fills, the flits that carry link-credit limits to the
+transmit side wait in it, and the link-credit round trip outgrows the 128
+receive entries in both directions. This stage limits both figures at 46% and
+54% lines at every VC count. At 46% the transmit side also meets the start
+limit, and a start that the limit holds back closes a part-filled flit. At 54%
+runs of header messages can empty the transmit FIFO, because its limit counts
+a read pointer that lags by the synchronizer and leaves about three flits of
+margin.
+
+The testbench's ring model takes an eject credit in the half cycle in which it
+arrives and returns an inject credit in the half cycle after the injection, so
+its loops are shorter than those of a registered ring stop and it limits no
+stage.
+
+Throughput tests
+~~~~~~~~~~~~~~~~
+
+The throughput test repeats the workload at 75% lines with 3 VCs, at 46% with
+3 and 4 VCs, and at 54% and 60% with 3, 4 and 8 VCs, each required to reach
+995 permille each way. With the figures, each run prints STALL lines that
+charge every ring cycle of the window to a cause. At the ports these are ring
+cycles with a message but no eject credit, PHY cycles without a flit or with a
+control flit, part-filled flits and those closed by the start limit, the
+remote's flits left part-filled for want of link credit or start tokens, and
+cycles in which the ring model holds back an inject credit. Counters bound
+into the design for this test add the packer's cause for each cycle without a
+grant (no message, no link credit, slot queue full, start limit), the
+unpacker's state (a message, a flit that ends none, idle), and the receive
+FIFO's blocked cycles and mean fill.
+
+The workload also checks the unpacker's rate directly. For 1500 ns the remote
+starts lines only in slots 1 and 3, so it repeats three flits that end 1, 2
+and 1 messages. The unpacker takes them in 4 ring cycles, against 4.23 ring
+cycles for three PHY cycles, so the receive side must carry at least 995
+permille of full flits.
+
 Size
 ----
 
