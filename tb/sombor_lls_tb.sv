@@ -1266,6 +1266,8 @@ module sombor_lls_tb;
   // One VC held back in each direction
   task automatic test_vc_hold();
     int earlier [8];
+    int least_injected = 1 << 30;
+    int least_ejected = 1 << 30;
     traffic(1'b1, 75);
     wait_ns(600);
     for (int held = 0; held < NUM_VC; held++) begin
@@ -1273,10 +1275,13 @@ module sombor_lls_tb;
       ring_inject_hold_mask = 1 << held;
       earlier = ring_injects;
       wait_ns(1000);
-      for (int vc = 0; vc < NUM_VC; vc++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (vc != held && ring_injects[vc] - earlier[vc] < least_injected)
+          least_injected = ring_injects[vc] - earlier[vc];
         if (vc != held && ring_injects[vc] - earlier[vc] < 20)
           fail($sformatf("vc hold: vc %0d injected only %0d messages while vc %0d was held", vc,
                          ring_injects[vc] - earlier[vc], held));
+      end
       ring_inject_hold_mask = 0;
       wait_ns(500);
     end
@@ -1291,14 +1296,19 @@ module sombor_lls_tb;
       wait_ns(300);
       earlier = ring_ejects;
       wait_ns(1000);
-      for (int vc = 0; vc < NUM_VC; vc++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (vc != held && ring_ejects[vc] - earlier[vc] < least_ejected)
+          least_ejected = ring_ejects[vc] - earlier[vc];
         if (vc != held && ring_ejects[vc] - earlier[vc] < 20)
           fail($sformatf("vc hold: vc %0d ejected only %0d messages while the remote held vc %0d", vc,
                          ring_ejects[vc] - earlier[vc], held));
+      end
       remote_hold_vc[0] = -1;
       wait_ns(200);
     end
     remote_hold_vc[0] = -1;
+    progress($sformatf("vc hold: in every 1000 ns hold each other VC injected at least %0d and ejected at least %0d messages",
+                       least_injected, least_ejected));
     wait_ns(500);
     drain(5000);
   endtask
