@@ -33,6 +33,11 @@ module lls_ring_model
   localparam int UPDATE_CREDITS = 8;
 
   int inject_outstanding [8];
+
+  // Credits inside the ring stop's own registers, one stage a ring cycle
+  localparam int MAX_LOOP_DELAY = 4;
+  int eject_late [8][MAX_LOOP_DELAY];
+  int inject_late [8][MAX_LOOP_DELAY];
   bit in_reset = 1'b1;
   int cycles_since_reset = 0;
 
@@ -47,7 +52,41 @@ module lls_ring_model
     ring_upd_vc = '0;
     ring_upd_count = '0;
     for (int vc = 0; vc < 8; vc++) inject_outstanding[vc] = 0;
+    clear_late();
   end
+
+  function automatic void clear_late();
+    for (int vc = 0; vc < 8; vc++)
+      for (int stage = 0; stage < MAX_LOOP_DELAY; stage++) begin
+        eject_late[vc][stage] = 0;
+        inject_late[vc][stage] = 0;
+      end
+  endfunction
+
+  function automatic int late_total(int counts [8][MAX_LOOP_DELAY], int vc);
+    int sum = 0;
+    for (int stage = 0; stage < MAX_LOOP_DELAY; stage++) sum += counts[vc][stage];
+    return sum;
+  endfunction
+
+  // Move the credits in the ring stop's registers on by a cycle. A credit leaves the last
+  // stage that ring_loop_delay names, so a delay of 2 models one register each way.
+  function automatic void advance_late();
+    int last = (ring_loop_delay > MAX_LOOP_DELAY ? MAX_LOOP_DELAY : ring_loop_delay) - 1;
+    for (int vc = 0; vc < 8; vc++) begin
+      if (last >= 0) begin
+        ring_eject_credits[vc] += eject_late[vc][last];
+        eject_late[vc][last] = 0;
+        inject_late[vc][last] = 0;
+      end
+      for (int stage = MAX_LOOP_DELAY - 1; stage > 0; stage--) begin
+        eject_late[vc][stage] += eject_late[vc][stage - 1];
+        inject_late[vc][stage] += inject_late[vc][stage - 1];
+        eject_late[vc][stage - 1] = 0;
+        inject_late[vc][stage - 1] = 0;
+      end
+    end
+  endfunction
 
   function automatic message_t random_message();
     message_t message;
@@ -59,13 +98,15 @@ module lls_ring_model
   function automatic void observe();
     if ($isunknown({ring_ej_credit, ring_inj_valid, ring_crd_valid, ring_upd_credit}))
       fail("ring port control output is unknown after reset");
+    advance_late();
     for (int vc = 0; vc < NUM_VC; vc++)
       if (ring_ej_credit[vc]) begin
-        ring_eject_credits[vc]++;
+        if (ring_loop_delay > 0) eject_late[vc][0]++;
+        else ring_eject_credits[vc]++;
         lls_scoreboard::eject_credit(vc, EJECT_CREDITS);
-        if (ring_eject_credits[vc] > EJECT_CREDITS)
+        if (ring_eject_credits[vc] + late_total(eject_late, vc) > EJECT_CREDITS)
           fail($sformatf("ring_ej_credit: vc %0d holds %0d credits, more than the block's %0d entries",
-                         vc, ring_eject_credits[vc], EJECT_CREDITS));
+                         vc, ring_eject_credits[vc] + late_total(eject_late, vc), EJECT_CREDITS));
       end
     if (ring_upd_credit) begin
       ring_update_credits++;
@@ -79,10 +120,12 @@ module lls_ring_model
       if (vc >= NUM_VC) begin
         fail($sformatf("ring_inj on vc %0d, which does not exist", vc));
       end else begin
-        if (inject_outstanding[vc] == 0)
+        if (inject_outstanding[vc] == 0) begin
           fail($sformatf("ring_inj on vc %0d without an inject credit", vc));
-        else
+        end else begin
           inject_outstanding[vc]--;
+          if (ring_loop_delay > 0) inject_late[vc][0]++;
+        end
         ring_injects[vc]++;
         lls_scoreboard::ring_injected(vc, ring_inj_msg);
       end
@@ -113,7 +156,7 @@ module lls_ring_model
     if (measuring) stall_ring_cycles++;
     if (cycles_since_reset < ring_credit_delay) cycles_since_reset++;
     for (int vc = 0; vc < NUM_VC; vc++)
-      if (inject_outstanding[vc] < ring_inject_initial) begin
+      if (inject_outstanding[vc] + late_total(inject_late, vc) < ring_inject_initial) begin
         if (!ring_inject_hold_mask[vc] && cycles_since_reset >= ring_credit_delay) begin
           credits[vc] = 1'b1;
           inject_outstanding[vc]++;
@@ -204,6 +247,7 @@ module lls_ring_model
         inject_outstanding[vc] = 0;
         ring_eject_credits[vc] = 0;
       end
+      clear_late();
       ring_update_credits = 0;
       ring_crd_outstanding = 0;
       cycles_since_reset = 0;

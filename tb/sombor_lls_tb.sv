@@ -1425,6 +1425,7 @@ module sombor_lls_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     lls_scoreboard::trace = $test$plusargs("trace");
     void'($value$plusargs("ring_credit_delay=%d", ring_credit_delay));
+    void'($value$plusargs("ring_loop_delay=%d", ring_loop_delay));
     test_name = test;
     progress($sformatf("sombor_lls_tb: test %s, NUM_VC %0d, seed %0d, ring period %0.4f ns", test, NUM_VC, seed,
                        ring_period));
