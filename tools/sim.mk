@@ -41,8 +41,12 @@ unit: $(SIM_WORK)/rtl.f
 # Each case builds the bench at its VC count with the stage stall counters bound
 # in, and requires both figures of at least 995 permille. Messages at 46% lines
 # average 2.84 slots, the least that keeps the link full at one message a ring
-# cycle; 54% and 60% load the ring port 90% and 83%. Every case runs, and the
-# stall counts of each land in stalls.txt.
+# cycle; 54% and 60% load the ring port 90% and 83%. The ring model registers
+# its credits once each way, as the ring stop of the plan does, so the eject
+# credit loop is the 4 ring cycles that the VC counts are sized for. The window
+# is 10 us, because over the workload's 3 us the figures of one case move by
+# 2 to 4 permille from seed to seed. Every case runs, and the stall counts of
+# each land in stalls.txt.
 THROUGHPUT_WORK = $(SIM_WORK)/throughput
 THROUGHPUT_VCS = 3 4 8
 THROUGHPUT_CASES = 3:75 3:46 4:46 3:54 4:54 8:54 3:60 4:60 8:60
@@ -62,7 +66,7 @@ throughput:
 	done; \
 	for case in $(THROUGHPUT_CASES); do \
 	  vc=$${case%%:*}; lines=$${case##*:}; log=$(THROUGHPUT_WORK)/vc$${vc}_lines$$lines.log; \
-	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +period_ns=0.709 > $$log 2>&1; \
+	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +ring_loop_delay=2 +window_ns=10000 +period_ns=0.709 > $$log 2>&1; \
 	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
 	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
