@@ -716,7 +716,8 @@ carry, from the behaviour described above, against that need at 46%, 54% and
    * - eject credit loop, ring stop with one register each way (4 cycles)
      - NUM_VC x entries / 4 messages: 1.5 at 3 VCs, 1.0 at 4, 2.0 at 8
      - as above
-   * - eject credit loop, testbench ring model (2 cycles)
+   * - eject credit loop, testbench ring model answering within the cycle
+       (2 cycles)
      - 3.0 messages at 3 VCs, 2.0 at 4, 4.0 at 8
      - as above
    * - packer start limit (7 tokens a flit, 5 a start)
@@ -732,9 +733,9 @@ carry, from the behaviour described above, against that need at 46%, 54% and
    * - receive-buffer write
      - 1 message, 1.41 messages a flit
      - 1.00, 0.90, 0.83 messages
-   * - inject port and inject credits, testbench ring model (5-cycle loop,
-       4 credits a VC)
-     - 1 message, 0.8 messages a VC
+   * - inject port and inject credits, testbench ring model (4 credits a VC
+       around a loop of 5 cycles, 7 when registered each way)
+     - 1 message, 0.8 messages a VC (0.57 when registered)
      - 1 / NUM_VC of the above a VC
    * - link credits (128 entries)
      - 128 messages in flight, which at 46% lines cover a round trip of
@@ -750,7 +751,10 @@ flits a ring cycle only while p is at least 0.558 (3.23 slots a message). Below
 that the receive FIFO fills, the flits that carry link-credit limits to the
 transmit side wait in it, and the link-credit round trip outgrows the 128
 receive entries in both directions. This stage limits both figures at 46% and
-54% lines at every VC count. At 46% the transmit side also meets the start
+54% lines at every VC count. Link credits count messages, not flits, so they
+do not bound the receive FIFO once the unpacker falls behind. At 46% lines 128
+messages fill about 91 flits, more than the 64 of the FIFO and the 20 in the
+channel, and a long run overflows the FIFO, which replay then recovers. At 46% the transmit side also meets the start
 limit, and a start that the limit holds back closes a part-filled flit. At 54%
 runs of header messages can empty the transmit FIFO, because its limit counts
 a read pointer that lags by the synchronizer and leaves about three flits of
@@ -758,15 +762,18 @@ margin.
 
 The testbench's ring model takes an eject credit in the half cycle in which it
 arrives and returns an inject credit in the half cycle after the injection, so
-its loops are shorter than those of a registered ring stop and it limits no
-stage.
+by default its loops are shorter than those of a registered ring stop. It
+limits no stage in either form.
 
 Throughput tests
 ~~~~~~~~~~~~~~~~
 
 The throughput test repeats the workload at 75% lines with 3 VCs, at 46% with
 3 and 4 VCs, and at 54% and 60% with 3, 4 and 8 VCs, each required to reach
-995 permille each way. With the figures, each run prints STALL lines that
+995 permille each way over a 10 us window. The ring model then holds every
+credit for two ring cycles (``+ring_loop_delay=2``), as a ring stop with one
+register each way does, so that the eject credit loop is the 4 cycles that
+the VC counts are sized for. With the figures, each run prints STALL lines that
 charge every ring cycle of the window to a cause. At the ports these are ring
 cycles with a message but no eject credit, PHY cycles without a flit or with a
 control flit, part-filled flits and those closed by the start limit, the
