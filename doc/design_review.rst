@@ -34,20 +34,21 @@ Serious
      - The return is an operation of the update pipeline, and the
        same-address compare covers every write not yet readable, in both
        orders.
-     - credit-pool model, credit-pool unit test at spacings 0 to 3,
-       ``pool`` run
+     - credit-pool model, credit-pool unit test at spacings of 0 to 3 in
+       both orders, ``pools`` run (40 offsets)
    * - R3
      - With a flit-ordered buffer, a request on VC 0 waits for inject
        credits that only a response on VC 1, queued behind it, can free.
      - Per-VC regions and per-VC link credits. The injector serves any VC
        with a message and a ring credit.
-     - link model (deadlock), ``vc_block`` run
+     - link model (deadlock), ``vc_hold`` run
    * - R4
      - At ``NUM_VC`` = 3 the eject credit loop of 6 cycles carries 0.5
        messages a ring cycle, so the link reaches about 880 permille.
      - Credit loaded on the grant and an empty staging entry bypassed, a
        4-cycle loop. The figure counts only full sequenced flits. See also D3.
-     - ``workload`` run, ``NUM_VC`` = 3 workload test
+     - ``workload`` run, throughput test at ``NUM_VC`` = 3 and 75% lines
+       with the ring model registered like the ring stop
    * - R5
      - Bit-identical replays carry stale credit limits. A transmit PHY reset
        before an idle gap replays flits about 200 ns later with a limit that
@@ -55,20 +56,21 @@ Serious
      - The replay buffer keeps only the sequenced part. Retry reads merge
        ahead of header insertion and CRC, and control flits carry the next
        sequence number.
-     - link model, ``reset_phy`` run with the remote checking every limit
+     - link model, ``stale_credit`` run with the remote checking every
+       limit
    * - R6
      - Two updates of one flit in bank 0 need 1.42 read-modify-writes a
        cycle, and returns never get a cycle.
      - At most one update a bank in a flit, and a receiver counts a second as
        a protocol error.
-     - ``pool`` run with every update in one bank
+     - ``pools`` run with every update in one bank
    * - R7
      - A back-to-back replay of flits that start four messages each needs
        2.84 buffer writes a ring cycle.
      - Limit on message starts (see D4 for its form). The unpacker writes one
        message a cycle and holds the flit until its last message is written,
        so a burst waits in the receive FIFO.
-     - ``replay_burst`` run
+     - ``header_replay`` run
 
 Minor
 -----
@@ -85,7 +87,7 @@ Minor
      - Reset does not clear the register file, so an agent's first update
        after a ring reset adds to its old count.
      - Per-agent valid bit, cleared by reset.
-     - ``reset_ring`` run
+     - ``resets`` runs (three seeds)
    * - R9
      - More than 8 VCs would cut the counters below 8 bits.
      - ``NUM_VC`` is set between 3 and 8.
@@ -120,7 +122,7 @@ Second reading
      - A credited pool-update input (``ring_upd_*``) and an eight-entry
        queue in the packer, which fills the two header update fields with at
        most one update a bank.
-     - ``workload`` and ``pool`` runs, scoreboard on every update
+     - ``workload`` and ``pools`` runs, scoreboard on every update
    * - D2 (serious)
      - A reset of this block alone leaves the ring stop holding a second VC 0
        eject credit and counting inject credits that the block has
@@ -128,14 +130,16 @@ Second reading
      - ``rst_ring_n`` is shared with the ring stop, which clears its credit
        counts and in-flight transfers on these ports (specification,
        Resets). The block returns its initial credits after the reset.
-     - ``reset_ring`` run, ring model cleared by the same reset
+     - ``resets`` runs (three seeds) and ``reset_sweep`` run, ring model
+       cleared by the same reset
    * - D3 (serious)
      - At ``NUM_VC`` = 3, 60% line messages average 3.4 slots and need 0.83
        messages a ring cycle, but one credit a VC in a 4-cycle loop supplies
        0.75, so throughput depends on the VC count.
      - Below 4 VCs each VC has a skid entry ahead of its staging entry and a
        second eject credit.
-     - ``NUM_VC`` = 3 workload test at 75% and 60% lines
+     - throughput test at ``NUM_VC`` = 3 and 75% and 60% lines, with the
+       ring model registered like the ring stop
    * - D4 (serious)
      - The rule of 7 starts in any 5 flits leaves slots empty. After a flit of
        four headers, three lines fill 15 of the next 16 slots and the last
@@ -144,4 +148,4 @@ Second reading
      - A token bucket over sequenced flits: 7 tokens a flit, 5 a start, at
        most 60, so 1.4 starts a flit on average with a burst of 12, which
        the receive FIFO absorbs.
-     - ``workload`` run, ``replay_burst`` run
+     - ``workload`` run, ``header_replay`` run

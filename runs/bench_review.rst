@@ -1,0 +1,167 @@
+Bench runs of the review and throughput near the ring port's limit
+==================================================================
+
+These runs use the frozen RTL (commit ``060d769``) and the bench of the commit
+that adds this record, at ``NUM_VC`` = 4 unless a row says otherwise. Bench
+runs are named by their ``+test=`` argument and ran with ``+period_ns=0.709``.
+
+Review cases
+------------
+
+Each serious case of the design review names the runs below. Every one was
+run again and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 10 50
+
+   * - Case
+     - Run
+     - Result
+     - Figure
+   * - R1
+     - ``workload``
+     - pass
+     - rx 1000 permille (tx 1000), and 1000 with lines only in slots 1 and 3
+   * - R2
+     - credit-pool model, credit-pool unit test, ``pools``
+     - pass
+     - model 406,840 states in 37 s; unit test 110 update and return pairs
+       over all 7 spacings from -3 to 3; ``pools`` 40 offsets, every return
+       a prefix of its agent's updates
+   * - R3
+     - link model, ``vc_hold``
+     - pass
+     - model 10,456,687 states in 137 s, no deadlock; in each 1000 ns hold
+       every other VC injected at least 308 and ejected at least 322 messages
+   * - R4
+     - ``workload``, throughput test at 3 VCs and 75% lines
+     - pass
+     - 1000 / 1000 at 4 VCs; 999 / 1000 at 3 VCs with the ring model
+       registered each way
+   * - R5
+     - link model, ``stale_credit``
+     - pass
+     - 3,700 credit limits checked against the free entries, 3 NAKs
+   * - R6
+     - ``pools``
+     - pass
+     - 1,180 returns in 3000 ns with every update in bank 0, 0.279 a ring
+       cycle against the run's floor of 0.15
+   * - R7
+     - ``header_replay``
+     - pass
+     - 212 header-only flits replayed by the remote, 1 timeout, no overflow
+       or protocol error
+   * - D1
+     - ``workload``, ``pools``
+     - pass
+     - 1,176 pool updates to the remote and 2,475 returns, each matched by
+       the scoreboard
+   * - D2
+     - ``resets`` (seeds 1, 2, 3), ``reset_sweep``
+     - pass
+     - messages lost to resets within what the rules allow: 45, 45 and 42 to
+       the remote, 495, 490 and 485 to the ring; ``reset_sweep`` 6 ring
+       reset offsets
+   * - D3
+     - throughput test at 3 VCs and 75% and 60% lines
+     - pass
+     - 999 / 1000 and 996 / 1000, ring model registered each way
+   * - D4
+     - ``workload``, ``header_replay``
+     - pass
+     - no part-filled flit and no start-limit stall at 75% lines; 0
+       protocol errors after the replay
+
+The link model variant with a settled restart (``link_settle``) also passed,
+4,942,088 states in 177 s. Several review rows had named runs that the bench
+does not have (``pool``, ``vc_block``, ``reset_phy``, ``replay_burst`` and
+``reset_ring``), and the review table now names the runs that do the work.
+
+Before this record the bench's ring model answered every credit within the
+cycle, so its eject credit loop was 2 ring cycles, not the 4 of a ring stop
+with a register each way. The 3-VC tests for R4 and D3 then had loop slack
+that the real ring stop does not give, and by the bounds of the specification
+they would have passed without the second eject entry. The throughput test now registers the model's credits
+each way.
+
+Throughput near the ring port's limit
+-------------------------------------
+
+At 46% line messages the workload carried 805 (tx) and 746 (rx) permille at
+4 VCs. The stall counters give the cause. The unpacker was busy in every ring
+cycle but 131 of 4,231, the receive FIFO never ran empty and held 54 of its 64
+flits on average, and the remote left 764 flits part-filled for want of link
+credit::
+
+    STALL unpacker_message 3516
+    STALL unpacker_empty_flit 585
+    STALL unpacker_idle 131
+    STALL rx_fifo_mean 54
+    STALL rx_no_link_credit 764
+    STALL packer_no_link_credit 497
+    STALL packer_no_message 0
+    STALL inject_no_credit 0
+
+The unpacker writes one message a ring cycle and takes a flit in the cycle of
+its last message, so a flit that ends no message (slot 0 a line header) still
+costs a cycle. It carries s / (4 + p) flits a ring cycle, 0.637 at 46% lines
+and 0.696 at 54%, against the 0.709 of the PHY. The backed-up receive FIFO
+also delays the link-credit limits that the transmit side receives, so both
+directions run short of link credit. The cause is in the RTL. The ring model
+never limited: no inject credit was missing, and the packer never lacked a
+message. With the remote at 75% lines and the ring at 46% the transmit side
+reached 891, where its own limit is the start rule (1.4 starts a flit against
+1.41), and with the ring at 54% it reached 988 to 992.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - 3 VCs
+     - 4 VCs
+     - 8 VCs
+   * - 46%, 3 us, model answering within the cycle (before)
+     - 793 / 741
+     - 805 / 746
+     - 792 / 767
+   * - 46%, 10 us, registered model
+     - 800 / 747, 1 overflow
+     - 793 / 752, 2 overflows
+     -
+   * - 54%, 10 us, registered model
+     - 956 / 940
+     - 962 / 952
+     - 946 / 931
+   * - 60%, 10 us, registered model
+     - 996 / 1000
+     - 994 / 1000
+     - 998 / 1000
+
+Figures are tx / rx permille. Over the 3 us window of the workload the
+figures of one case moved by 2 to 4 permille from seed to seed (60% at 4 VCs
+gave 994 to 996), so the test measures over 10 us. The longer window shows
+that the receive FIFO overflows at 46% lines: link credits count messages,
+and 128 of them span about 91 flits there. The 4-VC case at 60% loses 6
+permille to 54 PHY transmit cycles without a flit while the packer always
+had a message; its cause is not pinned down. No RTL change followed, since
+the RTL is frozen and the fix belongs to its owner. Every miss is listed in
+``signoff/pending`` as ``throughput_near_limit``.
+
+The surviving mutant
+--------------------
+
+The mutant of ``rtl/lls_rx_link.sv`` line 109 counts a line header in slot 3
+as a message that ends in its flit (the slot 3 instance of the loop). The
+count (``bound1_q``) reaches the unpacker as ``flit_bound``, which decides the
+cycle in which it takes the flit, so the mutant only holds such a flit one
+cycle longer. At 75% random lines the unpacker keeps up even so, and no run
+failed. The workload now runs 1500 ns with lines started only in slots 1 and
+3, where the unpacker needs 4 ring cycles for three flits. The correct RTL
+carries 1000 permille there at 3, 4 and 8 VCs, the mutant 591, and
+``make rate-bad`` shows the check failing on a patched copy of the RTL. The
+sign-off's mutants check reports the mutant caught by ``test=workload``, 28
+of 30 caught in all.
+
+Not run here: the gate-level bench, and the throughput cases on a netlist.
