@@ -443,6 +443,31 @@ module sombor_lls_tb;
     rst_reg_n = 1'b1;
   endtask
 
+  // Release every reset from the start state, each on its own clock. Separate
+  // processes stand in for a fork here, because the coverage build splits the long
+  // run selection into parts and a fork's join then lands outside its own part.
+  event first_release;
+
+  initial begin
+    @(first_release);
+    release_ring();
+  end
+
+  initial begin
+    @(first_release);
+    release_phy_tx();
+  end
+
+  initial begin
+    @(first_release);
+    release_phy_rx();
+  end
+
+  initial begin
+    @(first_release);
+    release_reg();
+  end
+
   task automatic assert_ring_reset();
     rst_ring_n = 1'b0;
     lls_scoreboard::ring_reset();
@@ -1434,12 +1459,8 @@ module sombor_lls_tb;
     wait_ns(1);
     lls_scoreboard::ring_reset();
     wait_ns(119);
-    fork
-      release_ring();
-      release_phy_tx();
-      release_phy_rx();
-      release_reg();
-    join
+    -> first_release;
+    wait (rst_ring_n === 1'b1 && rst_phy_tx_n === 1'b1 && rst_phy_rx_n === 1'b1 && rst_reg_n === 1'b1);
     started = 1'b1;
     progress("resets released, waiting for the link");
     wait_session(1, 3000);
