@@ -754,11 +754,12 @@ receive entries in both directions. This stage limits both figures at 46% and
 54% lines at every VC count. Link credits count messages, not flits, so they
 do not bound the receive FIFO once the unpacker falls behind. At 46% lines 128
 messages fill about 91 flits, more than the 64 of the FIFO and the 20 in the
-channel, and a long run overflows the FIFO, which replay then recovers. At 46% the transmit side also meets the start
-limit, and a start that the limit holds back closes a part-filled flit. At 54%
-runs of header messages can empty the transmit FIFO, because its limit counts
-a read pointer that lags by the synchronizer and leaves about three flits of
-margin.
+channel, and a long run overflows the FIFO, which replay then recovers.
+
+At 46% the transmit side also meets the start limit, and a start that the
+limit holds back closes a part-filled flit. At 54% runs of header messages can
+empty the transmit FIFO, because its limit counts a read pointer that lags by
+the synchronizer and leaves about three flits of margin.
 
 The testbench's ring model takes an eject credit in the half cycle in which it
 arrives and returns an inject credit in the half cycle after the injection, so
@@ -774,15 +775,15 @@ The throughput test repeats the workload at 75% lines with 3 VCs, at 46% with
 credit for two ring cycles (``+ring_loop_delay=2``), as a ring stop with one
 register each way does, so that the eject credit loop is the 4 cycles that
 the VC counts are sized for. With the figures, each run prints STALL lines that
-charge every ring cycle of the window to a cause. At the ports these are ring
+count, over the window, where each stage stalled. At the ports these are ring
 cycles with a message but no eject credit, PHY cycles without a flit or with a
 control flit, part-filled flits and those closed by the start limit, the
 remote's flits left part-filled for want of link credit or start tokens, and
 cycles in which the ring model holds back an inject credit. Counters bound
-into the design for this test add the packer's cause for each cycle without a
-grant (no message, no link credit, slot queue full, start limit), the
-unpacker's state (a message, a flit that ends none, idle), and the receive
-FIFO's blocked cycles and mean fill.
+into the design for this test charge each ring cycle to one cause at the
+packer (a grant, or no message, no link credit, slot queue full or start
+limit) and to one state of the unpacker (a message, a flit that ends none,
+idle), and add the receive FIFO's blocked cycles and mean fill.
 
 The workload also checks the unpacker's rate directly. For 1500 ns the remote
 starts lines only in slots 1 and 3, so it repeats three flits that end 1, 2
