@@ -70,6 +70,11 @@ package lls_bench;
     $display("FIGURE %s %0d", name, value);
   endfunction
 
+  function automatic void stall(string name, longint value);
+    if (finished) return;
+    $display("STALL %s %0d", name, value);
+  endfunction
+
   // Channel faults, index 0 towards the block, 1 from the block
   typedef struct {
     int corrupt_permille;
@@ -105,6 +110,7 @@ package lls_bench;
   bit remote_lossless [2];
   bit remote_ignore_tokens [2];
   int remote_same_bank_next [2];
+  int remote_line_slots [2];
   pool_update_t remote_directed_updates [2][$];
 
   bit remote_in_run [2];
@@ -138,6 +144,7 @@ package lls_bench;
   int ring_inject_hold_mask = 0;
   int ring_crd_initial = 4;
   int ring_credit_delay = 0;
+  int ring_loop_delay = 0;
   bit ring_crd_hold = 1'b0;
   int ring_crd_give = 0;
   bit ring_update_enable = 1'b0;
@@ -151,6 +158,26 @@ package lls_bench;
   int ring_crd_outstanding = 0;
   int ring_eject_credits [8];
   int ring_update_credits = 0;
+
+  // Throughput window and the stalls seen at the ports in it
+  bit measuring = 1'b0;
+  longint stall_ring_cycles = 0;
+  longint stall_eject_no_credit = 0;
+  longint stall_inject_held = 0;
+  longint stall_block_part_filled = 0;
+  longint stall_block_start_limit = 0;
+
+  function automatic void clear_stalls();
+    stall_ring_cycles = 0;
+    stall_eject_no_credit = 0;
+    stall_inject_held = 0;
+    stall_block_part_filled = 0;
+    stall_block_start_limit = 0;
+    for (int side = 0; side < 2; side++) begin
+      remote_short_credit[side] = 0;
+      remote_short_tokens[side] = 0;
+    end
+  endfunction
 
   function automatic void set_defaults(int vcs);
     num_vc = vcs;
@@ -172,6 +199,7 @@ package lls_bench;
       remote_lossless[side] = 1'b0;
       remote_ignore_tokens[side] = 1'b0;
       remote_same_bank_next[side] = 0;
+      remote_line_slots[side] = 0;
       remote_directed_updates[side].delete();
       remote_in_run[side] = 1'b0;
       remote_sessions[side] = 0;
@@ -206,6 +234,7 @@ package lls_bench;
     ring_inject_hold_mask = 0;
     ring_crd_initial = 4;
     ring_credit_delay = 0;
+    ring_loop_delay = 0;
     ring_crd_hold = 1'b0;
     ring_crd_give = 0;
     ring_update_enable = 1'b0;
@@ -215,6 +244,8 @@ package lls_bench;
     ring_updates_sent = 0;
     ring_crd_outstanding = 0;
     ring_update_credits = 0;
+    measuring = 1'b0;
+    clear_stalls();
     error_count = 0;
     first_error = "";
     finished = 1'b0;

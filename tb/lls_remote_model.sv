@@ -202,6 +202,7 @@ module lls_remote_model
       if (chosen < 0) break;
       tx_vc_next = (chosen + 1) % NUM_VC;
       message = source[chosen].pop_front();
+      if (remote_line_slots[SIDE] != 0) message[63] = remote_line_slots[SIDE][filled];
       flit[96 + 128 * filled +: 128] = header_slot(message, chosen);
       header.slot_map[2 * filled +: 2] = SLOT_HEADER;
       filled++;
@@ -567,6 +568,12 @@ module lls_remote_model
         end
         default: fail($sformatf("remote %0d: flit %0d slot %0d has the reserved code", SIDE, header.seq, i));
       endcase
+    end
+
+    // Count the block's part-filled flits, and those that its start limit closed
+    if (SIDE == 0 && measuring && header.slot_map[7:6] == SLOT_EMPTY) begin
+      stall_block_part_filled++;
+      if (far_bucket < 5 * (starts + 1)) stall_block_start_limit++;
     end
 
     far_bucket -= 5 * starts;

@@ -247,16 +247,19 @@ module sombor_lls_tb;
   end
 
   // Throughput
-  bit measuring = 1'b0;
   longint tx_cycles = 0;
   longint tx_full = 0;
+  longint tx_idle = 0;
+  longint tx_control = 0;
   longint rx_cycles = 0;
   longint rx_full = 0;
 
   always @(negedge clk_phy_tx)
     if (measuring) begin
       tx_cycles++;
-      if (phy_tx_valid === 1'b1 && full_sequenced(phy_tx_flit)) tx_full++;
+      if (phy_tx_valid !== 1'b1) tx_idle++;
+      else if (header_of(phy_tx_flit).kind != KIND_SEQUENCED) tx_control++;
+      else if (full_sequenced(phy_tx_flit)) tx_full++;
     end
 
   always @(negedge clk_phy_rx)
@@ -440,6 +443,31 @@ module sombor_lls_tb;
     rst_reg_n = 1'b1;
   endtask
 
+  // Release every reset from the start state, each on its own clock. Separate
+  // processes stand in for a fork here, because the coverage build splits the long
+  // run selection into parts and a fork's join then lands outside its own part.
+  event first_release;
+
+  initial begin
+    @(first_release);
+    release_ring();
+  end
+
+  initial begin
+    @(first_release);
+    release_phy_tx();
+  end
+
+  initial begin
+    @(first_release);
+    release_phy_rx();
+  end
+
+  initial begin
+    @(first_release);
+    release_reg();
+  end
+
   task automatic assert_ring_reset();
     rst_ring_n = 1'b0;
     lls_scoreboard::ring_reset();
@@ -479,6 +507,21 @@ module sombor_lls_tb;
   endtask
 
   // Sustained workload and throughput
+  task automatic measure(real window_ns, output int tx_permille, output int rx_permille);
+    tx_cycles = 0;
+    tx_full = 0;
+    tx_idle = 0;
+    tx_control = 0;
+    rx_cycles = 0;
+    rx_full = 0;
+    clear_stalls();
+    measuring = 1'b1;
+    wait_ns(window_ns);
+    measuring = 1'b0;
+    tx_permille = int'((1000 * tx_full) / (tx_cycles > 0 ? tx_cycles : 1));
+    rx_permille = int'((1000 * rx_full) / (rx_cycles > 0 ? rx_cycles : 1));
+  endtask
+
   task automatic test_workload();
     int lines = 75;
     real window_ns = 3000.0;
@@ -494,29 +537,42 @@ module sombor_lls_tb;
     wait_ns(1500);
 
     progress($sformatf("workload: measuring over %0.0f ns", window_ns));
-    tx_cycles = 0;
-    tx_full = 0;
-    rx_cycles = 0;
-    rx_full = 0;
-    remote_short_credit[0] = 0;
-    remote_short_tokens[0] = 0;
-    measuring = 1'b1;
-    wait_ns(window_ns);
-    measuring = 1'b0;
-    tx_permille = int'((1000 * tx_full) / (tx_cycles > 0 ? tx_cycles : 1));
-    rx_permille = int'((1000 * rx_full) / (rx_cycles > 0 ? rx_cycles : 1));
+    measure(window_ns, tx_permille, rx_permille);
     progress($sformatf("workload: %0d of %0d transmit and %0d of %0d receive PHY cycles carried full flits",
                        tx_full, tx_cycles, rx_full, rx_cycles));
-    progress($sformatf("workload: remote flits left part empty for want of link credit %0d, of message-start tokens %0d",
-                       remote_short_credit[0], remote_short_tokens[0]));
     figure("tx_flit_permille", tx_permille);
     figure("rx_flit_permille", rx_permille);
     progress($sformatf("workload: %0d pool updates sent, %0d returns", ring_updates_sent, ring_returns));
+
+    // Stalls seen at the ports in the window
+    stall("ring_cycles", stall_ring_cycles);
+    stall("eject_no_credit", stall_eject_no_credit);
+    stall("tx_idle", tx_idle);
+    stall("tx_control", tx_control);
+    stall("tx_part_filled", stall_block_part_filled);
+    stall("tx_start_limit", stall_block_start_limit);
+    stall("rx_no_link_credit", remote_short_credit[0]);
+    stall("rx_start_limit", remote_short_tokens[0]);
+    stall("inject_held", stall_inject_held);
 
     // Send only lines for a while, so most received flits both end a message and start one
     progress("workload: 2000 ns of line messages only");
     traffic(1'b1, 100);
     wait_ns(2000);
+
+    // Lines start only in slots 1 and 3, so the remote repeats three flits that end 1, 2 and
+    // 1 messages. The unpacker takes them in 4 ring cycles, against 4.23 for three PHY cycles.
+    progress("workload: the remote starts lines only in slots 1 and 3");
+    traffic(1'b1, lines);
+    remote_line_slots[0] = 4'b1010;
+    wait_ns(300);
+    measure(1500.0, tx_permille, rx_permille);
+    remote_line_slots[0] = 0;
+    progress($sformatf("workload: %0d of %0d receive PHY cycles carried full flits with lines in slots 1 and 3 (%0d permille)",
+                       rx_full, rx_cycles, rx_permille));
+    if (rx_permille < 995)
+      fail($sformatf("workload: with lines only in slots 1 and 3 the receive side carried %0d permille of full flits, below 995",
+                     rx_permille));
     drain(5000);
 
     // Check that a clean channel needed no replay and lost nothing
@@ -1235,6 +1291,8 @@ module sombor_lls_tb;
   // One VC held back in each direction
   task automatic test_vc_hold();
     int earlier [8];
+    int least_injected = 1 << 30;
+    int least_ejected = 1 << 30;
     traffic(1'b1, 75);
     wait_ns(600);
     for (int held = 0; held < NUM_VC; held++) begin
@@ -1242,10 +1300,13 @@ module sombor_lls_tb;
       ring_inject_hold_mask = 1 << held;
       earlier = ring_injects;
       wait_ns(1000);
-      for (int vc = 0; vc < NUM_VC; vc++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (vc != held && ring_injects[vc] - earlier[vc] < least_injected)
+          least_injected = ring_injects[vc] - earlier[vc];
         if (vc != held && ring_injects[vc] - earlier[vc] < 20)
           fail($sformatf("vc hold: vc %0d injected only %0d messages while vc %0d was held", vc,
                          ring_injects[vc] - earlier[vc], held));
+      end
       ring_inject_hold_mask = 0;
       wait_ns(500);
     end
@@ -1260,14 +1321,19 @@ module sombor_lls_tb;
       wait_ns(300);
       earlier = ring_ejects;
       wait_ns(1000);
-      for (int vc = 0; vc < NUM_VC; vc++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (vc != held && ring_ejects[vc] - earlier[vc] < least_ejected)
+          least_ejected = ring_ejects[vc] - earlier[vc];
         if (vc != held && ring_ejects[vc] - earlier[vc] < 20)
           fail($sformatf("vc hold: vc %0d ejected only %0d messages while the remote held vc %0d", vc,
                          ring_ejects[vc] - earlier[vc], held));
+      end
       remote_hold_vc[0] = -1;
       wait_ns(200);
     end
     remote_hold_vc[0] = -1;
+    progress($sformatf("vc hold: in every 1000 ns hold each other VC injected at least %0d and ejected at least %0d messages",
+                       least_injected, least_ejected));
     wait_ns(500);
     drain(5000);
   endtask
@@ -1384,6 +1450,7 @@ module sombor_lls_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     lls_scoreboard::trace = $test$plusargs("trace");
     void'($value$plusargs("ring_credit_delay=%d", ring_credit_delay));
+    void'($value$plusargs("ring_loop_delay=%d", ring_loop_delay));
     test_name = test;
     progress($sformatf("sombor_lls_tb: test %s, NUM_VC %0d, seed %0d, ring period %0.4f ns", test, NUM_VC, seed,
                        ring_period));
@@ -1392,12 +1459,8 @@ module sombor_lls_tb;
     wait_ns(1);
     lls_scoreboard::ring_reset();
     wait_ns(119);
-    fork
-      release_ring();
-      release_phy_tx();
-      release_phy_rx();
-      release_reg();
-    join
+    -> first_release;
+    wait (rst_ring_n === 1'b1 && rst_phy_tx_n === 1'b1 && rst_phy_rx_n === 1'b1 && rst_reg_n === 1'b1);
     started = 1'b1;
     progress("resets released, waiting for the link");
     wait_session(1, 3000);
