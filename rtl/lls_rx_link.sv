@@ -27,6 +27,10 @@ module lls_rx_link #(
   output logic [511:0] flit_slots,
   output logic [2:0]   flit_bound,
   input  logic         flit_ready,
+  output logic         next_valid,
+  output logic         next_line_start,
+  output logic [511:0] next_slots,
+  input  logic         next_ready,
   output logic         crc_error,
   output logic         protocol_error
 );
@@ -42,15 +46,18 @@ module lls_rx_link #(
 
   // Hold the read register while the flit queue could overflow
   // The CRC stage cannot stall, so the read register moves on only when the flit queue will still have room for
-  // it after the flit ahead of it lands, counting the flit that the unpacker takes in this cycle.
+  // it after the flit ahead of it lands, counting the flit that the unpacker takes in this cycle. A second flit
+  // taken with it is left out, because the third entry already gives that cycle room.
   logic [1:0] queue_used_q;
   logic       valid0_q;
   logic       valid1_q;
   logic       take;
+  logic       absorb;
   logic       advance;
 
   assign take = flit_valid && flit_ready;
-  assign advance = 3'(queue_used_q) + 3'(valid1_q) <= 3'(take) + 3'd1;
+  assign absorb = next_valid && next_ready;
+  assign advance = 3'(queue_used_q) + 3'(valid1_q) <= 3'(take) + 3'd2;
   assign fifo_rd_ready = !valid0_q || advance;
 
   // FIFO read register
@@ -74,6 +81,7 @@ module lls_rx_link #(
   logic         slot_reserved1_q;
   logic         bank_clash1_q;
   logic [2:0]   bound1_q;
+  logic         line_start1_q;
   logic [3:0]   type1_q;
   logic [2:0]   in_order1_q;
   logic [2:0]   duplicate1_q;
@@ -111,6 +119,7 @@ module lls_rx_link #(
       end
     end
     bound1_q <= bound;
+    line_start1_q <= flit0_q[41:34] == {SLOT_DATA, SLOT_DATA, SLOT_DATA, SLOT_HEADER} && flit0_q[96 + 63];
     bank_clash1_q <= flit0_q[42] && flit0_q[63] && flit0_q[44:43] == flit0_q[65:64];
     for (int t = 0; t < 4; t++) begin
       type1_q[t] <= flit0_q[1:0] == 2'(t);
@@ -264,14 +273,20 @@ module lls_rx_link #(
   end
 
   // Flit queue towards the unpacker, head in entry 0
-  // The first free entry loads the second-stage flit every cycle, so the late accept moves only the count.
-  logic [7:0]   queue_map   [2];
-  logic [511:0] queue_slots [2];
-  logic [2:0]   queue_bound [2];
-  logic         queue_first [2];
+  // The first free entry loads the second-stage flit every cycle, so the late accept moves only the count. The
+  // unpacker can take entries 0 and 1 in one cycle, when entry 1 only starts a line in slot 0 (line_start). The
+  // queue has three entries because the read register holds for the queue and the CRC stage together. With two,
+  // such a cycle emptied the queue and the next flit was still a stage away, so nothing was gained.
+  logic [7:0]   queue_map        [3];
+  logic [511:0] queue_slots      [3];
+  logic [2:0]   queue_bound      [3];
+  logic         queue_first      [3];
+  logic         queue_line_start [3];
   logic [1:0]   remaining;
+  logic [1:0]   popped;
 
-  assign remaining = queue_used_q - 2'(take);
+  assign popped = 2'(take) + 2'(absorb);
+  assign remaining = queue_used_q - popped;
 
   always_ff @(posedge clk) begin
     if (remaining == 2'd0) begin
@@ -279,17 +294,39 @@ module lls_rx_link #(
       queue_slots[0] <= flit1_q[607:96];
       queue_bound[0] <= bound1_q;
       queue_first[0] <= first_q || enter_run;
+      queue_line_start[0] <= line_start1_q;
+    end else if (absorb) begin
+      queue_map[0] <= queue_map[2];
+      queue_slots[0] <= queue_slots[2];
+      queue_bound[0] <= queue_bound[2];
+      queue_first[0] <= queue_first[2];
+      queue_line_start[0] <= queue_line_start[2];
     end else if (take) begin
       queue_map[0] <= queue_map[1];
       queue_slots[0] <= queue_slots[1];
       queue_bound[0] <= queue_bound[1];
       queue_first[0] <= queue_first[1];
+      queue_line_start[0] <= queue_line_start[1];
     end
-    if (remaining != 2'd2) begin
+    if (remaining <= 2'd1) begin
       queue_map[1] <= flit1_q[41:34];
       queue_slots[1] <= flit1_q[607:96];
       queue_bound[1] <= bound1_q;
       queue_first[1] <= first_q || enter_run;
+      queue_line_start[1] <= line_start1_q;
+    end else if (take) begin
+      queue_map[1] <= queue_map[2];
+      queue_slots[1] <= queue_slots[2];
+      queue_bound[1] <= queue_bound[2];
+      queue_first[1] <= queue_first[2];
+      queue_line_start[1] <= queue_line_start[2];
+    end
+    if (remaining != 2'd3) begin
+      queue_map[2] <= flit1_q[41:34];
+      queue_slots[2] <= flit1_q[607:96];
+      queue_bound[2] <= bound1_q;
+      queue_first[2] <= first_q || enter_run;
+      queue_line_start[2] <= line_start1_q;
     end
   end
 
@@ -306,12 +343,18 @@ module lls_rx_link #(
   assign flit_slot_map = queue_map[0];
   assign flit_slots = queue_slots[0];
   assign flit_bound = queue_bound[0];
+  assign next_valid = queue_used_q >= 2'd2;
+  assign next_line_start = queue_line_start[1];
+  assign next_slots = queue_slots[1];
 
   // Invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      a_queue_bound: assert (queue_used_q <= 2'd2 && 3'(queue_used_q) + 3'(valid1_q) <= 3'd2);
-      a_queue_room: assert (!accept || remaining != 2'd2);
+      a_queue_bound: assert (3'(queue_used_q) + 3'(valid1_q) <= 3'd3);
+      a_queue_room: assert (!accept || remaining != 2'd3);
+      a_absorb_take: assert (!absorb || take);
+      a_line_start_entry: assert (!next_valid || !next_line_start || (queue_bound[1] == 3'd0 && queue_slots[1][63]
+                                  && queue_map[1] == {SLOT_DATA, SLOT_DATA, SLOT_DATA, SLOT_HEADER}));
       a_nak_in_run: assert (!nak_request || run_q);
     end
   end

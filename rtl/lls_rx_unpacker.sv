@@ -8,6 +8,10 @@ module lls_rx_unpacker (
   input  logic [511:0] flit_slots,
   input  logic [2:0]   flit_bound,
   output logic         flit_ready,
+  input  logic         next_valid,
+  input  logic         next_line_start,
+  input  logic [511:0] next_slots,
+  output logic         next_ready,
   output logic         msg_valid,
   output logic [3:0]   msg_vc,
   output logic [575:0] msg_data,
@@ -34,9 +38,18 @@ module lls_rx_unpacker (
   logic [1:0] sent_q;
   logic [3:0] done_q;
   logic       take;
+  logic       line_started;
+  logic       absorb;
 
   assign flit_ready = 3'(sent_q) + 3'd1 >= flit_bound;
   assign take = flit_valid && flit_ready;
+
+  // Take the next flit as well when it only starts a line
+  // A flit of a line header in slot 0 and three data slots completes no message and only loads the part-message
+  // register. The head flit then leaves no line open, so both are taken in one cycle instead of spending a cycle
+  // on a flit that writes nothing.
+  assign next_ready = take && !line_started && next_line_start;
+  assign absorb = next_valid && next_ready;
 
   // Check the slot sequence against the partial message
   logic [2:0] due_q;
@@ -153,7 +166,13 @@ module lls_rx_unpacker (
       if (take) begin
         sent_q <= 2'd0;
         done_q <= 4'd0;
-        due_q <= malformed ? 3'd0 : due_out;
+        if (absorb) begin
+          due_q <= 3'd1;
+        end else if (malformed) begin
+          due_q <= 3'd0;
+        end else begin
+          due_q <= due_out;
+        end
       end else if (flit_valid) begin
         sent_q <= sent_q + 2'd1;
         if (!line_next) begin
@@ -165,7 +184,6 @@ module lls_rx_unpacker (
 
   // Keep the header and words of a line that continues in the next flit
   logic [1:0] line_header;
-  logic       line_started;
 
   always_comb begin
     line_header = 2'd0;
@@ -185,6 +203,12 @@ module lls_rx_unpacker (
       for (int w = 0; w < 3; w++) begin
         part_word_q[w] <= slot[line_header + 2'(w + 1)];
       end
+    end else if (absorb) begin
+      part_header_q <= next_slots[63:0];
+      part_vc_q <= next_slots[67:64];
+      for (int w = 0; w < 3; w++) begin
+        part_word_q[w] <= next_slots[128*(w + 1) +: 128];
+      end
     end
   end
 
@@ -202,6 +226,7 @@ module lls_rx_unpacker (
     if (!rst) begin
       a_bound_exact: assert (!flit_valid || malformed || complete_count == flit_bound);
       a_line_first: assert (!flit_valid || malformed || !line_next || complete[due_in - 3'd1]);
+      a_absorb_closed: assert (!absorb || malformed || due_out == 3'd0);
     end
   end
 

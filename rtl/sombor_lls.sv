@@ -340,6 +340,10 @@ module sombor_lls #(
   logic [511:0]          rx_flit_slots;
   logic [2:0]            rx_flit_bound;
   logic                  rx_flit_ready;
+  logic                  rx_next_valid;
+  logic                  rx_next_line_start;
+  logic [511:0]          rx_next_slots;
+  logic                  rx_next_ready;
 
   lls_rx_link #(.NUM_VC(NUM_VC)) u_rx_link (
     .clk             (ring_clk),
@@ -367,6 +371,10 @@ module sombor_lls #(
     .flit_slots      (rx_flit_slots),
     .flit_bound      (rx_flit_bound),
     .flit_ready      (rx_flit_ready),
+    .next_valid      (rx_next_valid),
+    .next_line_start (rx_next_line_start),
+    .next_slots      (rx_next_slots),
+    .next_ready      (rx_next_ready),
     .crc_error       (crc_error),
     .protocol_error  (rx_link_error)
   );
@@ -377,18 +385,22 @@ module sombor_lls #(
   logic [575:0]          msg_data;
 
   lls_rx_unpacker u_unpacker (
-    .clk            (ring_clk),
-    .rst            (ring_rst),
-    .flit_valid     (rx_flit_valid),
-    .flit_first     (rx_flit_first),
-    .flit_slot_map  (rx_flit_slot_map),
-    .flit_slots     (rx_flit_slots),
-    .flit_bound     (rx_flit_bound),
-    .flit_ready     (rx_flit_ready),
-    .msg_valid      (msg_valid),
-    .msg_vc         (msg_vc),
-    .msg_data       (msg_data),
-    .protocol_error (unpacker_error)
+    .clk             (ring_clk),
+    .rst             (ring_rst),
+    .flit_valid      (rx_flit_valid),
+    .flit_first      (rx_flit_first),
+    .flit_slot_map   (rx_flit_slot_map),
+    .flit_slots      (rx_flit_slots),
+    .flit_bound      (rx_flit_bound),
+    .flit_ready      (rx_flit_ready),
+    .next_valid      (rx_next_valid),
+    .next_line_start (rx_next_line_start),
+    .next_slots      (rx_next_slots),
+    .next_ready      (rx_next_ready),
+    .msg_valid       (msg_valid),
+    .msg_vc          (msg_vc),
+    .msg_data        (msg_data),
+    .protocol_error  (unpacker_error)
   );
 
   lls_rx_buffer #(.NUM_VC(NUM_VC)) u_rx_buffer (

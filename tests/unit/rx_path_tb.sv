@@ -49,6 +49,10 @@ module rx_path_tb;
   logic [511:0]        flit_slots;
   logic [2:0]          flit_bound;
   logic                flit_ready;
+  logic                next_valid;
+  logic                next_line_start;
+  logic [511:0]        next_slots;
+  logic                next_ready;
   logic                link_crc_error;
   logic                link_protocol_error;
   logic                msg_valid;
@@ -98,23 +102,31 @@ module rx_path_tb;
     .flit_slots      (flit_slots),
     .flit_bound      (flit_bound),
     .flit_ready      (flit_ready),
+    .next_valid      (next_valid),
+    .next_line_start (next_line_start),
+    .next_slots      (next_slots),
+    .next_ready      (next_ready),
     .crc_error       (link_crc_error),
     .protocol_error  (link_protocol_error)
   );
 
   lls_rx_unpacker u_unpacker (
-    .clk            (clk),
-    .rst            (rst),
-    .flit_valid     (flit_valid),
-    .flit_first     (flit_first),
-    .flit_slot_map  (flit_slot_map),
-    .flit_slots     (flit_slots),
-    .flit_bound     (flit_bound),
-    .flit_ready     (flit_ready),
-    .msg_valid      (msg_valid),
-    .msg_vc         (msg_vc),
-    .msg_data       (msg_data),
-    .protocol_error (unpack_protocol_error)
+    .clk             (clk),
+    .rst             (rst),
+    .flit_valid      (flit_valid),
+    .flit_first      (flit_first),
+    .flit_slot_map   (flit_slot_map),
+    .flit_slots      (flit_slots),
+    .flit_bound      (flit_bound),
+    .flit_ready      (flit_ready),
+    .next_valid      (next_valid),
+    .next_line_start (next_line_start),
+    .next_slots      (next_slots),
+    .next_ready      (next_ready),
+    .msg_valid       (msg_valid),
+    .msg_vc          (msg_vc),
+    .msg_data        (msg_data),
+    .protocol_error  (unpack_protocol_error)
   );
 
   lls_rx_buffer #(.NUM_VC(NUM_VC)) u_rx_buffer (
