@@ -46,18 +46,23 @@ module lls_rx_link #(
 
   // Hold the read register while the flit queue could overflow
   // The CRC stage cannot stall, so the read register moves on only when the flit queue will still have room for
-  // it after the flit ahead of it lands, counting the flit that the unpacker takes in this cycle. A second flit
-  // taken with it is left out, because the third entry already gives that cycle room.
+  // it after the flit ahead of it lands, counting the flit that the unpacker takes in this cycle. The third entry
+  // is opened only while a line-start flit waits in entry 1 or the CRC stage, so that the queue is not emptied
+  // when the unpacker takes two flits. Otherwise the queue holds two flits and a header-only burst backs up into
+  // the receive FIFO as before.
   logic [1:0] queue_used_q;
   logic       valid0_q;
   logic       valid1_q;
+  logic       line_start1_q;
   logic       take;
   logic       absorb;
+  logic       line_start_waiting;
   logic       advance;
 
   assign take = flit_valid && flit_ready;
   assign absorb = next_valid && next_ready;
-  assign advance = 3'(queue_used_q) + 3'(valid1_q) <= 3'(take) + 3'd2;
+  assign line_start_waiting = (next_valid && next_line_start) || (valid1_q && line_start1_q);
+  assign advance = 3'(queue_used_q) + 3'(valid1_q) <= 3'(take) + 3'(line_start_waiting) + 3'd1;
   assign fifo_rd_ready = !valid0_q || advance;
 
   // FIFO read register
@@ -81,7 +86,6 @@ module lls_rx_link #(
   logic         slot_reserved1_q;
   logic         bank_clash1_q;
   logic [2:0]   bound1_q;
-  logic         line_start1_q;
   logic [3:0]   type1_q;
   logic [2:0]   in_order1_q;
   logic [2:0]   duplicate1_q;
@@ -274,9 +278,7 @@ module lls_rx_link #(
 
   // Flit queue towards the unpacker, head in entry 0
   // The first free entry loads the second-stage flit every cycle, so the late accept moves only the count. The
-  // unpacker can take entries 0 and 1 in one cycle, when entry 1 only starts a line in slot 0 (line_start). The
-  // queue has three entries because the read register holds for the queue and the CRC stage together. With two,
-  // such a cycle emptied the queue and the next flit was still a stage away, so nothing was gained.
+  // unpacker can take entries 0 and 1 in one cycle, when entry 1 only starts a line in slot 0 (line_start).
   logic [7:0]   queue_map        [3];
   logic [511:0] queue_slots      [3];
   logic [2:0]   queue_bound      [3];
