@@ -47,27 +47,29 @@ module lls_rx_link #(
   // Hold the read register while the flit queue could overflow
   // The CRC stage cannot stall, so the read register moves on only when the flit queue will still have room for
   // it after the flit ahead of it lands, counting the flit that the unpacker takes in this cycle. The third entry
-  // is opened only while a line-start flit waits in entry 1 or the CRC stage, so that the queue is not emptied
-  // when the unpacker takes two flits. Otherwise the queue holds two flits and a header-only burst backs up into
-  // the receive FIFO as before.
-  logic [1:0] queue_used_q;
-  logic       valid0_q;
-  logic       valid1_q;
-  logic       line_start1_q;
-  logic       take;
-  logic       absorb;
-  logic       line_start_waiting;
-  logic       advance;
+  // is opened only while a line-start flit waits in entry 1, the CRC stage or the read register, so that the
+  // queue is not emptied when the unpacker takes two flits. Otherwise the queue holds two flits and a header-only
+  // burst backs up into the receive FIFO as before.
+  logic [1:0]   queue_used_q;
+  logic         valid0_q;
+  logic         valid1_q;
+  logic [639:0] flit0_q;
+  logic         line_start0;
+  logic         line_start1_q;
+  logic         take;
+  logic         absorb;
+  logic         line_start_waiting;
+  logic         advance;
 
   assign take = flit_valid && flit_ready;
   assign absorb = next_valid && next_ready;
-  assign line_start_waiting = (next_valid && next_line_start) || (valid1_q && line_start1_q);
+  assign line_start0 = flit0_q[41:34] == {SLOT_DATA, SLOT_DATA, SLOT_DATA, SLOT_HEADER} && flit0_q[96 + 63];
+  assign line_start_waiting = (next_valid && next_line_start) || (valid1_q && line_start1_q)
+                              || (valid0_q && line_start0);
   assign advance = 3'(queue_used_q) + 3'(valid1_q) <= 3'(take) + 3'(line_start_waiting) + 3'd1;
   assign fifo_rd_ready = !valid0_q || advance;
 
   // FIFO read register
-  logic [639:0] flit0_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       valid0_q <= 1'b0;
@@ -123,7 +125,7 @@ module lls_rx_link #(
       end
     end
     bound1_q <= bound;
-    line_start1_q <= flit0_q[41:34] == {SLOT_DATA, SLOT_DATA, SLOT_DATA, SLOT_HEADER} && flit0_q[96 + 63];
+    line_start1_q <= line_start0;
     bank_clash1_q <= flit0_q[42] && flit0_q[63] && flit0_q[44:43] == flit0_q[65:64];
     for (int t = 0; t < 4; t++) begin
       type1_q[t] <= flit0_q[1:0] == 2'(t);
