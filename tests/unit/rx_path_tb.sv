@@ -177,6 +177,8 @@ module rx_path_tb;
   int           first_write = 0;
   int           last_write = 0;
   int           cycle = 0;
+  int           absorbs = 0;
+  int           queue_full = 0;
 
   // Count receive-buffer writes
   always @(posedge clk) begin
@@ -258,11 +260,16 @@ module rx_path_tb;
 
   // Take up to four slots from the stream into the next sequenced flit
   function automatic logic [639:0] next_flit(input logic [41:0] updates);
+    return next_flit_part(4, updates);
+  endfunction
+
+  // Take at most count slots, leaving the rest of the flit empty
+  function automatic logic [639:0] next_flit_part(input int count, input logic [41:0] updates);
     logic [7:0]   slot_map;
     logic [511:0] slots;
     slot_map = '0;
     slots = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < count; i++) begin
       if (stream.size() != 0) begin
         logic [129:0] entry;
         entry = stream.pop_front();
@@ -302,6 +309,8 @@ module rx_path_tb;
       if (link_protocol_error || unpack_protocol_error || buffer_protocol_error) protocol_errors++;
       if (link_restart) restarts++;
       if (ack_valid) acks--;
+      if (next_valid && next_ready) absorbs++;
+      if (u_rx_link.queue_used_q == 2'd3) queue_full++;
     end
   end
 
@@ -331,6 +340,16 @@ module rx_path_tb;
       naks <= naks + 1;
     end
   end
+
+  // Queue a flit in the FIFO without waiting, so that flits staged together arrive back to back
+  function automatic void stage_flit(input logic [639:0] flit);
+    fifo_mem[fifo_tail % 4096] = flit;
+    fifo_tail++;
+  endfunction
+
+  function automatic bit written_since(input int cycles_back);
+    return written != 0 && last_write > cycle - cycles_back;
+  endfunction
 
   task automatic settle(input int cycles);
     repeat (cycles) @(negedge clk);
@@ -535,6 +554,159 @@ module rx_path_tb;
     while (stream.size() != 0) push_flit(next_flit(random_updates()));
     check_delivered("remote reset");
     expect_count("protocol errors", protocol_errors, 4);
+
+    // Two zero-message flits in a row behind a four-header flit
+    // The empty flit is taken alone, and the line-start flit after it goes with it.
+    $display("two zero-message flits");
+    settle(20);
+    absorbs = 0;
+    for (int k = 0; k < 4; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    stage_flit(next_flit_part(0, {21'd0, 8'd1, 3'd2, 9'd40, 1'b1}));
+    void'(add_message(4, 1'b1));
+    stage_flit(next_flit('0));
+    void'(add_message(5, 1'b0));
+    stage_flit(next_flit('0));
+    check_delivered("two zero-message flits");
+    expect_count("absorbs after an empty flit", absorbs, 1);
+    expect_count("protocol errors", protocol_errors, 4);
+
+    // A line-start flit after a flit that leaves a line open is malformed and taken alone
+    $display("line start after an open line");
+    absorbs = 0;
+    for (int k = 0; k < 4; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    void'(add_message(1, 1'b0));
+    void'(add_message(2, 1'b1));
+    void'(expected[2].pop_back());
+    stage_flit(next_flit('0));
+    void'(stream.pop_front());
+    void'(stream.pop_front());
+    void'(add_message(3, 1'b1));
+    void'(expected[3].pop_back());
+    stage_flit(next_flit('0));
+    void'(stream.pop_front());
+    void'(add_message(4, 1'b0));
+    void'(add_message(6, 1'b0));
+    stage_flit(next_flit('0));
+    check_delivered("line start after an open line");
+    expect_count("absorbs after an open line", absorbs, 0);
+    expect_count("protocol errors", protocol_errors, 5);
+
+    // Two four-header flits fill the queue, and the line start joins the second
+    $display("absorb with the queue full");
+    absorbs = 0;
+    queue_full = 0;
+    for (int k = 0; k < 8; k++) void'(add_message(k % 8, 1'b0));
+    stage_flit(next_flit('0));
+    stage_flit(next_flit('0));
+    void'(add_message(7, 1'b1));
+    stage_flit(next_flit('0));
+    for (int k = 0; k < 3; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    check_delivered("absorb with the queue full");
+    expect_count("absorbs with the queue full", absorbs, 1);
+    if (queue_full == 0) begin
+      $display("FAIL: the flit queue never held three flits");
+      errors++;
+    end
+    expect_count("protocol errors", protocol_errors, 5);
+
+    // A malformed zero-message flit is never taken with the flit ahead
+    $display("malformed second entry");
+    absorbs = 0;
+    for (int k = 0; k < 4; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    void'(add_message(5, 1'b1));
+    void'(expected[5].pop_back());
+    stage_flit(next_flit_part(3, '0));
+    void'(stream.pop_front());
+    void'(stream.pop_front());
+    void'(add_message(6, 1'b0));
+    stage_flit(next_flit('0));
+    check_delivered("malformed second entry");
+    expect_count("absorbs behind a malformed flit", absorbs, 0);
+    expect_count("protocol errors", protocol_errors, 6);
+
+    // A malformed head without a line header still takes a line start with it
+    $display("malformed head, clean line start");
+    absorbs = 0;
+    for (int k = 0; k < 4; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    void'(add_message(0, 1'b0));
+    void'(expected[0].pop_back());
+    stream.push_back({2'd2, 128'h5A5A});
+    stage_flit(next_flit_part(2, '0));
+    void'(add_message(1, 1'b1));
+    stage_flit(next_flit('0));
+    void'(add_message(2, 1'b0));
+    stage_flit(next_flit('0));
+    check_delivered("malformed head, clean line start");
+    expect_count("absorbs after a malformed head", absorbs, 1);
+    expect_count("protocol errors", protocol_errors, 7);
+
+    // Reset in the cycle of an absorb, then a new session
+    $display("reset in mid-absorb");
+    absorbs = 0;
+    for (int k = 0; k < 8; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    stage_flit(next_flit('0));
+    void'(add_message(3, 1'b1));
+    stage_flit(next_flit('0));
+    void'(add_message(4, 1'b0));
+    stage_flit(next_flit('0));
+    cycles = 0;
+    while (!(next_valid && next_ready) && cycles < 100) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= 100) begin
+      $display("FAIL: no absorb before the reset");
+      errors++;
+    end
+    rst = 1'b1;
+    fifo_head = fifo_tail;
+    settle(4);
+    if (flit_valid || msg_valid || next_valid) begin
+      $display("FAIL: flit_valid %0b msg_valid %0b next_valid %0b in reset", flit_valid, msg_valid, next_valid);
+      errors++;
+    end
+    for (int v = 0; v < 8; v++) expected[v].delete();
+    stream.delete();
+    for (int a = 0; a < 512; a++) for (int v = 0; v < 8; v++) begin
+      pool_sent[a][v] = 0;
+      pool_returned[a][v] = 0;
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      inject_owed[v] = 4;
+      started[v] = 8'd0;
+    end
+    crd_owed = 4;
+    acks = 0;
+    restarts = 0;
+    rst = 1'b0;
+    settle(10);
+    if (link_run || flit_valid || written_since(10)) begin
+      $display("FAIL: link_run %0b flit_valid %0b or a message written after the reset", link_run, flit_valid);
+      errors++;
+    end
+    push_flit(make_flit(2'd2, 10'd0, 8'd0, '0, '0, 1'b1));
+    settle(8);
+    expect_count("restarts after the reset", restarts, 1);
+    tx_seq = 10'd0;
+    absorbs = 0;
+    for (int k = 0; k < 4; k++) void'(add_message(k, 1'b0));
+    stage_flit(next_flit('0));
+    void'(add_message(4, 1'b0));
+    void'(add_message(5, 1'b0));
+    void'(add_message(6, 1'b1));
+    stage_flit(next_flit_part(2, '0));
+    stage_flit(next_flit('0));
+    void'(add_message(7, 1'b0));
+    stage_flit(next_flit('0));
+    check_delivered("after the reset");
+    expect_count("absorbs after the reset", absorbs, 1);
+    expect_count("protocol errors", protocol_errors, 7);
 
     if (errors == 0) $display("PASS rx_path_tb");
     else $display("FAIL rx_path_tb: %0d errors", errors);
