@@ -5,7 +5,8 @@ The plan of Sombor-LLS was reviewed before design work against the
 requirements, by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan and the
-requirements added cases D1 to D4. Each row gives the failing case, its
+requirements added cases D1 to D4, and the workload runs near the ring
+port's limit added D5. Each row gives the failing case, its
 severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -145,3 +146,19 @@ Second reading
        most 60, so 1.4 starts a flit on average with a burst of 12, which
        the receive FIFO absorbs.
      - ``workload`` run, ``replay_burst`` run
+   * - D5 (serious)
+     - At 46% and 54% line messages the unpacker spends a ring cycle on every
+       flit in which no message completes (a line header in slot 0 and three
+       data slots, about 16% of flits), so it keeps up with at most 899 and
+       984 permille of the PHY rate. The receive FIFO backs up, the
+       link-credit loop outgrows the 128 receive entries, and the limits for
+       the transmit side arrive late. At 4 VCs the link carries 805 and 746
+       permille at 46%, and 961 and 953 at 54%.
+     - A line-start flit is taken in the same cycle as the flit ahead of it
+       when that flit leaves no line open, and only loads the part-message
+       register. The flit queue has a third entry, opened while a line-start
+       flit waits (specification, Receive path).
+     - workload runs at 54% and 60% lines at ``NUM_VC`` = 3, 4 and 8, receive
+       path unit test. Receive reaches 999 to 1000 permille. Transmit at 54%
+       stays at 990 and 991, where the packer waits for room in the transmit
+       FIFO, and is open.

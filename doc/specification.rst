@@ -548,7 +548,7 @@ The receive pipe runs on ``clk_ring`` after the receive FIFO:
 
 #. FIFO read register
 #. first CRC-check stage
-#. second CRC-check stage with the sequence check, into a two-entry flit
+#. second CRC-check stage with the sequence check, into a three-entry flit
    queue (``lls_rx_link``)
 #. unpacker message register (``lls_rx_unpacker``)
 #. receive-buffer write (``lls_rx_buffer``)
@@ -560,11 +560,55 @@ port register. If the FIFO is full the flit is dropped and counted in
 ``STATUS_ERRORS``, and replay recovers it. The unpacker writes the messages of
 the flit at the head of the queue one a ring cycle into its message register,
 which feeds the receive buffer, and takes the flit in the cycle in which it
-writes its last message. A line message continued from the previous flit is
-written first, from a part-message register. The FIFO read register holds
-whenever the queue could overflow, so a burst of message starts waits in the
-receive FIFO. A flit popped from the FIFO in cycle t writes its first message
-into the receive buffer in t+4.
+writes its last message, or at once when no message completes in it. A line
+message continued from the previous flit is written first, from a
+part-message register. A flit in which m messages complete therefore costs
+max(1, m) ring cycles. A flit popped from the FIFO in cycle t writes its first
+message into the receive buffer in t+4.
+
+A line-start flit (a line header in slot 0 and line data in slots 1 to 3)
+completes no message. When it is second in the queue in the cycle in which
+the head flit is taken, and the head flit holds no line header, the unpacker
+takes both flits in that cycle. The line-start flit then only loads the
+part-message register and costs no cycle. Every other flit is taken alone. A
+line-start flit behind a flit that leaves a line open breaks the slot rules,
+so it is taken alone and counted as a protocol error.
+
+The FIFO read register moves on only when the queue will have room for it and
+for the flit ahead of it in the first CRC-check stage, after the flits taken
+in that cycle. The queue and that stage may hold two flits together, or three
+while a line-start flit waits in queue entry 1, the first CRC-check stage or
+the read register. A burst of header-only flits therefore waits in the receive
+FIFO, and after a cycle that takes two flits the next flit is already in the
+queue.
+
+Under this rule every ring cycle in which the queue holds a flit writes one
+message, except a cycle that takes an empty flit, a malformed flit or a
+line-start flit alone. The unpacker thus writes up to one message a ring
+cycle, the rate of the inject port. A link at one flit a PHY cycle needs
+4 / s x 0.709 messages a ring cycle when messages average s slots: 0.90 at 54%
+line messages (3.16 slots) and 0.83 at 60% (3.4 slots). A cycle count of the
+rule over a random stream of 40,000 full flits gives the following bounds, as
+shares of the PHY rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line messages
+     - Each flit at least one cycle
+     - Line-start flit taken with the flit ahead
+   * - 46%
+     - 899 permille
+     - 964 permille
+   * - 54%
+     - 984 permille
+     - 1,057 permille
+   * - 60%
+     - 1,045 permille
+     - 1,123 permille
+
+At 46% line messages the link needs one message every ring cycle, the limit of
+the ring ports, so the receive side stays below 995 permille there.
 
 The receive buffer holds one message in each 640-bit entry, in one region for
 each VC. A region's size is ``RX_REGION_SIZE`` of that VC (128 / ``NUM_VC``
