@@ -12,6 +12,9 @@ puts [format "  %-11s %9s %8s %8s %8s %8s" clock registers mean earliest latest 
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set latencies [dict values [unscheduled_latencies $name $scheduled]]
+    if {$::unreached} {
+        puts [format "clock tree: NOTE %s reaches %d registers behind clock gates held open in mode %s with no edge in this timer; they are not measured here (the sign-off's clocks check times them)" $name $::unreached $mode]
+    }
     if {![llength $latencies]} {
         puts "clock tree: FAIL $name reaches no unscheduled register"
         incr failures
