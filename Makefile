@@ -102,8 +102,15 @@ picture: $(FLOW_RESULTS)/6_final.def
 	convert build/picture/layout.png -resize 50% -colors 64 doc/layout.png
 
 # Whole sign-off of a clean build
-signoff: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --out $(OUT)/full
+# The project's own target checks, the scan shift simulation and the
+# four-state reset check run on the same layout, also when the sign-off
+# fails. Add --record to SIGNOFF_FLAGS to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?= -j 8
+
+signoff: finish place-def $(MACRO_VIEWS)
+	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/full; status=$$?; \
+	$(MAKE) --no-print-directory check-layout scan-shift xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
