@@ -152,3 +152,21 @@ the same flow with the earlier scripts named in their records.
      - 32 / 271
      - 17 / 0
      - every clock, schedule and hold target met on the frozen netlist
+   * - R9g
+     - R9f with a fifth of each layer reserved in global routing
+     - 90,602
+     - +19.6
+     - +8.3
+     - 4.39%
+     - 42 / 299
+     - 13 / 0
+     - a smaller reserve leaves 13 edges over and moves placement; the quarter stays
+   * - R10
+     - R9f's flow on the RTL of ``d5b506e`` (receive double take)
+     - 92,802
+     - +14.8
+     - +7.6
+     - 4.01%
+     - 27 / 277
+     - 63 / 0
+     - the layout of record (``10_final.rst``)
