@@ -8,6 +8,7 @@ source constraints/clock_scan.sdc
 # at once, with scan_en free, so that shift paths get hold repair.
 set_clock_groups -logically_exclusive -group clk_scan -group {clk_ring clk_phy_tx clk_phy_rx clk_reg}
 
+source constraints/drivers.sdc
 source constraints/loads.sdc
 source constraints/derates.sdc
 source constraints/ports_func.sdc

@@ -7,6 +7,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # Hold every scan flop and clock gate on its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+source constraints/drivers.sdc
 source constraints/loads.sdc
 source constraints/derates.sdc
 source constraints/ports_func.sdc

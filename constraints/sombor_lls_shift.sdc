@@ -7,6 +7,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold every scan flop on its scan input and every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
+source constraints/drivers.sdc
 source constraints/loads.sdc
 source constraints/derates.sdc
 source constraints/shift.sdc
