@@ -23,7 +23,7 @@ foreach macro $macros { read_lef $platform/lef/$macro.lef }
 # the cells alone set layout_only and skip timing.
 if {![info exists layout_only]} { define_corners {*}$corners }
 foreach corner [expr {[info exists layout_only] ? {} : $corners}] {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
             read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
