@@ -101,26 +101,36 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yos
 	rm -f $(FLOW_RESULTS)/2_*.odb $(FLOW_RESULTS)/3_*.odb
 	$(ORFS) place
 
-# Hand-off views
-# Each corner's timing view is written in a session of its own, since with
-# both corners loaded the fast view takes slow delays. The fast session reads
-# a copy of the final constraints whose port drivers name the fast library. The views and the
-# final GDS, netlist, parasitics and constraints are gathered in HANDOFF.
+# Hand-off views written by laypnr
+# Only laypnr reads its own database. Each corner's timing model is written
+# in a session of its own, since with several corners loaded the fast model
+# takes slow delays. The rest of the hand-off is in scripts/handoff.mk.
 HANDOFF ?= build/handoff
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+ROUTED_SPEF = $(FLOW_RESULTS)/6_final.spef
+LAYPNR_SESSION = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -no_init -threads 4 -exit
 
-.PHONY: handoff
-handoff: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	sed 's/_SS_nldm_/_FF_nldm_/g' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_fast.sdc
-	ln -sf 6_final.odb $(FLOW_RESULTS)/6_final_fast.odb
-	ln -sf 6_final.spef $(FLOW_RESULTS)/6_final_fast.spef
-	$(ORFS) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_final_fast
+# A checkout is newer than any layout, so the final database is built only
+# where none exists. make finish rebuilds it on purpose.
+$(FINAL_ODB) $(ROUTED_SPEF) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds &:
+	$(MAKE) finish
+
+# Run a laypnr session and show its progress lines
+# $(1) names the log, $(2) the prefix of the progress lines, $(3) the session.
+define laypnr_view
 	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/sombor_lls.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/sombor_lls.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/sombor_lls.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF)/sombor_lls_final.sdc
-	cp constraints/*.sdc $(HANDOFF)/
-	cp $(FLOW_RESULTS)/sombor_lls.lef $(HANDOFF)/sombor_lls.lef
-	cp $(FLOW_RESULTS)/sombor_lls_slow.lib $(FLOW_RESULTS)/sombor_lls_fast.lib $(HANDOFF)/
-	@ls -l $(HANDOFF)
+	@$(3) > $(HANDOFF)/$(1).log 2>&1; status=$$$$?; grep '^$(2):' $(HANDOFF)/$(1).log; \
+	  if [ $$$$status -ne 0 ]; then echo "$(2): failed, see $(HANDOFF)/$(1).log"; exit 1; fi
+endef
+
+$(HANDOFF)/sombor_lls_%.lib: $(FINAL_ODB) $(ROUTED_SPEF) scripts/timing_view.tcl scripts/load_layout.tcl $(wildcard constraints/*.sdc)
+	$(call laypnr_view,view_$*,view,LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) MODE=model CORNERS=$* LIBRARY=$@ \
+	  $(LAYPNR_SESSION) scripts/timing_view.tcl)
+
+$(HANDOFF)/sombor_lls.lef $(HANDOFF)/sombor_lls.v $(HANDOFF)/sombor_lls_sim.v &: $(FINAL_ODB) scripts/layout_views.tcl
+	$(call laypnr_view,layout_views,views,LAYOUT=$(FINAL_ODB) VIEWS=$(HANDOFF) $(LAYPNR_SESSION) scripts/layout_views.tcl)
+
+$(HANDOFF)/sombor_lls_%.sdc: $(FINAL_ODB) $(ROUTED_SPEF) scripts/handoff_sdc.tcl scripts/load_layout.tcl $(wildcard constraints/*.sdc)
+	$(call laypnr_view,constraints_$*,constraints,LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) MODE=$* \
+	  CORNERS="slow typical fast" OUTPUT=$@ LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
+	  $(LAYPNR_SESSION) scripts/handoff_sdc.tcl)
