@@ -10,6 +10,7 @@ include tools/scan.mk
 include tools/eqcheck.mk
 include scripts/check.mk
 include flow/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all ci lock bench early model signoff picture clean macro-views
 

@@ -1,0 +1,117 @@
+# Measured results, pin map and timing-model check
+
+OPENROAD ?= openroad
+STA ?= sta
+LAYOUT_RUN ?= R8
+LAYOUT_COMMIT ?= b24c08f
+HANDOFF ?= build/handoff
+FIGURES = $(FLOW_WORK)/figures
+CORNER_NAMES = slow typical fast
+FIGURE_FILES = $(foreach corner,$(CORNER_NAMES),$(FIGURES)/$(corner).txt)
+MODEL_FILES = $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sombor_lls_$(corner).lib)
+LAYOUT_INFO = LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT)
+OPEN_SESSION = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -threads 4 -exit
+STA_SESSION = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -threads 4 -exit
+
+.PHONY: handoff measured-results pin-map check-models check-models-bad handoff-constraints
+
+# Routed figures at each corner
+# Each corner is timed in a session of its own from the final DEF and its
+# parasitics, with the functional constraints.
+$(FIGURES)/%.txt: $(FINAL_DEF) $(FINAL_SPEF) scripts/corner_figures.tcl scripts/clock_arrivals.tcl \
+		scripts/schedule_table.tcl scripts/load_layout.tcl doc/clock_schedule.rst $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	@echo "figures: timing the $* corner"
+	@$(FINAL_TIMING) MODE=func CORNERS=$* FIGURES=$@.part $(OPEN_SESSION) scripts/corner_figures.tcl \
+	  > $(FIGURES)/$*.log 2>&1; status=$$?; grep '^figures:' $(FIGURES)/$*.log; \
+	  if [ $$status -ne 0 ]; then echo "figures: the $* corner failed, see $(FIGURES)/$*.log"; exit 1; fi
+	mv $@.part $@
+
+# Measured results page
+measured-results: $(FIGURE_FILES)
+	FIGURES_DIR=$(FIGURES) $(LAYOUT_INFO) CHECKOUT_COMMIT=$$(git rev-parse --short HEAD) \
+	  OUTPUT=doc/measured_results.rst tclsh scripts/measured_results.tcl
+
+# Pin map page
+pin-map: $(HANDOFF)/sombor_lls.lef
+	ABSTRACT=$< PIN_TABLE=$(HANDOFF)/sombor_lls_pins.csv PIN_MAP=doc/pin_map.rst $(LAYOUT_INFO) \
+	  $(OPEN_SESSION) scripts/pin_map.tcl
+
+# Hand-off views
+# Every view is written from the final database into HANDOFF. The timing
+# models, the abstract, the netlists and the mode constraints are written by
+# the router's own sessions (tools/flow.mk).
+handoff: $(MODEL_FILES) $(HANDOFF)/sombor_lls.lef $(HANDOFF)/sombor_lls.v $(HANDOFF)/sombor_lls_sim.v \
+		$(HANDOFF)/sombor_lls.gds $(HANDOFF)/sombor_lls.spef \
+		$(HANDOFF)/sombor_lls_func.sdc $(HANDOFF)/sombor_lls_shift.sdc handoff-constraints \
+		$(HANDOFF)/sombor_lls_schedule.csv $(HANDOFF)/sombor_lls_pins.csv
+	@ls -l $(HANDOFF)
+
+$(HANDOFF)/sombor_lls.gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sombor_lls.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sombor_lls_schedule.csv: $(FIGURE_FILES) scripts/measured_results.tcl
+	@mkdir -p $(@D)
+	FIGURES_DIR=$(FIGURES) $(LAYOUT_INFO) CHECKOUT_COMMIT=$$(git rev-parse --short HEAD) \
+	  SCHEDULE_TABLE=$@ tclsh scripts/measured_results.tcl
+
+$(HANDOFF)/sombor_lls_pins.csv: $(HANDOFF)/sombor_lls.lef scripts/pin_map.tcl
+	ABSTRACT=$< PIN_TABLE=$@ $(LAYOUT_INFO) $(OPEN_SESSION) scripts/pin_map.tcl
+
+# Read each mode's constraints against the simulation netlist
+# Any warning, such as a name that matches nothing, fails.
+handoff-constraints: $(HANDOFF)/sombor_lls_func.sdc $(HANDOFF)/sombor_lls_shift.sdc $(HANDOFF)/sombor_lls_sim.v
+	@for mode in func shift; do \
+	  CONSTRAINTS=$(HANDOFF)/sombor_lls_$$mode.sdc NETLIST=$(HANDOFF)/sombor_lls_sim.v WORK=$(HANDOFF) \
+	    $(STA_SESSION) scripts/read_constraints.tcl > $(HANDOFF)/read_$$mode.log 2>&1; status=$$?; \
+	  grep '^constraints:' $(HANDOFF)/read_$$mode.log; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+
+# Compare each corner's model with the flat timing
+# Every corner runs, and the check fails if any of them fails.
+check-models: $(FIGURE_FILES) $(MODEL_FILES)
+	@status=0; \
+	for corner in $(CORNER_NAMES); do \
+	  CORNER=$$corner MODEL=$(HANDOFF)/sombor_lls_$$corner.lib FIGURES=$(FIGURES)/$$corner.txt \
+	    NETLIST=$(FLOW_RESULTS)/6_final.v WORK=$(FIGURES) \
+	    $(STA_SESSION) scripts/check_models.tcl > $(FIGURES)/check_models_$$corner.log 2>&1 || status=1; \
+	  grep '^models:' $(FIGURES)/check_models_$$corner.log; \
+	done; \
+	cat $(foreach corner,$(CORNER_NAMES),$(FIGURES)/model_check_$(corner).txt) > $(FIGURES)/model_check.txt; \
+	echo "models: table of every corner in $(FIGURES)/model_check.txt"; \
+	exit $$status
+
+# Run the model check on damaged copies
+# The copy of the typical model loses every arc of phy_tx_flit[0] and has
+# the setup of ring_ej_msg[0] shifted by 10 ps, and the copy of the
+# functional constraints names a reference register that does not exist.
+# Each must fail, for the faults that were put in.
+check-models-bad: $(FIGURES)/typical.txt $(HANDOFF)/sombor_lls_typical.lib $(HANDOFF)/sombor_lls_func.sdc $(HANDOFF)/sombor_lls_sim.v
+	@mkdir -p $(FIGURES)/bad
+	@echo "models: damaging a copy of the typical model, which must fail"
+	@tclsh tests/models/damage_model.tcl $(HANDOFF)/sombor_lls_typical.lib $(FIGURES)/bad/sombor_lls_typical.lib
+	@CORNER=typical MODEL=$(FIGURES)/bad/sombor_lls_typical.lib FIGURES=$(FIGURES)/typical.txt \
+	  NETLIST=$(FLOW_RESULTS)/6_final.v WORK=$(FIGURES)/bad \
+	  $(STA_SESSION) scripts/check_models.tcl > $(FIGURES)/bad/check_models.log 2>&1; status=$$?; \
+	grep -E '^models: (FAIL|PASS)' $(FIGURES)/bad/check_models.log; \
+	if [ $$status -eq 0 ]; then echo "models: the damaged model passed"; exit 1; fi; \
+	grep -q '^models: FAIL phy_tx_flit\[0\] has no setup arc' $(FIGURES)/bad/check_models.log || \
+	  { echo "models: the dropped arc was not found"; exit 1; }; \
+	grep -q '^models: ring .*ring_ej_msg\[0\] .* setup .* FAIL' $(FIGURES)/bad/check_models.log || \
+	  { echo "models: the shifted setup was not found"; exit 1; }
+	@echo "models: damaging a copy of the functional constraints, which must fail"
+	@sed 's/-reference_pin \[get_pins {/-reference_pin [get_pins {missing_/' $(HANDOFF)/sombor_lls_func.sdc \
+	  > $(FIGURES)/bad/sombor_lls_func.sdc
+	@CONSTRAINTS=$(FIGURES)/bad/sombor_lls_func.sdc NETLIST=$(HANDOFF)/sombor_lls_sim.v WORK=$(FIGURES)/bad \
+	  $(STA_SESSION) scripts/read_constraints.tcl > $(FIGURES)/bad/read_constraints.log 2>&1; status=$$?; \
+	grep -E '^constraints: FAIL' $(FIGURES)/bad/read_constraints.log; \
+	if [ $$status -eq 0 ]; then echo "models: the damaged constraints were read without a warning"; exit 1; fi; \
+	grep -q "pin 'missing_" $(FIGURES)/bad/read_constraints.log || \
+	  { echo "models: the missing reference register was not reported"; exit 1; }
+	@echo "models: every damaged copy failed as expected"
