@@ -45,7 +45,7 @@ handoff: $(MODEL_FILES) $(HANDOFF)/sombor_lls.lef $(HANDOFF)/sombor_lls.v $(HAND
 		$(HANDOFF)/sombor_lls.gds $(HANDOFF)/sombor_lls.spef \
 		$(HANDOFF)/sombor_lls_func.sdc $(HANDOFF)/sombor_lls_shift.sdc handoff-constraints \
 		$(HANDOFF)/sombor_lls_schedule.csv $(HANDOFF)/sombor_lls_pins.csv
-	@ls -l $(HANDOFF)
+	@ls -l $(HANDOFF)/*.*
 
 $(HANDOFF)/sombor_lls.gds: $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -66,10 +66,11 @@ $(HANDOFF)/sombor_lls_pins.csv: $(HANDOFF)/sombor_lls.lef scripts/pin_map.tcl
 # Read each mode's constraints against the simulation netlist
 # Any warning, such as a name that matches nothing, fails.
 handoff-constraints: $(HANDOFF)/sombor_lls_func.sdc $(HANDOFF)/sombor_lls_shift.sdc $(HANDOFF)/sombor_lls_sim.v
+	@mkdir -p $(HANDOFF)/logs
 	@for mode in func shift; do \
-	  CONSTRAINTS=$(HANDOFF)/sombor_lls_$$mode.sdc NETLIST=$(HANDOFF)/sombor_lls_sim.v WORK=$(HANDOFF) \
-	    $(STA_SESSION) scripts/read_constraints.tcl > $(HANDOFF)/read_$$mode.log 2>&1; status=$$?; \
-	  grep '^constraints:' $(HANDOFF)/read_$$mode.log; \
+	  CONSTRAINTS=$(HANDOFF)/sombor_lls_$$mode.sdc NETLIST=$(HANDOFF)/sombor_lls_sim.v WORK=$(HANDOFF)/logs \
+	    $(STA_SESSION) scripts/read_constraints.tcl > $(HANDOFF)/logs/read_$$mode.log 2>&1; status=$$?; \
+	  grep '^constraints:' $(HANDOFF)/logs/read_$$mode.log; \
 	  if [ $$status -ne 0 ]; then exit 1; fi; \
 	done
 
@@ -111,7 +112,8 @@ check-models-bad: $(FIGURES)/typical.txt $(HANDOFF)/sombor_lls_typical.lib $(HAN
 	@CONSTRAINTS=$(FIGURES)/bad/sombor_lls_func.sdc NETLIST=$(HANDOFF)/sombor_lls_sim.v WORK=$(FIGURES)/bad \
 	  $(STA_SESSION) scripts/read_constraints.tcl > $(FIGURES)/bad/read_constraints.log 2>&1; status=$$?; \
 	grep -E '^constraints: FAIL' $(FIGURES)/bad/read_constraints.log; \
-	if [ $$status -eq 0 ]; then echo "models: the damaged constraints were read without a warning"; exit 1; fi; \
+	if [ $$status -eq 0 ] || ! grep -q '^constraints: FAIL' $(FIGURES)/bad/read_constraints.log; then \
+	  echo "models: the damaged constraints were read without a failure"; exit 1; fi; \
 	grep -q "pin 'missing_" $(FIGURES)/bad/read_constraints.log || \
 	  { echo "models: the missing reference register was not reported"; exit 1; }
 	@echo "models: every damaged copy failed as expected"

@@ -103,6 +103,7 @@ proc edge_table {edge groups} {
 }
 
 # Write the page
+if {![info exists ::env(PIN_MAP)]} { exit 0 }
 set page [list \
     "Pin map" \
     "=======" \

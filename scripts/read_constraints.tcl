@@ -23,8 +23,12 @@ link_design sombor_lls
 set messages $::env(WORK)/read_[file rootname [file tail $constraints]].log
 puts "constraints: reading $constraints"
 log_begin $messages
-read_sdc $constraints
+set failed [catch {read_sdc $constraints} error]
 log_end
+if {$failed} {
+    puts "constraints: FAIL $error"
+    exit 1
+}
 set file [open $messages]
 set warnings [lsearch -all -inline -regexp [split [read $file] \n] {^(Warning|Error)}]
 close $file
