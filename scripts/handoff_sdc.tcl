@@ -50,7 +50,7 @@ cd $root
 set body [inline constraints/sombor_lls_$mode.sdc]
 cd $here
 set title [lindex $body 0]
-set text [regsub -all {\n{3,}} [join [lrange $body 1 end] \n] "\n\n"]
+set text [string trim [regsub -all {\n{3,}} [join [lrange $body 1 end] \n] "\n\n"] \n]
 set output [open $output_path w]
 puts $output "$title"
 puts $output ""
