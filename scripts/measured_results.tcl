@@ -12,6 +12,7 @@ proc fail {message} {
 }
 
 # Read the figures of each corner
+set ports {}
 foreach corner $corners {
     set path [file join $::env(FIGURES_DIR) $corner.txt]
     if {![file readable $path]} { fail "no figures for the $corner corner ($path)" }
@@ -19,14 +20,16 @@ foreach corner $corners {
     while {[gets $file line] >= 0} {
         set kind [lindex $line 0]
         switch $kind {
-            clock - group { dict set figures $corner $kind [lindex $line 1] [lrange $line 2 end] }
+            clock - group - tree { dict set figures $corner $kind [lindex $line 1] [lrange $line 2 end] }
             hold_buffers { dict set figures $corner hold [lrange $line 1 end] }
+            port { dict lappend ports $corner [lrange $line 1 end] }
         }
     }
     close $file
-    foreach kind {clock group hold} {
+    foreach kind {clock group tree hold} {
         if {![dict exists $figures $corner $kind]} { fail "the $corner figures hold no $kind record" }
     }
+    if {![dict exists $ports $corner]} { fail "the $corner figures hold no port record" }
 }
 
 # Check that every corner measured every group
@@ -62,6 +65,75 @@ proc schedule_table {corner} {
     return $lines
 }
 
+# Header of a list table
+proc table_head {title columns} {
+    set lines [list ".. list-table:: $title" "   :header-rows: 1" ""]
+    foreach column $columns {
+        lappend lines [expr {$column eq [lindex $columns 0] ? "   * - $column" : "     - $column"}]
+    }
+    return $lines
+}
+
+# Clock trees at every corner
+proc tree_table {} {
+    global figures corners
+    set lines [table_head "" {Clock Corner {Mean (ps)} {Unscheduled registers (ps)} {Every clock pin (ps)}}]
+    foreach clock [dict keys [dict get $figures slow clock]] {
+        foreach corner $corners {
+            if {![dict exists $figures $corner tree $clock]} { fail "clock $clock has no tree at the $corner corner" }
+            set entry [dict get $figures $corner clock $clock]
+            set tree [dict get $figures $corner tree $clock]
+            lappend lines "   * - ``$clock``" "     - $corner" [format "     - %.1f" [dict get $entry mean]] \
+                [format "     - %.1f to %.1f" [dict get $entry earliest] [dict get $entry latest]] \
+                [format "     - %.1f to %.1f" [dict get $tree earliest] [dict get $tree latest]]
+        }
+    }
+    return $lines
+}
+
+# Port timing at the block's edge for a corner
+# Every interface's worst input and output for setup and for hold are among
+# the sampled ports, so their extremes are the interface's.
+proc port_table {corner} {
+    global ports
+    set lines [table_head "[string totitle $corner] corner" \
+        {Interface Direction Clock {Latest (ps)} {Earliest (ps)} {Setup slack (ps)} {Hold slack (ps)}}]
+    set extremes {}
+    foreach row [dict get $ports $corner] {
+        set key [list [dict get $row interface] [dict get $row direction] [dict get $row clock]]
+        set slack [dict get $row slack]
+        set arrival [dict get $row arrival]
+        if {[dict get $row direction] eq "input"} {
+            set time [expr {[dict get $row check] eq "setup" ? $arrival + $slack : $arrival - $slack}]
+        } else {
+            set time $arrival
+        }
+        # Keep the narrowest input window and the widest output window
+        set side [expr {[dict get $row check] eq "setup" ? "latest" : "earliest"}]
+        if {[dict get $row direction] eq "input"} {
+            set pick [expr {$side eq "latest" ? "min" : "max"}]
+        } else {
+            set pick [expr {$side eq "latest" ? "max" : "min"}]
+        }
+        foreach {name value function} [list $side $time $pick [dict get $row check] $slack min] {
+            if {[dict exists $extremes $key $name]} {
+                set value [tcl::mathfunc::$function $value [dict get $extremes $key $name]]
+            }
+            dict set extremes $key $name $value
+        }
+    }
+    dict for {key entry} $extremes {
+        lassign $key interface direction clock
+        foreach name {latest earliest setup hold} {
+            if {![dict exists $entry $name]} { fail "$interface $direction ports have no $name figure at the $corner corner" }
+        }
+        lappend lines "   * - $interface" "     - $direction" "     - ``$clock``" \
+            [format "     - %.1f" [dict get $entry latest]] [format "     - %.1f" [dict get $entry earliest]] \
+            [format "     - %.1f" [dict get $entry setup]] [format "     - %.1f" [dict get $entry hold]]
+    }
+    return $lines
+}
+
 # Write the page
 set hold [dict get $figures fast hold]
 set share [expr {100.0 * [dict get $hold area] / [dict get $hold cell_area]}]
@@ -87,6 +159,29 @@ set page [list \
     ""]
 foreach corner $corners {
     lappend page {*}[schedule_table $corner] ""
+}
+lappend page \
+    "Clock trees" \
+    "-----------" \
+    "" \
+    "The mean and range of each clock are taken over its unscheduled registers," \
+    "each midway between its early and late arrival. The last column runs from" \
+    "the earliest early arrival to the latest late arrival over every clock pin," \
+    "memories included, which is what the timing models give as the clock pin's" \
+    "insertion delay. Every figure counts from the clock's edge at the source, with" \
+    "the block's own port driver." \
+    "" {*}[tree_table] "" \
+    "Ports at the block's edge" \
+    "-------------------------" \
+    "" \
+    "Times count from the clock's edge at the source, as above, under the" \
+    "functional constraints. For inputs, latest and earliest bound the arrival of" \
+    "data at the pin that the block's registers accept. For outputs, they bound" \
+    "when the block changes the pin. The slack is the worst of the interface against" \
+    "its budget." \
+    ""
+foreach corner $corners {
+    lappend page {*}[port_table $corner] ""
 }
 lappend page \
     "Hold buffers" \
