@@ -4,61 +4,501 @@ Integration notes
 Sombor-LLS is placed four times on the die, once for each socket link. Each
 copy abuts its ring stop on the south edge and its PHY on the north edge, and
 the neighbouring I/O stack's bus passes through it from west to east. This
-page lists what you must provide around the block and what the block assumes.
-
-Ring stop
----------
-
-The ring stop must register every ``ring_*`` signal on its side, because the
-block registers them on its own side and the 285 ps budget each way assumes
-one register at each end.
-
-The ring stop must take ``rst_ring_n`` from the same source as the block and
-clear, for this block's ports, its eject and credit-return credit counts, its
-inject credits given out and any transfer in flight. After the reset each side
-returns its initial credits as pulses. The block returns one eject credit a VC
-(two at ``NUM_VC`` below 4) and eight pool-update credits. A ring stop that
-keeps its counts across a reset of the block alone ends with one credit too
-many on an eject VC, which loses a message, or with inject credits that are
-never returned, which hangs injection.
-
-The ring stop must send a pool update on ``ring_upd_*`` for every buffer that
-an agent of this socket frees on behalf of the remote socket's agents. The
-block carries it in a flit header to the remote block, which returns it on its
-own ``ring_crd_*`` port.
-
-PHY
----
-
-The PHY drives ``phy_rx_valid`` and ``phy_rx_flit`` on the recovered
-``clk_phy_rx`` and takes ``phy_tx_valid`` and ``phy_tx_flit`` on
-``clk_phy_tx``. The block cannot stall the PHY. A received flit that finds the
-receive FIFO full is dropped and recovered by replay, which the block's own
-flow control makes a fault case only.
-
-The link-credit sizing assumes 20 ns of PHY and channel latency in each
-direction. A longer channel lowers throughput once the credit round trip
-exceeds the 128 receive entries, and the replay timeout (``REPLAY_TIMEOUT``)
-must exceed the acknowledgment round trip.
-
-Power
------
-
-The block's grid runs to M9, with supply pins on M9. Static IR drop is judged
-with the die's supply landing on the block at bump sites every 50 um in each
-direction for each rail, each a 16 um pad over an M9 strap of its rail:
-VDD bumps on the VDD straps at x = 9.68 um + 50k, VSS bumps on the VSS
-straps at x = 31.08 um + 50k, both at y = 25 um + 50k from the die's
-lower-left corner. This is an assumption for the package owner to confirm.
-Each rail has a 2 um M9 strap every 12.5 um. The memories' power in that
-analysis is the specification's figure (3 mW for a 256x128 memory, 1.5 mW
-for a register file). The block's own drop is stated with the sign-off
-figures in the README.
+page gives each owner around the block what you must provide and what the
+block assumes. Every figure is from the layout of run R8 (flow of commit
+``b24c08f``), which the hand-off views of the build describe. The block is
+not signed off, and the open items are those of the README.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the abstract LEF, Liberty timing models for
-the slow and fast corners (each written in a session of its own), the final
-netlist, SPEF, the flow's final SDC and the SDC of each mode into
-``build/handoff/``.
+``make handoff`` writes every view from the final database into
+``build/handoff``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``sombor_lls.gds``
+     - the block with its cells and memories
+   * - abstract
+     - ``sombor_lls.lef``
+     - outline 342.36 by 197.64 um, every signal pin on its edge (M5 north
+       and south, M4 west and east), obstructions over the whole block on M1
+       to M8, and ``VDD`` and ``VSS`` as the M9 straps
+   * - netlists
+     - ``sombor_lls.v``, ``sombor_lls_sim.v``
+     - the routed netlist with every cell and its supplies, and the same
+       without fill, decap and tap cells for simulation
+   * - parasitics
+     - ``sombor_lls.spef``
+     - the extracted routed design (ASAP7 has one set of rules for all
+       corners)
+   * - constraints
+     - ``sombor_lls_func.sdc``, ``sombor_lls_shift.sdc``
+     - each mode in one file: the clocks, the port budgets at the mean clock
+       arrival, the crossings and resets with their reasons
+   * - timing models
+     - ``sombor_lls_slow.lib``, ``sombor_lls_typical.lib``,
+       ``sombor_lls_fast.lib``
+     - functional mode with propagated clocks, each corner written in a
+       session of its own
+   * - schedule table
+     - ``sombor_lls_schedule.csv``
+     - each scheduled group with its plan and its latency at every corner
+   * - pin table
+     - ``sombor_lls_pins.csv``
+     - every signal pin with its edge, layer and position
+
+The constraints name, for each clock, the register nearest its mean arrival
+at every corner, and give the mean at each corner in their header. They read
+against the routed netlist without warnings. They are meant for timing the
+block flat inside your design.
+
+Each timing model carries, on every clock pin, the earliest and latest
+clock-tree path to the block's registers and memories, and setup, hold and
+clock-to-output arcs on every port. Its setup and hold tables already carry
+the block's 5% on-chip-variation derate (10% on the memories). Its
+clock-to-output and clock-tree tables carry none. You must therefore apply
+the usual 5% derate to the model's delays at the top, as to any cell, and
+no derate to its checks (``set_timing_derate`` without ``-cell_check`` does
+so). Read that way, the models agree with the block's flat timing within
+1.3 ps at all three corners (run record, Hand-off timing models of R8).
+The memories have typical views only, so every figure through them is an
+estimate.
+
+Clocks
+------
+
+Times on this page count from the clock's edge at its source, with the
+block's own port driver (``BUFx4_ASAP7_75t_L``). The port budgets count from
+each clock's mean arrival at its registers, which the neighbouring blocks
+balance to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Mean arrival, slow / typical / fast (ps)
+     - Earliest to latest clock pin, slow (ps)
+     - Earliest to latest clock pin, fast (ps)
+   * - ``clk_ring``
+     - south, x 170.172, M5
+     - 243.3 / 182.0 / 148.4
+     - 201.6 to 360.8
+     - 116.5 to 251.1
+   * - ``clk_phy_tx``
+     - north, x 86.124, M5
+     - 133.7 / 99.1 / 80.4
+     - 120.4 to 158.6
+     - 71.9 to 97.7
+   * - ``clk_phy_rx``
+     - north, x 256.236, M5
+     - 190.8 / 146.3 / 122.0
+     - 173.4 to 209.4
+     - 110.6 to 135.3
+   * - ``clk_reg``
+     - west, y 33.132, M4
+     - 81.6 / 60.1 / 48.4
+     - 74.2 to 89.4
+     - 43.7 to 53.2
+
+The latest ``clk_ring`` pins are the receive buffer's memories. Among the
+unscheduled registers alone ``clk_ring`` runs from 217.2 to 293.0 ps at the
+slow corner. The measured results (Clock trees) give every clock at every
+corner, and their port tables give the register port too.
+
+Ring stop
+---------
+
+Pins
+~~~~
+
+Every ``ring_*`` pin is on the south edge on M5, with eject and pool updates
+west of ``clk_ring`` and inject and credit returns east of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - x from (um)
+     - x to (um)
+   * - ``ring_ej_msg[575:0]``
+     - 14.508
+     - 167.148
+   * - ``ring_ej_valid``, ``ring_ej_vc``, ``ring_ej_credit``, ``ring_upd_*``
+     - 163.692
+     - 166.956
+   * - ``rst_ring_n``, ``clk_ring``, ``clk_scan``
+     - 168.012
+     - 172.188
+   * - ``ring_inj_credit[3:0]``
+     - 175.212
+     - 175.500
+   * - ``ring_inj_valid``, ``ring_inj_vc``, ``ring_inj_msg[575:0]``
+     - 208.140
+     - 263.820
+   * - ``ring_crd_*``
+     - 265.932
+     - 272.076
+
+Neighbouring pins stand at least 0.096 um (one M5 track) apart. The pin placer
+put the message buses in the order of the logic behind them, not in bit
+order, so you must take each pin's position from the pin table or the
+abstract. The pin map lists every bus with its span and order.
+
+Timing
+~~~~~~
+
+The ring stop must register every ``ring_*`` signal on its side, because the
+block registers them on its own side. The 285 ps budget each way assumes one
+register at each end, each clocked at the block's mean ``clk_ring`` arrival.
+With your register clocked there, your clock-to-output and wire into the
+block must take at most 285 ps at the slow corner, and your wire and setup
+from the block at most 285 ps. The block's side then has the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring ports
+     - Corner
+     - Latest (ps)
+     - Earliest (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - inputs
+     - slow
+     - 629.4
+     - 184.0
+     - 82.0
+     - 40.3
+   * - inputs
+     - typical
+     - 665.1
+     - 144.9
+     - 184.1
+     - 23.0
+   * - inputs
+     - fast
+     - 686.1
+     - 125.5
+     - 241.9
+     - 12.2
+   * - outputs
+     - slow
+     - 499.3
+     - 363.0
+     - 165.8
+     - 130.7
+   * - outputs
+     - typical
+     - 344.7
+     - 260.0
+     - 254.0
+     - 84.1
+   * - outputs
+     - fast
+     - 260.1
+     - 199.2
+     - 301.8
+     - 53.6
+
+For inputs, latest and earliest bound the arrival at the block's pins that
+its registers accept. For outputs, they bound when the block changes its
+pins. The tightest figure for you is the input hold at the fast corner. If
+your launching register is clocked earlier than the block's mean arrival, its
+shortest clock-to-output and wire must make up every picosecond beyond
+12.2 ps.
+
+Credits, resets and pool updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring stop must take ``rst_ring_n`` from the same source as the block and
+clear, for this block's ports, its eject and credit-return credit counts, its
+inject credits given out and any transfer in flight. After the reset each side
+returns its initial credits as pulses, no earlier than the fourth ``clk_ring``
+cycle after ``rst_ring_n`` rises. The block returns one eject credit for each
+of its four VCs and eight pool-update credits. A
+ring stop that keeps its counts across a reset of the block alone ends with
+one credit too many on an eject VC, which loses a message, or with inject
+credits that are never returned, which hangs injection. The specification
+(Resets) and the interface description (Ring ports) give the full rules.
+
+The ring stop must send a pool update on ``ring_upd_*`` (agent, VC, count)
+for every buffer that an agent of this socket frees on behalf of the remote
+socket's agents, one update a cycle at most and only against a pool-update
+credit. The block returns that credit when it places the update in a flit.
+A flit carries at most two updates, and only for different banks (the bank
+is ``agent[1:0]``), so updates that alternate between banks leave fastest.
+Updates to one bank leave at one a flit, about 0.71 a ring cycle. The block
+sends each agent's collected credit back on ``ring_crd_*`` only while it
+holds a credit-return credit from you.
+
+What the ring stop owner must still check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pin alignment of your abutting edge with the pin table, bit by bit.
+- Your registers' clock against the block's mean arrival at every corner,
+  and the input hold margin at the fast corner.
+- The reset clearing of your credit counts, and the pool-update sources.
+
+PHY
+---
+
+Pins
+~~~~
+
+Every ``phy_*`` pin and both PHY clocks are on the north edge on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - x from (um)
+     - x to (um)
+   * - ``phy_tx_flit[639:0]``
+     - 22.860
+     - 150.060
+   * - ``clk_phy_tx``
+     - 86.124
+     - 86.124
+   * - ``phy_tx_valid``, ``rst_phy_tx_n``
+     - 136.428
+     - 139.884
+   * - ``rst_phy_rx_n``, ``phy_rx_valid``
+     - 174.444
+     - 182.220
+   * - ``phy_rx_flit[639:0]``
+     - 187.212
+     - 323.436
+   * - ``clk_phy_rx``
+     - 256.236
+     - 256.236
+
+Both flit buses are in the order of the logic, not in bit order.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The PHY drives two clocks into the block: ``clk_phy_tx`` at 1.0 GHz, on
+which the block drives ``phy_tx_valid`` and ``phy_tx_flit``, and the
+recovered ``clk_phy_rx``, within 300 ppm of the transmit clock (constrained
+at 999.7 ps), on which the block takes ``phy_rx_valid`` and ``phy_rx_flit``.
+The budgets give the PHY 500 ps of each receive cycle and 550 ps of each
+transmit cycle, counted from the block's mean arrival of that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHY ports
+     - Corner
+     - Latest (ps)
+     - Earliest (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - ``phy_rx_*`` inputs, 500 ps
+     - slow
+     - 969.8
+     - 143.9
+     - 264.1
+     - 32.0
+   * - ``phy_rx_*`` inputs, 500 ps
+     - typical
+     - 990.9
+     - 120.2
+     - 333.6
+     - 15.0
+   * - ``phy_rx_*`` inputs, 500 ps
+     - fast
+     - 999.7
+     - 106.0
+     - 368.7
+     - 6.9
+   * - ``phy_tx_*`` outputs, 550 ps
+     - slow
+     - 339.2
+     - 204.9
+     - 225.9
+     - 74.9
+   * - ``phy_tx_*`` outputs, 550 ps
+     - typical
+     - 233.5
+     - 150.6
+     - 293.6
+     - 51.6
+   * - ``phy_tx_*`` outputs, 550 ps
+     - fast
+     - 175.5
+     - 120.6
+     - 331.3
+     - 38.7
+
+The receive flit's hold at the fast corner has only 6.9 ps to spare. The
+PHY's launching register must therefore not be clocked earlier than the
+block's mean ``clk_phy_rx`` arrival by more than that, unless its data path
+makes up the difference.
+
+Receive FIFO and channel
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block cannot stall the PHY. A received flit that finds the receive FIFO
+full is dropped, counted in ``STATUS_ERRORS`` and recovered by replay, which
+the block's own flow control makes a fault case only. Hold ``phy_rx_valid``
+at 0 for eight ``clk_phy_rx`` cycles after ``rst_phy_rx_n`` rises. Each PHY
+reset must be at least 20 ns long.
+
+The link credits assume 20 ns of PHY and channel latency in each direction.
+A longer channel lowers throughput once the credit round trip exceeds the
+128 receive entries, and ``REPLAY_TIMEOUT`` (1,024 ring cycles at reset,
+about 726 ns) must exceed the acknowledgment round trip.
+
+What the PHY owner must still check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pin alignment of the PHY's edge with the pin table.
+- The PHY's register clocks against the block's mean arrivals, and the
+  receive hold margin at the fast corner.
+- The real channel latency against the 20 ns assumed, and the recovered
+  clock's deviation against 300 ppm.
+
+I/O stack
+---------
+
+The neighbouring stack's 544-bit bus enters on ``io_in[543:0]`` on the west
+edge and leaves on ``io_out[543:0]`` on the east edge, both on M4 between
+y = 51.084 and 134.988 um. A bit does not leave at the height at which it
+enters (``io_out[i]`` stands up to 20 um from ``io_in[i]``), and neither
+side is in bit order, so you must take both from the pin table. The bus
+passes through exactly three ``clk_ring`` register stages, near the west
+edge, in the channel between the replay buffer and the receive buffer, and
+near the east edge. A bit leaves three ring cycles after it enters. The
+stages have no reset and no enable.
+
+The budgets give the stack 320 ps at each edge, counted from the block's
+mean ``clk_ring`` arrival, so your registers on both sides must be clocked by
+the ring clock, balanced to that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass-through ports
+     - Corner
+     - Latest (ps)
+     - Earliest (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - ``io_in`` inputs
+     - slow
+     - 659.6
+     - 157.3
+     - 77.2
+     - 67.0
+   * - ``io_in`` inputs
+     - typical
+     - 699.3
+     - 132.9
+     - 183.2
+     - 35.0
+   * - ``io_in`` inputs
+     - fast
+     - 718.9
+     - 121.8
+     - 239.6
+     - 15.9
+   * - ``io_out`` outputs
+     - slow
+     - 546.8
+     - 365.5
+     - 83.3
+     - 133.2
+   * - ``io_out`` outputs
+     - typical
+     - 394.7
+     - 263.6
+     - 169.0
+     - 87.7
+   * - ``io_out`` outputs
+     - fast
+     - 313.0
+     - 205.4
+     - 214.0
+     - 59.8
+
+The I/O stack owner must still check the pin alignment on both edges, the
+clocking of its registers against the mean ``clk_ring`` arrival, and that
+its design expects the three-cycle delay.
+
+Chip and package
+----------------
+
+Copies and orientation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die carries four copies, one for each socket link, each between its
+ring stop and its PHY. Only R0 keeps every pin side: the PHY north, the ring
+south, the bus in on the west and out on the east. MY keeps the PHY north
+and the ring south but mirrors west and east, so the bus then enters on the
+east edge and the register port and scan inputs face east. It serves a copy
+whose I/O stack runs east to west. MX and R180 put the PHY on the south
+edge and the ring on the north edge, and serve only a copy whose PHY lies
+south of its ring stop. No rotation by 90 degrees keeps the long edges on
+the ring and the PHY. A mirrored copy must be placed with its pins on the
+top's routing tracks, and its M9 straps move with it (under MY the ``VDD``
+strap centres stand at x = 332.68 um less multiples of 12.5 um).
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The block's grid runs to M9, and its supply pins are the M9 straps. Each
+rail has 27 straps, 2 um wide and 12.5 um apart, from y = 1.071 to 196.569
+um. The ``VDD`` strap centres stand at x = 9.68 um plus multiples of 12.5 um,
+the ``VSS`` centres at x = 6.08 um plus multiples of 12.5 um.
+
+The static IR drop was judged with the die's supply landing on the block at
+bump sites every 50 um in each direction for each rail, each a 16 um pad
+over an M9 strap of its rail. ``VDD`` bumps stand at x = 9.68 um, ``VSS``
+bumps at x = 31.08 um, both at y = 25 um, and each repeats every 50 um in x
+and y, which gives 28 bumps a rail. This is an assumption for the package
+owner to confirm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power at the throughput workload, typical corner, 0.7 V
+     - 171 mW a copy, 685 mW for four
+   * - supply current a rail
+     - 245 mA a copy, about 8.7 mA a bump on average
+   * - static IR drop with those bumps
+     - ``VDD`` 13.9 mV (1.98%), ``VSS`` 16.8 mV (2.41%)
+
+The memories' power in these figures is the specification's (3 mW for a
+256x128 memory, 1.5 mW for a register file), so power, current and drop
+are estimates. The IR-drop limit of 3% a rail is shared between the levels,
+because their drops add. The block uses 1.98% of it on ``VDD`` and 2.41% on
+``VSS``, which leaves 1.02% and 0.59% for the die's grid and the package.
+
+Register map
+~~~~~~~~~~~~
+
+The registers sit behind the 16-bit register port on ``clk_reg`` (west
+edge, y = 32.172 to 49.068 um). The interface description (Register port)
+gives the map, word aligned, from ``ID`` at 0x0000 to the receive region
+sizes at 0x0020 + 4v. Each copy has a register port of its own, so the
+chip's register bus must select the copy, for example by a base address that
+it decodes.
+
+What the chip and package owners must still check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The orientation of each copy against the sides of its ring stop, PHY and
+  I/O stack, and the track alignment of mirrored copies.
+- The bump sites and the die-level drop against the 1.02% and 0.59% left.
+- The clock tree of the die against the blocks' mean arrivals, so that each
+  copy's ring stop, PHY and I/O stack are balanced to it.
+- Top-level routing to the abstract's pins, which has not been tried.
