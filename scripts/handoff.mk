@@ -13,7 +13,7 @@ LAYOUT_INFO = LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT)
 OPEN_SESSION = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -threads 4 -exit
 STA_SESSION = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -threads 4 -exit
 
-.PHONY: handoff measured-results pin-map check-models check-models-bad handoff-constraints
+.PHONY: handoff measured-results measured-results-bad pin-map check-models check-models-bad handoff-constraints
 
 # Routed figures at each corner
 # Each corner is timed in a session of its own from the final DEF and its
@@ -31,6 +31,26 @@ $(FIGURES)/%.txt: $(FINAL_DEF) $(FINAL_SPEF) scripts/corner_figures.tcl scripts/
 measured-results: $(FIGURE_FILES)
 	FIGURES_DIR=$(FIGURES) $(LAYOUT_INFO) CHECKOUT_COMMIT=$$(git rev-parse --short HEAD) \
 	  OUTPUT=doc/measured_results.rst tclsh scripts/measured_results.tcl
+
+# Run the results page on figures with a corner and a group missing
+# Each must stop with its FAIL line and write no page.
+measured-results-bad: $(FIGURE_FILES)
+	@mkdir -p $(FIGURES)/bad/no_corner $(FIGURES)/bad/no_group
+	@echo "results: writing the page without the fast corner and without one group, which must fail"
+	@cp $(FIGURES)/slow.txt $(FIGURES)/typical.txt $(FIGURES)/bad/no_corner/
+	@cp $(FIGURE_FILES) $(FIGURES)/bad/no_group/
+	@sed -i '/^group rx_buffer /d' $(FIGURES)/bad/no_group/typical.txt
+	@for case in no_corner no_group; do \
+	  rm -f $(FIGURES)/bad/$$case/page.rst; \
+	  FIGURES_DIR=$(FIGURES)/bad/$$case $(LAYOUT_INFO) CHECKOUT_COMMIT=bad OUTPUT=$(FIGURES)/bad/$$case/page.rst \
+	    tclsh scripts/measured_results.tcl > $(FIGURES)/bad/$$case.log 2>&1; status=$$?; \
+	  grep '^results:' $(FIGURES)/bad/$$case.log; \
+	  if [ $$status -eq 0 ] || [ -e $(FIGURES)/bad/$$case/page.rst ]; then echo "results: the $$case case passed"; exit 1; fi; \
+	done
+	@grep -q 'no figures for the fast corner' $(FIGURES)/bad/no_corner.log || { echo "results: the missing corner was not named"; exit 1; }
+	@grep -q 'group rx_buffer was not measured at the typical corner' $(FIGURES)/bad/no_group.log || \
+	  { echo "results: the missing group was not named"; exit 1; }
+	@echo "results: both bad cases failed as expected"
 
 # Pin map page
 pin-map: $(HANDOFF)/sombor_lls.lef
