@@ -62,7 +62,8 @@ puts $output "# corner. Mean arrivals ([join $corners {, }]) in ps:"
 dict for {clock pin} $references {
     puts $output "#   $clock [join [dict get $means $clock] {, }] ($pin)"
 }
-puts $output [string trimright $text]
+puts $output ""
+puts $output $text
 puts $output ""
 puts $output "# The block is routed, so its clocks are propagated."
 puts $output "set_propagated_clock \[all_clocks\]"
