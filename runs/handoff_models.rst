@@ -79,6 +79,26 @@ exactly those three figures::
     models: FAIL phy_tx_flit[0] has no hold arc in the model
     models: FAIL 3 of 100 figures at the typical corner differ from the flat timing
 
+Constraints and a clean checkout
+--------------------------------
+
+The port drivers were split from the loads for the model constraints. The
+sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks, which the R8
+record had not run on that layout, were run on it with the split
+constraints (``--only sdc,constrained,exceptions``, 98 minutes, most of it
+in the port audit)::
+
+    PASS  exceptions   3 of 3 items passed, 5847 s
+    PASS  sdc          26 of 26 items passed, 5860 s
+    PASS  constrained  19 of 19 items passed, 5866 s
+
+``make handoff`` from a fresh clone of the branch, given the R8 database
+alone, took 12.6 minutes, ten of them in the three flat corner sessions,
+and wrote models, abstract, netlists, schedule and pin tables equal byte for
+byte to those of the working build. ``make check-models`` (6 s),
+``make check-models-bad`` (17 s) and ``make measured-results-bad`` passed
+there too.
+
 Table
 -----
 
