@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R8
-LAYOUT_COMMIT ?= b24c08f
+LAYOUT_RUN ?= R12
+LAYOUT_COMMIT ?= aa5dff1
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures
 CORNER_NAMES = slow typical fast
