@@ -169,4 +169,13 @@ the same flow with the earlier scripts named in their records.
      - 4.01%
      - 27 / 277
      - 63 / 0
+     - sign-off FAIL on ``rst_ring_n``, which had lost its port buffer (``10_final.rst``)
+   * - R11
+     - R10 with a kept buffer on every reset port (``846f076``)
+     - 92,333
+     - +28.4
+     - +9.0
+     - 3.74%
+     - 35 / 260
+     - 67 / 0
      - the layout of record (``10_final.rst``)
