@@ -5,9 +5,12 @@ Sombor-LLS is placed four times on the die, once for each socket link. Each
 copy abuts its ring stop on the south edge and its PHY on the north edge, and
 the neighbouring I/O stack's bus passes through it from west to east. This
 page gives each owner around the block what you must provide and what the
-block assumes. Every figure is from the layout of run R8 (flow of commit
-``b24c08f``), which the hand-off views of the build describe. The block is
-not signed off, and the open items are those of the README.
+block assumes. The figures on this page are from the layout of run R8
+(flow of commit ``b24c08f``). The layout of record is now R12, with the same
+outline, pins and grid: take its clock insertion delays, port timing and
+schedule from ``doc/measured_results.rst`` (generated from R12), and its
+views from ``make handoff``. The block is not signed off, and the open items
+are those of the README.
 
 Hand-off views
 --------------
