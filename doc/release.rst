@@ -14,8 +14,9 @@ What was run
 
 - ``make signoff`` from a clean checkout of ``846f076`` (run R11): every
   check ran, and all that had ended when this note was written passed but
-  ``electrical``, which failed on one hold buffer's slew. The run wrote
-  ``runs/signoff.csv``.
+  ``electrical``, which failed on one hold buffer's slew. It ran with
+  ``--record``, and ``runs/signoff.csv`` is committed from it only if the
+  run had ended by the release.
 - On R12, which differs from R11 in that buffer's threshold flavour only:
   ``signoff --only electrical,slack`` (pass), the layout checks (clock
   trees, schedule, hold buffers, SLVT: pass), eqcheck (equivalent),

@@ -106,17 +106,19 @@ Whole sign-off of R11
 ---------------------
 
 ``make signoff`` from a clean checkout of ``846f076`` rebuilt the layout
-and ran every check with ``--record``. Excerpt::
+and ran every check with ``--record``. When this record was written the
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks (the port
+audit) had not ended. Excerpt of the checks that had::
 
     PASS  bench        19 of 19 items passed
     PASS  coverage     3 of 3 items passed
-    PASS  mutants      ...
+    PASS  mutants
     PASS  crossings    9 of 9 items passed
     PASS  equiv        6 of 6 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  ir           2 of 2 items passed
     PASS  lvs          7 of 7 items passed
-    PASS  drc          ...
+    PASS  drc
     PASS  routing      5 of 5 items passed
     PASS  slack        36 of 36 items passed
     FAIL  electrical   11 of 13 items passed
