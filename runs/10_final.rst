@@ -106,9 +106,15 @@ Whole sign-off of R11
 ---------------------
 
 ``make signoff`` from a clean checkout of ``846f076`` rebuilt the layout
-and ran every check with ``--record``. When this record was written the
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks (the port
-audit) had not ended. Excerpt of the checks that had::
+and ran every check with ``--record`` (about two hours, most of it the port
+audit), and wrote ``runs/signoff.csv``. Excerpt::
+
+    SIGNOFF FAIL sombor_lls (not signed off): 26 passed; failed: electrical
+    PASS  clocks       19 of 19 items passed
+    PASS  sdc          26 of 26 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  goals        3 of 3 items passed
 
     PASS  bench        19 of 19 items passed
     PASS  coverage     3 of 3 items passed
