@@ -6,7 +6,7 @@ requirements, by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan and the
 requirements added cases D1 to D4, and the workload runs near the ring
-port's limit added D5. Each row gives the failing case, its
+port's limit added D5 and D6. Each row gives the failing case, its
 severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -166,3 +166,19 @@ Second reading
        and 8, receive path unit test. Receive reaches 999 to 1000 permille. Transmit at 54%
        stays at 990 and 991, where the packer waits for room in the transmit
        FIFO, and is open.
+   * - D6 (serious)
+     - At 54% line messages the packer waits for room in the transmit FIFO in
+       about 700 of 4,232 ring cycles, yet the FIFO never holds more than 6
+       of the 8 flits that ``TX_FIFO_LIMIT`` allows. The write side's count
+       lags the reads by the synchronizer, a decode register and the count
+       register, and a run of header messages then empties the FIFO. The
+       transmit side carries 979, 981 and 991 permille at 54% with 3, 4 and
+       8 VCs, and 994 at 60% with 4 VCs.
+     - The read pointer is decoded straight from the synchronizer, and a
+       flit enters the pipe while the count is at most the limit, because
+       the count still holds the flit that the PHY reads while the pointer
+       crosses. The FIFO then holds at most the limit after each write while
+       the PHY runs (specification, Transmit link details).
+     - ``make throughput`` cases at 54% and 60% lines at ``NUM_VC`` = 3, 4
+       and 8 with the transmit FIFO occupancy check. At 54% transmit reaches
+       996 at 3 VCs and stays at 991 and 993 at 4 and 8 VCs, and is open.

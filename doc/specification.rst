@@ -134,7 +134,9 @@ are both set. The FIFO holds 64 flits in its register files plus the head
 flit, which is prefetched into the register files' output registers, so the
 consumer registers it before any logic. The write side's count uses a read
 pointer that lags by the synchronizer, so it can only overstate the
-occupancy.
+occupancy. The pointer is decoded straight from the synchronizer's output and
+the count registered once, so a read reaches the count in the third write-side
+cycle after it.
 
 In ``scan_mode`` the reset synchronizers' outputs are forced inactive, so that
 shifting does not clear registers.
@@ -465,9 +467,8 @@ The flit builder places the oldest update, and the next one if it names
 another bank, in each sequenced flit. A flit that carries only updates is
 built when no message is waiting.
 
-The transmit FIFO is 64 entries deep, but the ring side writes only while it
-holds fewer than ``TX_FIFO_LIMIT`` flits (8 at reset), so that headers stay
-fresh. When no sequenced flit is ready and the FIFO holds fewer than two
+The transmit FIFO is 64 entries deep, but the ring side keeps at most
+``TX_FIFO_LIMIT`` flits (8 at reset) in it, so that headers stay fresh. When no sequenced flit is ready and the FIFO holds fewer than two
 flits, the link writes a control flit, so that the cumulative fields keep
 flowing. In initialization it writes initialization flits on the same rule.
 
@@ -514,11 +515,14 @@ Transmit link details
 A new flit is taken and written to the replay buffer in cycle t, merged in
 t+1, passes header insertion and the first CRC stage in t+1, the second CRC
 stage in t+2, and is written to the FIFO in t+3. A replay read issued in t
-writes the FIFO in t+5. ``TX_FIFO_LIMIT`` is compared with the FIFO's
-occupancy where a sequenced flit enters the pipe, so the FIFO can hold up to
-the limit plus the three flits in the pipe (five during a replay). Counting the
-pipe as well would leave 11 ring cycles of credit loop for 8 flits, below the
-PHY rate. Control and initialization flits need the FIFO and pipe together to
+writes the FIFO in t+5. A sequenced flit enters the pipe while the write
+side's count is at most ``TX_FIFO_LIMIT``. The PHY reads a flit every
+``clk_phy_tx`` cycle while the FIFO holds one, and the count still holds the
+flit that it reads while the pointer crosses, so the FIFO holds at most the
+limit after each write while the PHY runs. With the PHY clock stopped it can
+hold the limit plus one plus the three flits in the pipe (five during a
+replay). Counting the pipe as well would leave 11 ring cycles of credit loop
+for 8 flits, below the PHY rate. Control and initialization flits need the FIFO and pipe together to
 hold fewer than two flits.
 
 No control flit is sent during a replay, because one sent behind a timeout
@@ -768,11 +772,11 @@ carry, from the behaviour described above, against that need at 46%, 54% and
      - 1.4 starts a flit, 0.99 messages
      - 1.41, 1.27, 1.18 starts a flit
    * - transmit FIFO and pipe
-     - 1 flit, with 8 flits plus 3 in the pipe against a write-count loop of
-       about 8 flits
+     - 1 flit while the FIFO has a flit, with at most 8 flits in the FIFO and 3
+       in the pipe
      - 0.709 flits
-   * - unpacker
-     - s / (4 + p) flits: 0.637, 0.696, 0.739
+   * - unpacker with the double take (Receive path)
+     - 0.684, 0.749 and 0.796 flits (964, 1,057 and 1,123 permille)
      - 0.709 flits
    * - receive-buffer write
      - 1 message, 1.41 messages a flit
@@ -786,24 +790,24 @@ carry, from the behaviour described above, against that need at 46%, 54% and
        91 ns
      - the round trip times the message rate
 
-The unpacker writes one message a ring cycle and takes a flit in the cycle of
-its last message, so a flit that ends m messages costs max(1, m) ring cycles.
-A flit whose slot 0 holds a line header ends no message and still costs a
-cycle. Such flits are the share of slots that hold line headers, p/s, so a
-flit costs (4 + p)/s ring cycles on average. The unpacker keeps up with 0.709
-flits a ring cycle only while p is at least 0.558 (3.23 slots a message). Below
-that the receive FIFO fills, the flits that carry link-credit limits to the
+The unpacker writes one message a ring cycle. Without the double take a
+line-start flit would cost a cycle of its own, and the unpacker would keep up
+with 0.709 flits a ring cycle only while p is at least 0.558. With it the
+unpacker bound lies below the need only at 46% lines. When the unpacker falls
+behind, the receive FIFO fills, the flits that carry link-credit limits to the
 transmit side wait in it, and the link-credit round trip outgrows the 128
-receive entries in both directions. This stage limits both figures at 46% and
-54% lines at every VC count. Link credits count messages, not flits, so they
-do not bound the receive FIFO once the unpacker falls behind. At 46% lines 128
-messages fill about 91 flits, more than the 64 of the FIFO and the 20 in the
-channel, and a long run overflows the FIFO, which replay then recovers.
+receive entries in both directions. Link credits count messages, not flits, so
+they do not bound the receive FIFO then. At 46% lines 128 messages fill about
+91 flits, more than the 64 of the FIFO and the 20 in the channel, and a long
+run overflows the FIFO, which replay then recovers.
 
-At 46% the transmit side also meets the start limit, and a start that the
-limit holds back closes a part-filled flit. At 54% runs of header messages can
-empty the transmit FIFO, because its limit counts a read pointer that lags by
-the synchronizer and leaves about three flits of margin.
+At 46% the eject port is loaded fully, so a lost cycle is never made up, and
+the transmit side also meets the start limit, where a start that the limit
+holds back closes a part-filled flit. At 54% a run of header messages brings
+the packer down to a quarter of a flit a ring cycle, and the FIFO must cover
+it with the flits banked during the line messages before it. The 8 flits of
+the FIFO cover most such runs but not every one, so the transmit figure at 54%
+stays a few permille below the goal at 4 and 8 VCs.
 
 The testbench's ring model takes an eject credit in the half cycle in which it
 arrives and returns an inject credit in the half cycle after the injection, so

@@ -39,7 +39,7 @@ module lls_phy_fifo (
   logic [6:0] wr_count_hold;
   logic [6:0] wr_count_step;
   logic [6:0] wr_gray_q;
-  logic [6:0] wr_seen_ptr_q;
+  logic [6:0] wr_seen_ptr;
   logic [6:0] wr_count_q;
 
   logic       rd_far_rst;
@@ -78,20 +78,21 @@ module lls_phy_fifo (
   assign wr_count = wr_count_q;
 
   // Precompute both counts so the late push only selects between them
-  assign wr_count_hold = wr_ptr_q - wr_seen_ptr_q;
-  assign wr_count_step = wr_ptr_step - wr_seen_ptr_q;
+  // The read pointer is decoded straight from the synchronizer, so the count lags
+  // the reads by the synchronizer alone.
+  assign wr_seen_ptr = gray_to_bin(wr_far_gray);
+  assign wr_count_hold = wr_ptr_q - wr_seen_ptr;
+  assign wr_count_step = wr_ptr_step - wr_seen_ptr;
 
   always_ff @(posedge wr_clk) begin
     wr_active_q <= ~wr_reset;
     if (wr_reset) begin
       wr_ptr_q <= '0;
       wr_gray_q <= '0;
-      wr_seen_ptr_q <= '0;
       wr_count_q <= '0;
     end else begin
       wr_ptr_q <= wr_ptr_next;
       wr_gray_q <= wr_push ? bin_to_gray(wr_ptr_step) : wr_gray_q;
-      wr_seen_ptr_q <= gray_to_bin(wr_far_gray);
       wr_count_q <= wr_push ? wr_count_step : wr_count_hold;
     end
   end

@@ -79,7 +79,9 @@ module lls_tx_link #(
   // Nothing enters in the first cycle of run, because the sequence number is
   // still that of the previous session until link_restart has cleared it.
   assign in_flight = 2'(merge_valid_q) + 2'(header_valid_q) + 2'(crc_flit_valid_q);
-  assign fifo_room = link_enable && fifo_wr_ready && (fifo_wr_count < 7'(tx_fifo_limit));
+  // The count still holds the flit that the PHY reads while its pointer
+  // crosses, so a count equal to the limit leaves room for one more.
+  assign fifo_room = link_enable && fifo_wr_ready && (fifo_wr_count <= 7'(tx_fifo_limit));
   assign fifo_low = link_enable && fifo_wr_ready && (fifo_wr_count + 7'(in_flight) < 7'd2);
   assign run_ready = link_run && !link_restart;
   assign sequenced_ready = run_ready && flit_valid && window_open && !replay_busy;
