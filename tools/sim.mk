@@ -46,11 +46,13 @@ unit: $(SIM_WORK)/rtl.f
 # credit loop is the 4 ring cycles that the VC counts are sized for. The window
 # is 10 us, because over the workload's 3 us the figures of one case move by
 # 2 to 4 permille from seed to seed. Every case runs, and the stall counts of
-# each land in stalls.txt.
+# each land in stalls.txt. The transmit FIFO occupancy check is bound in as
+# well, and a case without its figure fails.
 THROUGHPUT_WORK = $(SIM_WORK)/throughput
 THROUGHPUT_VCS = 3 4 8
 THROUGHPUT_CASES = 3:75 3:46 4:46 3:54 4:54 8:54 3:60 4:60 8:60
 THROUGHPUT_PROBE = tests/throughput/lls_stall_probe.sv
+FIFO_PROBE = tests/throughput/lls_tx_fifo_probe.sv
 VERILATE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--top-module sombor_lls_tb
 
@@ -61,7 +63,7 @@ throughput:
 	for vc in $(THROUGHPUT_VCS); do \
 	  echo "throughput: building the bench at $$vc VCs"; \
 	  $(VERILATE) --assert +define+LLS_NUM_VC=$$vc --Mdir $(THROUGHPUT_WORK)/vc$$vc \
-	    $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(THROUGHPUT_PROBE) -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
+	    $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(THROUGHPUT_PROBE) $(FIFO_PROBE) -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
 	    || { echo "throughput: build at $$vc VCs failed"; tail -20 $(THROUGHPUT_WORK)/build_vc$$vc.log; exit 1; }; \
 	done; \
 	for case in $(THROUGHPUT_CASES); do \
@@ -69,13 +71,16 @@ throughput:
 	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +ring_loop_delay=2 +window_ns=10000 +period_ns=0.709 > $$log 2>&1; \
 	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
 	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
+	  fifo=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-	  echo "throughput: $$vc VCs, $$lines% lines: tx $$tx rx $$rx permille, $$verdict"; \
+	  echo "throughput: $$vc VCs, $$lines% lines: tx $$tx rx $$rx permille, transmit FIFO at most $$fifo flits, $$verdict"; \
 	  awk -v run="$$vc:$$lines" '/^STALL / && !seen[$$2]++ {print run, $$2, $$3}' $$log >> $(THROUGHPUT_WORK)/stalls.txt; \
 	  awk -v run="$$vc:$$lines" '$$1 == run {line = line " " $$2 " " $$3} END {print "throughput:   stalls" line}' \
 	    $(THROUGHPUT_WORK)/stalls.txt; \
 	  if ! grep -q "^STALL unpacker_message" $$log; then \
 	    echo "throughput:   the stall counters printed nothing"; failed=$$((failed+1)); \
+	  elif [ -z "$$fifo" ]; then \
+	    echo "throughput:   the transmit FIFO check printed no figure"; failed=$$((failed+1)); \
 	  elif [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log || [ -z "$$tx" ] || [ -z "$$rx" ] || [ $$tx -lt 995 ] || [ $$rx -lt 995 ]; then \
 	    failed=$$((failed+1)); \
 	  fi; \
@@ -106,6 +111,65 @@ rate-bad:
 	  echo "rate-bad: failed as expected"; \
 	else \
 	  echo "rate-bad: the workload did not fail on the receive rate check"; exit 1; \
+	fi
+
+# Hold the transmit FIFO to TX_FIFO_LIMIT in every run of the bench
+# The occupancy check is bound into a build at the default 4 VCs, outside the
+# sign-off's bench, which may not reach into the design. Each run goes on past
+# its first error, so that its figures cover the whole run, and fails on any
+# write above the limit.
+FIFO_LIMIT_WORK = $(SIM_WORK)/fifo_limit
+FIFO_LIMIT_BAD_WORK = $(SIM_WORK)/fifo_limit_bad
+
+.PHONY: fifo-limit fifo-limit-bad
+fifo-limit:
+	@rm -rf $(FIFO_LIMIT_WORK)
+	@mkdir -p $(FIFO_LIMIT_WORK)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(FIFO_LIMIT_WORK)/runs.txt
+	@test -s $(FIFO_LIMIT_WORK)/runs.txt || { echo "fifo-limit: design.json lists no bench run"; exit 1; }
+	@echo "fifo-limit: building the bench with the occupancy check"
+	@$(VERILATE) --assert --Mdir $(FIFO_LIMIT_WORK)/obj \
+	  $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(FIFO_PROBE) -o bench > $(FIFO_LIMIT_WORK)/build.log 2>&1 \
+	  || { echo "fifo-limit: build failed"; tail -20 $(FIFO_LIMIT_WORK)/build.log; exit 1; }
+	@failed=0; \
+	while read -r run; do \
+	  log=$(FIFO_LIMIT_WORK)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	  $(FIFO_LIMIT_WORK)/obj/bench $$run +max_errors=1000000 +period_ns=0.709 > $$log 2>&1; \
+	  most=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
+	  writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
+	  over=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "fifo-limit: $$run: $$writes writes, at most $$most flits, $$over above the limit"; \
+	  echo "fifo-limit:   $$verdict"; \
+	  if [ -z "$$most" ] || [ -z "$$writes" ] || [ "$$writes" -eq 0 ] || [ $$over -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	    failed=$$((failed+1)); \
+	  fi; \
+	done < $(FIFO_LIMIT_WORK)/runs.txt; \
+	echo "fifo-limit: $$failed of $$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) runs failed (logs in $(FIFO_LIMIT_WORK))"; \
+	test $$failed -eq 0
+
+# Show that the check fails on a link that writes one flit more
+# The patched RTL lets a flit enter the pipe while the count is one above the
+# limit. The workload reaches the limit of 8 on the correct RTL and never
+# passes it.
+fifo-limit-bad:
+	@rm -rf $(FIFO_LIMIT_BAD_WORK)
+	@mkdir -p $(FIFO_LIMIT_BAD_WORK)
+	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/rtl
+	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK) < tests/cases/tx_fifo_limit_plus_one.patch
+	@echo "fifo-limit-bad: building the bench on the patched RTL"
+	@$(VERILATE) --assert --Mdir $(FIFO_LIMIT_BAD_WORK)/obj \
+	  $(addprefix $(FIFO_LIMIT_BAD_WORK)/,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) $(FIFO_PROBE) -o bench \
+	  > $(FIFO_LIMIT_BAD_WORK)/build.log 2>&1 \
+	  || { echo "fifo-limit-bad: build failed"; tail -20 $(FIFO_LIMIT_BAD_WORK)/build.log; exit 1; }
+	@$(FIFO_LIMIT_BAD_WORK)/obj/bench +test=workload +period_ns=0.709 > $(FIFO_LIMIT_BAD_WORK)/workload.log 2>&1; \
+	grep -E "^BENCH|^FIGURE tx_fifo" $(FIFO_LIMIT_BAD_WORK)/workload.log; \
+	if grep -qE "^BENCH FAIL workload: transmit FIFO holds [0-9]+ flits after a write at .* above TX_FIFO_LIMIT 8" \
+	  $(FIFO_LIMIT_BAD_WORK)/workload.log; then \
+	  echo "fifo-limit-bad: failed as expected"; \
+	else \
+	  echo "fifo-limit-bad: the workload did not fail on the occupancy check"; exit 1; \
 	fi
 
 # Require known control outputs after reset, from X, on the RTL
