@@ -21,7 +21,7 @@ if [ $status -eq 0 ]; then
 fi
 if [ -n "$key" ] && grep -q "^$key " signoff/pending; then
   echo "ci: $target missed in $seconds s, listed in signoff/pending as $key"
-  grep -E '^(check|clock|schedule|hold|slvt|utilization)[a-z ]*:' $logs/$target.log | tail -5
+  grep -E '^(check|clock|schedule|hold|slvt|utilization|fifo-limit)[a-z ]*:' $logs/$target.log | tail -5
   exit 0
 fi
 echo "ci: $target FAILED after $seconds s (log $logs/$target.log)"
