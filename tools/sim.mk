@@ -132,7 +132,7 @@ fifo-limit:
 	@$(VERILATE) --assert --Mdir $(FIFO_LIMIT_WORK)/obj \
 	  $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(FIFO_PROBE) -o bench > $(FIFO_LIMIT_WORK)/build.log 2>&1 \
 	  || { echo "fifo-limit: build failed"; tail -20 $(FIFO_LIMIT_WORK)/build.log; exit 1; }
-	@failed=0; \
+	@failed=0; failed_runs=""; \
 	while read -r run; do \
 	  log=$(FIFO_LIMIT_WORK)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
 	  $(FIFO_LIMIT_WORK)/obj/bench $$run +max_errors=1000000 +period_ns=0.709 > $$log 2>&1; \
@@ -143,10 +143,10 @@ fifo-limit:
 	  echo "fifo-limit: $$run: $$writes writes, at most $$most flits, $$over above the limit"; \
 	  echo "fifo-limit:   $$verdict"; \
 	  if [ -z "$$most" ] || [ -z "$$writes" ] || [ "$$writes" -eq 0 ] || [ $$over -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
-	    failed=$$((failed+1)); \
+	    failed=$$((failed+1)); failed_runs="$$failed_runs $$(basename $$log .log)"; \
 	  fi; \
 	done < $(FIFO_LIMIT_WORK)/runs.txt; \
-	echo "fifo-limit: $$failed of $$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) runs failed (logs in $(FIFO_LIMIT_WORK))"; \
+	echo "fifo-limit: $$failed of $$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) runs failed:$${failed_runs:- none} (logs in $(FIFO_LIMIT_WORK))"; \
 	test $$failed -eq 0
 
 # Show that the check fails on a link that writes one flit more
