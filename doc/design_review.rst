@@ -180,5 +180,8 @@ Second reading
        crosses. The FIFO then holds at most the limit after each write while
        the PHY runs (specification, Transmit link details).
      - ``make throughput`` cases at 54% and 60% lines at ``NUM_VC`` = 3, 4
-       and 8 with the transmit FIFO occupancy check. At 54% transmit reaches
-       996 at 3 VCs and stays at 991 and 993 at 4 and 8 VCs, and is open.
+       and 8 with the transmit FIFO occupancy check, which passes with at
+       most 8 flits. At 54% transmit reaches 996 at 3 VCs and stays at 991
+       and 993 at 4 and 8 VCs, and is open. ``make fifo-limit`` runs the
+       check in every bench run and fails during replays (9 flits at the
+       limit of 8) and at the limit of 1 (4 flits), which is open.

@@ -2,14 +2,15 @@ Bench runs of the review and throughput near the ring port's limit
 ==================================================================
 
 These runs use the frozen RTL (commit ``060d769``) and the bench of the commit
-that adds this record, at ``NUM_VC`` = 4 unless a row says otherwise. Bench
+that adds this record, at ``NUM_VC`` = 4 unless a row says otherwise. Rows D5
+and D6 and the transmit FIFO section use the RTL of commit ``95c36a2``. Bench
 runs are named by their ``+test=`` argument and ran with ``+period_ns=0.709``.
 
 Review cases
 ------------
 
 Each serious case of the design review names the runs below. Every one was
-run again and passed.
+run again and passed, except the transmit FIFO occupancy check of D6.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +74,20 @@ run again and passed.
      - pass
      - no part-filled flit and no start-limit stall at 75% lines; 0
        protocol errors after the replay
+   * - D5
+     - ``make throughput`` cases at 54% and 60% lines, receive path unit
+       test
+     - pass
+     - rx 999, 998 and 998 at 54% with 3, 4 and 8 VCs; 1000, 999 and 1000
+       at 60%
+   * - D6
+     - ``make throughput`` cases at 54% and 60% lines and ``make
+       fifo-limit``, both with the transmit FIFO occupancy check
+     - fail
+     - tx 996, 991 and 993 at 54% with 3, 4 and 8 VCs, 999 at 60%; at most
+       8 flits in the FIFO in every throughput case; ``make fifo-limit``
+       fails 5 of 12 runs, with 9 flits at the limit of 8 during replays
+       and 4 at the limit of 1
 
 The link model variant with a settled restart (``link_settle``) also passed,
 4,942,088 states in 177 s. Several review rows had named runs that the bench
@@ -148,6 +163,121 @@ permille to 54 PHY transmit cycles without a flit while the packer always
 had a message; its cause is not pinned down. No RTL change followed, since
 the RTL is frozen and the fix belongs to its owner. Every miss is listed in
 ``signoff/pending`` as ``throughput_near_limit``.
+
+Transmit FIFO occupancy
+-----------------------
+
+The specification bounds the transmit FIFO at ``TX_FIFO_LIMIT`` flits after
+each write while the PHY runs (Transmit link details). The occupancy check in
+``tests/throughput`` is bound into the bench's own builds and reads the FIFO's
+write and read pointers straight from their registers, without the
+synchronizers. Occupancy is the flits written and not yet fetched into the
+read register, taken after each write while the read side is out of reset.
+A write is held to the largest limit of its own ring cycle and the five
+before it, so a lowered limit only governs the flits that enter the pipe
+after it. A write above the limit ends the run with ``BENCH FAIL``, and each
+run prints its largest occupancy as ``FIGURE tx_fifo_max_flits``.
+
+Every throughput case passes the check at the limit of 8:
+
+.. list-table:: ``make throughput``, tx / rx permille, 10 us windows
+   :header-rows: 1
+
+   * - Lines
+     - 3 VCs
+     - 4 VCs
+     - 8 VCs
+     - Most flits in the FIFO
+   * - 75%
+     - 1000 / 1000
+     -
+     -
+     - 8
+   * - 60%
+     - 999 / 1000
+     - 999 / 999
+     - 999 / 1000
+     - 8 in each case
+   * - 54%
+     - 996 / 999
+     - 991 / 998
+     - 993 / 998
+     - 8 in each case
+   * - 46%
+     - 862 / 912
+     - 896 / 944
+     -
+     - 8 in each case
+
+``make fifo-limit`` runs the twelve bench runs at 4 VCs with the check, each
+past its first error so that the figures cover the whole run. Five fail:
+
+.. list-table:: ``make fifo-limit``
+   :header-rows: 1
+
+   * - Run
+     - Writes checked
+     - Most flits
+     - Writes above the limit
+   * - ``workload``
+     - 8,430
+     - 8
+     - 0
+   * - ``retries``
+     - 9,532
+     - 9
+     - 169
+   * - ``resets`` (seeds 1, 2, 3)
+     - 17,170, 20,499, 20,511
+     - 9
+     - 11, 10, 9
+   * - ``reset_sweep``
+     - 1,952
+     - 4
+     - 0
+   * - ``registers``
+     - 7,580
+     - 9
+     - 382 (358 at the limit of 1)
+   * - ``pools``, ``vc_hold``, ``stale_credit``, ``link_restart``
+     - 7,293, 13,815, 4,014, 8,097
+     - 8
+     - 0
+   * - ``header_replay``
+     - 1,324
+     - 2
+     - 0
+
+::
+
+    fifo-limit: +test=retries: 9532 writes, at most 9 flits, 169 above the limit
+    fifo-limit:   BENCH FAIL retries: transmit FIFO holds 9 flits after a write at 845.483 ns, above TX_FIFO_LIMIT 8 (at 846.192 ns)
+    fifo-limit: +test=registers: 7580 writes, at most 9 flits, 382 above the limit
+    fifo-limit:   BENCH FAIL registers: transmit FIFO holds 2 flits after a write at 2566.225 ns, above TX_FIFO_LIMIT 1 (at 2566.934 ns)
+
+The misses come from the entry rule, not from the check. The write side's
+count holds no flit of the transmit pipe, so flits keep entering while the
+count stays at the limit until the first of them is written. A replay issues
+a read every ring cycle, and each read reaches the FIFO five cycles later, so
+the FIFO holds 9 flits at the limit of 8 in every replay of ``retries``,
+``resets`` and the replay-timeout step of ``registers``. With traffic at the
+limit of 1, a trace shows five sequenced flits entering in consecutive ring
+cycles on counts of 0 and 1, and a flit just written is not fetched until
+its pointer has crossed, so the FIFO holds up to 4. A control flit needs only
+fewer than two flits in the FIFO and pipe, so at the limit of 1 an idle link
+also leaves 2. No change to the RTL or the specification followed here, and
+the miss is listed in ``signoff/pending`` as ``tx_fifo_limit``.
+
+``make fifo-limit-bad`` applies ``tests/cases/tx_fifo_limit_plus_one.patch``,
+which lets a flit enter while the count is one above the limit, and the
+workload then fails at the start of traffic::
+
+    BENCH FAIL workload: transmit FIFO holds 9 flits after a write at 207.383 ns, above TX_FIFO_LIMIT 8 (at 208.092 ns)
+
+Not checked: the sign-off's bench, which may not reach into the design, and
+its gate-level runs carry no occupancy check. The check runs at 3 and 8 VCs
+only in the throughput cases, and the bench never stops the PHY clock, so
+the specification's bound with the clock stopped is untested.
 
 The surviving mutant
 --------------------
