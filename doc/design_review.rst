@@ -168,8 +168,9 @@ Second reading
        FIFO, and is open.
    * - D6 (serious)
      - At 54% line messages the packer waits for room in the transmit FIFO in
-       about 700 of 4,232 ring cycles, yet the FIFO never holds more than 6
-       of the 8 flits that ``TX_FIFO_LIMIT`` allows. The write side's count
+       about 700 of 4,232 ring cycles, yet the FIFO never holds more than 7
+       of the 8 flits that ``TX_FIFO_LIMIT`` allows after a write (transmit
+       FIFO check on the RTL before the fix). The write side's count
        lags the reads by the synchronizer, a decode register and the count
        register, and a run of header messages then empties the FIFO. The
        transmit side carries 979, 981 and 991 permille at 54% with 3, 4 and
@@ -177,8 +178,9 @@ Second reading
      - The read pointer is decoded straight from the synchronizer, and a
        flit enters the pipe while the count is at most the limit, because
        the count still holds the flit that the PHY reads while the pointer
-       crosses. The FIFO then holds at most the limit after each write while
-       the PHY runs (specification, Transmit link details).
+       crosses. A steady stream then fills the FIFO to the limit, and bursts
+       and replays can take it above (specification, Transmit link
+       details).
      - ``make throughput`` cases at 54% and 60% lines at ``NUM_VC`` = 3, 4
        and 8 with the transmit FIFO occupancy check, which passes with at
        most 8 flits. At 54% transmit reaches 996 at 3 VCs and stays at 991

@@ -515,14 +515,18 @@ Transmit link details
 A new flit is taken and written to the replay buffer in cycle t, merged in
 t+1, passes header insertion and the first CRC stage in t+1, the second CRC
 stage in t+2, and is written to the FIFO in t+3. A replay read issued in t
-writes the FIFO in t+5. A sequenced flit enters the pipe while the write
-side's count is at most ``TX_FIFO_LIMIT``. The PHY reads a flit every
-``clk_phy_tx`` cycle while the FIFO holds one, and the count still holds the
-flit that it reads while the pointer crosses, so the FIFO holds at most the
-limit after each write while the PHY runs. With the PHY clock stopped it can
-hold the limit plus one plus the three flits in the pipe (five during a
-replay). Counting the pipe as well would leave 11 ring cycles of credit loop
-for 8 flits, below the PHY rate. Control and initialization flits need the FIFO and pipe together to
+writes the FIFO in t+5. A sequenced flit enters the pipe, and a replay read
+is issued, while the write side's count is at most ``TX_FIFO_LIMIT``. The
+count leaves out the flits in the pipe. It still holds the flit that the PHY
+reads while the pointer crosses, because the PHY reads a flit every
+``clk_phy_tx`` cycle while the FIFO holds one, so a steady stream fills the
+FIFO to the limit. Flits that enter on consecutive cycles before the count
+sees the first of them can take it higher: with the PHY clock stopped, to the
+limit plus four flits (six during a replay). The limit of 8 entries that
+*Sombor-LLS architecture* (Units and pipeline) sets for fresh headers therefore
+holds for a steady stream but not for every burst or replay. Counting the pipe
+as well would leave 11 ring cycles of credit loop for 8 flits, below the PHY
+rate. Control and initialization flits need the FIFO and pipe together to
 hold fewer than two flits.
 
 No control flit is sent during a replay, because one sent behind a timeout
