@@ -1,4 +1,4 @@
-# Measured results, pin map and timing-model check
+# Measured results, integration tables, pin map and timing-model check
 
 OPENROAD ?= openroad
 STA ?= sta
@@ -13,7 +13,7 @@ LAYOUT_INFO = LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT)
 OPEN_SESSION = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -threads 4 -exit
 STA_SESSION = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -threads 4 -exit
 
-.PHONY: handoff measured-results measured-results-bad pin-map check-models check-models-bad handoff-constraints
+.PHONY: handoff measured-results measured-results-bad integration-tables integration-tables-bad pin-map check-models check-models-bad handoff-constraints
 
 # Routed figures at each corner
 # Each corner is timed in a session of its own from the final DEF and its
@@ -51,6 +51,50 @@ measured-results-bad: $(FIGURE_FILES)
 	@grep -q 'group rx_buffer was not measured at the typical corner' $(FIGURES)/bad/no_group.log || \
 	  { echo "results: the missing group was not named"; exit 1; }
 	@echo "results: both bad cases failed as expected"
+
+# Integration tables page
+# The expected pins come from the RTL's ports and the budgets from the
+# functional constraints.
+PIN_TABLE = $(HANDOFF)/sombor_lls_pins.csv
+INTEGRATION_INPUTS = RTL_TOP=rtl/sombor_lls.sv LLS_NUM_VC=$(LLS_NUM_VC) PORT_CONSTRAINTS=constraints/ports_func.sdc
+
+integration-tables: $(FIGURE_FILES) $(PIN_TABLE)
+	FIGURES_DIR=$(FIGURES) PIN_TABLE=$(PIN_TABLE) $(INTEGRATION_INPUTS) $(LAYOUT_INFO) \
+	  CHECKOUT_COMMIT=$$(git rev-parse --short HEAD) OUTPUT=doc/integration_tables.rst tclsh scripts/integration_tables.tcl
+
+# Run the integration tables on damaged copies
+# One copy lacks the fast corner, one the typical corner's clk_phy_rx
+# arrival, one the slow corner's pass-through ports and one the pin
+# ring_inj_msg[575]. Each must stop with its FAIL line and write no page.
+INTEGRATION_BAD = $(FIGURES)/bad/integration
+
+integration-tables-bad: $(FIGURE_FILES) $(PIN_TABLE)
+	@echo "integration: writing the tables from four damaged copies, each of which must fail"
+	@rm -rf $(INTEGRATION_BAD)
+	@for case in no_corner no_clock no_interface no_pin; do \
+	  mkdir -p $(INTEGRATION_BAD)/$$case; \
+	  cp $(FIGURE_FILES) $(PIN_TABLE) $(INTEGRATION_BAD)/$$case/; \
+	done
+	@rm $(INTEGRATION_BAD)/no_corner/fast.txt
+	@sed -i '/^clock clk_phy_rx /d' $(INTEGRATION_BAD)/no_clock/typical.txt
+	@sed -i '/^port interface passthru /d' $(INTEGRATION_BAD)/no_interface/slow.txt
+	@sed -i '/^ring_inj_msg\[575\],/d' $(INTEGRATION_BAD)/no_pin/$(notdir $(PIN_TABLE))
+	@for case in no_corner no_clock no_interface no_pin; do \
+	  FIGURES_DIR=$(INTEGRATION_BAD)/$$case PIN_TABLE=$(INTEGRATION_BAD)/$$case/$(notdir $(PIN_TABLE)) \
+	    $(INTEGRATION_INPUTS) $(LAYOUT_INFO) CHECKOUT_COMMIT=bad OUTPUT=$(INTEGRATION_BAD)/$$case/page.rst \
+	    tclsh scripts/integration_tables.tcl > $(INTEGRATION_BAD)/$$case.log 2>&1; status=$$?; \
+	  grep '^integration: FAIL' $(INTEGRATION_BAD)/$$case.log | sed "s/^/$$case: /"; \
+	  if [ $$status -eq 0 ] || [ -e $(INTEGRATION_BAD)/$$case/page.rst ]; then echo "integration: the $$case case passed"; exit 1; fi; \
+	done
+	@grep -q 'FAIL no figures for the fast corner' $(INTEGRATION_BAD)/no_corner.log || \
+	  { echo "integration: the missing corner was not named"; exit 1; }
+	@grep -q 'FAIL clock clk_phy_rx has no mean arrival at the typical corner' $(INTEGRATION_BAD)/no_clock.log || \
+	  { echo "integration: the missing clock was not named"; exit 1; }
+	@grep -q 'FAIL no passthru input ports at the slow corner' $(INTEGRATION_BAD)/no_interface.log || \
+	  { echo "integration: the missing interface was not named"; exit 1; }
+	@grep -q 'FAIL pin ring_inj_msg\[575\] is not in the pin table' $(INTEGRATION_BAD)/no_pin.log || \
+	  { echo "integration: the missing pin was not named"; exit 1; }
+	@echo "integration: every damaged copy failed as expected"
 
 # Pin map page
 pin-map: $(HANDOFF)/sombor_lls.lef
