@@ -5,12 +5,11 @@ Sombor-LLS is placed four times on the die, once for each socket link. Each
 copy abuts its ring stop on the south edge and its PHY on the north edge, and
 the neighbouring I/O stack's bus passes through it from west to east. This
 page gives each owner around the block what you must provide and what the
-block assumes. The figures on this page are from the layout of run R8
-(flow of commit ``b24c08f``). The layout of record is now R12, with the same
-outline, pins and grid: take its clock insertion delays, port timing and
-schedule from ``doc/measured_results.rst`` (generated from R12), and its
-views from ``make handoff``. The block is not signed off, and the open items
-are those of the README.
+block assumes. Its clock, pin and port timing tables are taken from the
+generated page Integration tables, which names the layout run and the
+commit that they come from, and ``make integration-tables`` writes that
+page again for the layout in the build. The block is not signed off, and
+the open items are those of the README.
 
 Hand-off views
 --------------
@@ -68,10 +67,10 @@ the block's 5% on-chip-variation derate (10% on the memories). Its
 clock-to-output and clock-tree tables carry none. You must therefore apply
 the usual 5% derate to the model's delays at the top, as to any cell, and
 no derate to its checks (``set_timing_derate`` without ``-cell_check`` does
-so). Read that way, the models agree with the block's flat timing within
-1.3 ps at all three corners (run record, Hand-off timing models of R8).
-The memories have typical views only, so every figure through them is an
-estimate.
+so). ``make check-models`` compares each corner's model, read that way,
+with the block's flat timing, and the README's table of targets gives the
+outcome for the layout of record. The memories have typical views only, so
+every figure through them is an estimate.
 
 Clocks
 ------
@@ -81,39 +80,13 @@ block's own port driver (``BUFx4_ASAP7_75t_L``). The port budgets count from
 each clock's mean arrival at its registers, which the neighbouring blocks
 balance to.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-   * - Clock
-     - Pin
-     - Mean arrival, slow / typical / fast (ps)
-     - Earliest to latest clock pin, slow (ps)
-     - Earliest to latest clock pin, fast (ps)
-   * - ``clk_ring``
-     - south, x 170.172, M5
-     - 243.3 / 182.0 / 148.4
-     - 201.6 to 360.8
-     - 116.5 to 251.1
-   * - ``clk_phy_tx``
-     - north, x 86.124, M5
-     - 133.7 / 99.1 / 80.4
-     - 120.4 to 158.6
-     - 71.9 to 97.7
-   * - ``clk_phy_rx``
-     - north, x 256.236, M5
-     - 190.8 / 146.3 / 122.0
-     - 173.4 to 209.4
-     - 110.6 to 135.3
-   * - ``clk_reg``
-     - west, y 33.132, M4
-     - 81.6 / 60.1 / 48.4
-     - 74.2 to 89.4
-     - 43.7 to 53.2
-
-The latest ``clk_ring`` pins are the receive buffer's memories. Among the
-unscheduled registers alone ``clk_ring`` runs from 217.2 to 293.0 ps at the
-slow corner. The measured results (Clock trees) give every clock at every
-corner, and their port tables give the register port too.
+The earliest and latest clock pins include the memories and the scheduled
+registers. The measured results (Clock trees) give the range over the
+unscheduled registers alone, for every clock at every corner.
 
 Ring stop
 ---------
@@ -124,35 +97,14 @@ Pins
 Every ``ring_*`` pin is on the south edge on M5, with eject and pool updates
 west of ``clk_ring`` and inject and credit returns east of it.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. begin ring-pins
+   :end-before: .. end ring-pins
 
-   * - Ports
-     - x from (um)
-     - x to (um)
-   * - ``ring_ej_msg[575:0]``
-     - 14.508
-     - 167.148
-   * - ``ring_ej_valid``, ``ring_ej_vc``, ``ring_ej_credit``, ``ring_upd_*``
-     - 163.692
-     - 166.956
-   * - ``rst_ring_n``, ``clk_ring``, ``clk_scan``
-     - 168.012
-     - 172.188
-   * - ``ring_inj_credit[3:0]``
-     - 175.212
-     - 175.500
-   * - ``ring_inj_valid``, ``ring_inj_vc``, ``ring_inj_msg[575:0]``
-     - 208.140
-     - 263.820
-   * - ``ring_crd_*``
-     - 265.932
-     - 272.076
-
-Neighbouring pins stand at least 0.096 um (one M5 track) apart. The pin placer
-put the message buses in the order of the logic behind them, not in bit
-order, so you must take each pin's position from the pin table or the
-abstract. The pin map lists every bus with its span and order.
+The pin placer put the message buses in the order of the logic behind them,
+not in bit order, so you must take each pin's position from the pin table
+or the abstract. The pin map lists every bus with its span, its least pin
+spacing and its order.
 
 Timing
 ~~~~~~
@@ -162,60 +114,19 @@ block registers them on its own side. The 285 ps budget each way assumes one
 register at each end, each clocked at the block's mean ``clk_ring`` arrival.
 With your register clocked there, your clock-to-output and wire into the
 block must take at most 285 ps at the slow corner, and your wire and setup
-from the block at most 285 ps. The block's side then has the margins below.
+from the block at most 285 ps. The block's side then has the margins in the
+table.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ring ports
-     - Corner
-     - Latest (ps)
-     - Earliest (ps)
-     - Setup slack (ps)
-     - Hold slack (ps)
-   * - inputs
-     - slow
-     - 629.4
-     - 184.0
-     - 82.0
-     - 40.3
-   * - inputs
-     - typical
-     - 665.1
-     - 144.9
-     - 184.1
-     - 23.0
-   * - inputs
-     - fast
-     - 686.1
-     - 125.5
-     - 241.9
-     - 12.2
-   * - outputs
-     - slow
-     - 499.3
-     - 363.0
-     - 165.8
-     - 130.7
-   * - outputs
-     - typical
-     - 344.7
-     - 260.0
-     - 254.0
-     - 84.1
-   * - outputs
-     - fast
-     - 260.1
-     - 199.2
-     - 301.8
-     - 53.6
+.. include:: integration_tables.rst
+   :start-after: .. begin ring-timing
+   :end-before: .. end ring-timing
 
 For inputs, latest and earliest bound the arrival at the block's pins that
 its registers accept. For outputs, they bound when the block changes its
-pins. The tightest figure for you is the input hold at the fast corner. If
+pins. The figure to watch is the input hold slack at the fast corner. If
 your launching register is clocked earlier than the block's mean arrival, its
-shortest clock-to-output and wire must make up every picosecond beyond
-12.2 ps.
+shortest clock-to-output and wire must make up every picosecond beyond that
+slack.
 
 Credits, resets and pool updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,30 +168,9 @@ Pins
 
 Every ``phy_*`` pin and both PHY clocks are on the north edge on M5.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - x from (um)
-     - x to (um)
-   * - ``phy_tx_flit[639:0]``
-     - 22.860
-     - 150.060
-   * - ``clk_phy_tx``
-     - 86.124
-     - 86.124
-   * - ``phy_tx_valid``, ``rst_phy_tx_n``
-     - 136.428
-     - 139.884
-   * - ``rst_phy_rx_n``, ``phy_rx_valid``
-     - 174.444
-     - 182.220
-   * - ``phy_rx_flit[639:0]``
-     - 187.212
-     - 323.436
-   * - ``clk_phy_rx``
-     - 256.236
-     - 256.236
+.. include:: integration_tables.rst
+   :start-after: .. begin phy-pins
+   :end-before: .. end phy-pins
 
 Both flit buses are in the order of the logic, not in bit order.
 
@@ -294,56 +184,13 @@ at 999.7 ps), on which the block takes ``phy_rx_valid`` and ``phy_rx_flit``.
 The budgets give the PHY 500 ps of each receive cycle and 550 ps of each
 transmit cycle, counted from the block's mean arrival of that clock.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.rst
+   :start-after: .. begin phy-timing
+   :end-before: .. end phy-timing
 
-   * - PHY ports
-     - Corner
-     - Latest (ps)
-     - Earliest (ps)
-     - Setup slack (ps)
-     - Hold slack (ps)
-   * - ``phy_rx_*`` inputs, 500 ps
-     - slow
-     - 969.8
-     - 143.9
-     - 264.1
-     - 32.0
-   * - ``phy_rx_*`` inputs, 500 ps
-     - typical
-     - 990.9
-     - 120.2
-     - 333.6
-     - 15.0
-   * - ``phy_rx_*`` inputs, 500 ps
-     - fast
-     - 999.7
-     - 106.0
-     - 368.7
-     - 6.9
-   * - ``phy_tx_*`` outputs, 550 ps
-     - slow
-     - 339.2
-     - 204.9
-     - 225.9
-     - 74.9
-   * - ``phy_tx_*`` outputs, 550 ps
-     - typical
-     - 233.5
-     - 150.6
-     - 293.6
-     - 51.6
-   * - ``phy_tx_*`` outputs, 550 ps
-     - fast
-     - 175.5
-     - 120.6
-     - 331.3
-     - 38.7
-
-The receive flit's hold at the fast corner has only 6.9 ps to spare. The
-PHY's launching register must therefore not be clocked earlier than the
-block's mean ``clk_phy_rx`` arrival by more than that, unless its data path
-makes up the difference.
+The PHY's launching register must not be clocked earlier than the block's
+mean ``clk_phy_rx`` arrival by more than the hold slack of the ``phy_rx_*``
+inputs at the fast corner, unless its data path makes up the difference.
 
 Receive FIFO and channel
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,64 +219,26 @@ I/O stack
 ---------
 
 The neighbouring stack's 544-bit bus enters on ``io_in[543:0]`` on the west
-edge and leaves on ``io_out[543:0]`` on the east edge, both on M4 between
-y = 51.084 and 134.988 um. A bit does not leave at the height at which it
-enters (``io_out[i]`` stands up to 20 um from ``io_in[i]``), and neither
-side is in bit order, so you must take both from the pin table. The bus
-passes through exactly three ``clk_ring`` register stages, near the west
-edge, in the channel between the replay buffer and the receive buffer, and
-near the east edge. A bit leaves three ring cycles after it enters. The
+edge and leaves on ``io_out[543:0]`` on the east edge, both on M4. A bit
+does not leave at the height at which it enters, and neither side is in bit
+order, so you must take both from the pin table.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin passthru-pins
+   :end-before: .. end passthru-pins
+
+The bus passes through exactly three ``clk_ring`` register stages, near the
+west edge, in the channel between the replay buffer and the receive buffer,
+and near the east edge. A bit leaves three ring cycles after it enters. The
 stages have no reset and no enable.
 
 The budgets give the stack 320 ps at each edge, counted from the block's
 mean ``clk_ring`` arrival, so your registers on both sides must be clocked by
 the ring clock, balanced to that mean.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pass-through ports
-     - Corner
-     - Latest (ps)
-     - Earliest (ps)
-     - Setup slack (ps)
-     - Hold slack (ps)
-   * - ``io_in`` inputs
-     - slow
-     - 659.6
-     - 157.3
-     - 77.2
-     - 67.0
-   * - ``io_in`` inputs
-     - typical
-     - 699.3
-     - 132.9
-     - 183.2
-     - 35.0
-   * - ``io_in`` inputs
-     - fast
-     - 718.9
-     - 121.8
-     - 239.6
-     - 15.9
-   * - ``io_out`` outputs
-     - slow
-     - 546.8
-     - 365.5
-     - 83.3
-     - 133.2
-   * - ``io_out`` outputs
-     - typical
-     - 394.7
-     - 263.6
-     - 169.0
-     - 87.7
-   * - ``io_out`` outputs
-     - fast
-     - 313.0
-     - 205.4
-     - 214.0
-     - 59.8
+.. include:: integration_tables.rst
+   :start-after: .. begin passthru-timing
+   :end-before: .. end passthru-timing
 
 The I/O stack owner must still check the pin alignment on both edges, the
 clocking of its registers against the mean ``clk_ring`` arrival, and that
@@ -468,40 +277,43 @@ bumps at x = 31.08 um, both at y = 25 um, and each repeats every 50 um in x
 and y, which gives 28 bumps a rail. This is an assumption for the package
 owner to confirm.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - power at the throughput workload, typical corner, 0.7 V
-     - 171 mW a copy, 685 mW for four
-   * - supply current a rail
-     - 245 mA a copy, about 8.7 mA a bump on average
-   * - static IR drop with those bumps
-     - ``VDD`` 13.9 mV (1.98%), ``VSS`` 16.8 mV (2.41%)
-
-The memories' power in these figures is the specification's (3 mW for a
-256x128 memory, 1.5 mW for a register file), so power, current and drop
-are estimates. The IR-drop limit of 3% a rail is shared between the levels,
-because their drops add. The block uses 1.98% of it on ``VDD`` and 2.41% on
-``VSS``, which leaves 1.02% and 0.59% for the die's grid and the package.
+The sign-off's IR-drop check measures the block's static drop on each rail
+with those bumps, at the power of the throughput workload. These notes do
+not carry those figures, so take them from the sign-off run of the layout
+that you receive. The memories' power in them is the specification's (3 mW
+for a 256x128 memory, 1.5 mW for a register file), so the power and the
+drop are estimates. The IR-drop limit of 3% a rail is shared between the
+levels, because their drops add, and the die's grid and the package must
+stay within what the block's own drop leaves of it on each rail.
 
 Register map
 ~~~~~~~~~~~~
 
-The registers sit behind the 16-bit register port on ``clk_reg`` (west
-edge, y = 32.172 to 49.068 um). The interface description (Register port)
-gives the map, word aligned, from ``ID`` at 0x0000 to the receive region
-sizes at 0x0020 + 4v. Each copy has a register port of its own, so the
-chip's register bus must select the copy, for example by a base address that
-it decodes.
+The registers sit behind the 16-bit register port on ``clk_reg``, on the
+west edge.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin register-pins
+   :end-before: .. end register-pins
+
+The interface description (Register port) gives the map, word aligned, from
+``ID`` at 0x0000 to the receive region sizes at 0x0020 + 4v. Each copy has a
+register port of its own, so the chip's register bus must select the copy,
+for example by a base address that it decodes. The bus must meet the
+register port's budget, counted from the block's mean ``clk_reg`` arrival.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin register-timing
+   :end-before: .. end register-timing
 
 What the chip and package owners must still check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The orientation of each copy against the sides of its ring stop, PHY and
   I/O stack, and the track alignment of mirrored copies.
-- The bump sites and the die-level drop against the 1.02% and 0.59% left.
+- The bump sites, and the die-level drop against what the block's own drop
+  leaves of the 3% on each rail.
+- The register bus against the register port's budget.
 - The clock tree of the die against the blocks' mean arrivals, so that each
   copy's ring stop, PHY and I/O stack are balanced to it.
 - Top-level routing to the abstract's pins, which has not been tried.
