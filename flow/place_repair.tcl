@@ -22,6 +22,34 @@ foreach port {rst_ring_n rst_phy_tx_n rst_phy_rx_n rst_reg_n} {
     set_dont_touch [get_cells [$first getName]]
 }
 
+# Move far input buffers beside their ports
+# A hand-off timing model gives an input the lumped capacitance of its net,
+# so a long wire between a port and its buffer times faster at the top than
+# in the block (the register port's buffers stood 95 to 108 um inland in run
+# R12, and its models missed the flat timing by 4 to 6 ps). A port buffer
+# more than 20 um from its pin is moved to the pin and kept there.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] ne "SIGNAL"} continue
+    set sinks [[$bterm getNet] getITerms]
+    if {[llength $sinks] != 1} continue
+    set buffer [[lindex $sinks 0] getInst]
+    if {![string match *BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+    set box [$bterm getBBox]
+    set pin_x [$box xCenter]
+    set pin_y [$box yCenter]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {[ord::dbu_to_microns [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]] <= 20} continue
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    set_dont_touch [get_cells [$buffer getName]]
+    incr moved
+}
+puts "place: $moved input buffers moved beside their ports"
+detailed_placement
+
 # Repair setup before the clock tree
 # The stock flow leaves setup to the tree step, but the placed netlist is
 # judged against the period first, so the worst ends are repaired here.
