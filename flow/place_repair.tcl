@@ -25,9 +25,11 @@ foreach port {rst_ring_n rst_phy_tx_n rst_phy_rx_n rst_reg_n} {
 # Move far input buffers beside their ports
 # A hand-off timing model gives an input the lumped capacitance of its net,
 # so a long wire between a port and its buffer times faster at the top than
-# in the block (the register port's buffers stood 95 to 108 um inland in run
-# R12, and its models missed the flat timing by 4 to 6 ps). A port buffer
-# more than 20 um from its pin is moved to the pin and kept there.
+# in the block. The register port's buffers stood 95 to 108 um inland in run
+# R12, and its models missed the flat timing by 4 to 6 ps, while pass-through
+# inputs up to 50 um inland agreed within 0.7 ps. A port buffer more than
+# 60 um from its pin is moved to the pin and kept there. Moving every buffer
+# over 20 um (run R14) crowded the north and west edges in global routing.
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -40,7 +42,7 @@ foreach bterm [$block getBTerms] {
     set pin_x [$box xCenter]
     set pin_y [$box yCenter]
     lassign [$buffer getLocation] buffer_x buffer_y
-    if {[ord::dbu_to_microns [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]] <= 20} continue
+    if {[ord::dbu_to_microns [expr {abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)}]] <= 60} continue
     set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
