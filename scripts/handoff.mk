@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R12
-LAYOUT_COMMIT ?= aa5dff1
+LAYOUT_RUN ?= R15
+LAYOUT_COMMIT ?= 9271221
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures
 CORNER_NAMES = slow typical fast
