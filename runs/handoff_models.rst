@@ -229,6 +229,36 @@ register   reg_rdata[4]        latest output       ..         ..      ..    ..  
 register   reg_rdata[4]        earliest output     ..         ..      ..    ..            ..      ..    133.1      133.0   -0.0
 =========  ==================  ==================  =========  ======  ====  ============  ======  ====  =========  ======  ====
 
+Register port on R12 and R15
+----------------------------
+
+On R12 the register port's inputs failed the check at every corner, by 3.5
+to 7.1 ps for setup and hold alike, because their port buffers stood 95 to
+108 um inland and the model gives the port's wire as a lumped load (run
+record of R13 to R15). With the buffers moved to their pins (R15, flow of
+commit ``9271221``), ``make check-models`` passes 300 of 300 figures, the
+largest difference 0.8 ps::
+
+    models: PASS 100 figures at the slow corner within 2.0 ps or 1.0% of the flat timing
+    models: PASS 100 figures at the typical corner within 2.0 ps or 1.0% of the flat timing
+    models: PASS 100 figures at the fast corner within 2.0 ps or 1.0% of the flat timing
+
+.. list-table:: ``reg_write`` at the slow corner (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup figure, flat / model
+     - Hold figure, flat / model
+   * - R12
+     - 9601.6 / 9594.5
+     - 5.7 / -0.6
+   * - R15
+     - 9657.5 / 9657.8
+     - 40.1 / 40.3
+
+The table above, of R8, is kept as it was. The whole table of R15 is in
+``build/flow/figures/model_check.txt`` after ``make check-models``.
+
 What was not checked
 --------------------
 
