@@ -179,3 +179,48 @@ the same flow with the earlier scripts named in their records.
      - 35 / 260
      - 67 / 0
      - the layout of record (``10_final.rst``)
+   * - R12
+     - R11 with the final report's swap of slow hold buffers to SLVT (``aa5dff1``)
+     - 92,333
+     - +28.4
+     - +9.0
+     - 3.74%
+     - 35 / 260
+     - 67 / 0
+     - the slew of R11 is cleared (``10_final.rst``); built again on this machine with equal results
+   * - R13
+     - R12's flow on the RTL of ``95c36a2`` (transmit FIFO count)
+     - 93,769
+     - +26.9
+     - +7.9
+     - 4.52%
+     - 39 / 301
+     - 60 / 0
+     - eqcheck and every layout target check pass on the new RTL (``11_release.rst``)
+   * - R14
+     - R13 with input buffers over 20 um from their pins moved to them
+     - 
+     - +36.3
+     - +6.8
+     - 
+     - 48 / 292
+     - 89 / 0
+     - the register port's models agree within 0.3 ps, but the edges crowd; later checks not run
+   * - R15
+     - R14 moving only buffers over 60 um (``9271221``)
+     - 94,312
+     - +33.8
+     - +7.8
+     - 4.26%
+     - 34 / 282
+     - 61 / 0
+     - the layout of release 1.0 (``11_release.rst``)
+   * - R15b
+     - R15 with a soft blockage holding the band under the replay row to 45%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 177 / 
+     - the band's edges drop but timing repair adds more elsewhere; not taken
