@@ -8,8 +8,8 @@ page gives each owner around the block what you must provide and what the
 block assumes. Its clock, pin and port timing tables are taken from the
 generated page Integration tables, which names the layout run and the
 commit that they come from, and ``make integration-tables`` writes that
-page again for the layout in the build. The block is not signed off, and
-the open items are those of the README.
+page again for the layout in the build. The whole sign-off passes on the
+layout of record, and the items that stay open are those of the README.
 
 Hand-off views
 --------------
