@@ -29,8 +29,8 @@ What was run
   ``make integration-tables`` and ``make picture``, which wrote the
   committed pages and picture.
 - ``make throughput`` and ``make fifo-limit`` on the final RTL, and
-  ``make ci`` on a clean clone of ``79b28b0`` (42 minutes, run beside the
-  whole sign-off).
+  ``make ci`` on clean clones of ``79b28b0`` and ``0fd29af`` (42 minutes
+  each, the first beside the whole sign-off).
 
 What was not run
 ----------------
