@@ -187,3 +187,17 @@ Second reading
        and 993 at 4 and 8 VCs, and is open. ``make fifo-limit`` runs the
        check in every bench run and fails during replays (9 flits at the
        limit of 8) and at the limit of 1 (4 flits), which is open.
+   * - D7 (serious)
+     - With the rule of D6 the transmit FIFO holds more than
+       ``TX_FIFO_LIMIT`` flits in 5 of the 12 bench runs (transmit FIFO
+       check). Replay reads issued on a count at the limit reach the FIFO
+       five cycles later, which leaves 9 flits at the limit of 8. At the
+       limit of 1 new flits keep entering on a count that holds none of the
+       pipe's flits (4 flits), and control flits need only fewer than two.
+     - The pipe's flits, replay reads included, are counted. From a limit of
+       5 up a flit enters while the count is at most the limit and count and
+       pipe exceed it by at most two; below 5 count and pipe stay under the
+       limit. Control flits also stay under the limit (specification,
+       Transmit link details).
+     - ``make fifo-limit`` (every bench run and a sweep of limits 1 to 8
+       under the workload) and ``make throughput``.

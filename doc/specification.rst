@@ -515,19 +515,34 @@ Transmit link details
 A new flit is taken and written to the replay buffer in cycle t, merged in
 t+1, passes header insertion and the first CRC stage in t+1, the second CRC
 stage in t+2, and is written to the FIFO in t+3. A replay read issued in t
-writes the FIFO in t+5. A sequenced flit enters the pipe, and a replay read
-is issued, while the write side's count is at most ``TX_FIFO_LIMIT``. The
-count leaves out the flits in the pipe. It still holds the flit that the PHY
-reads while the pointer crosses, because the PHY reads a flit every
-``clk_phy_tx`` cycle while the FIFO holds one, so a steady stream fills the
-FIFO to the limit. Flits that enter on consecutive cycles before the count
-sees the first of them can take it higher: with the PHY clock stopped, to the
-limit plus four flits (six during a replay). The limit of 8 entries that
-*Sombor-LLS architecture* (Units and pipeline) sets for fresh headers therefore
-holds for a steady stream but not for every burst or replay. Counting the pipe
-as well would leave 11 ring cycles of credit loop for 8 flits, below the PHY
-rate. Control and initialization flits need the FIFO and pipe together to
-hold fewer than two flits.
+writes the FIFO in t+5. The flits between issue and the FIFO write (at most
+three new flits, or five replay reads) are the pipe. The write side's count
+leaves them out and lags the PHY's reads by the synchronizer.
+
+A sequenced flit enters the pipe, and a replay read is issued, on one of two
+rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TX_FIFO_LIMIT``
+     - Rule
+   * - 1 to 4
+     - count plus pipe below the limit
+   * - 5 to 8
+     - count at most the limit, and count plus pipe at most the limit plus 2
+
+At the lower limits the FIFO cannot keep the PHY busy, so the count and the
+pipe together bound the FIFO exactly. At 5 and above the FIFO streams, and
+the PHY reads at least four flits between the count's sample and the write
+of a flit that enters then (six to nine ring cycles), which the allowance of
+two leaves as margin. The
+FIFO then holds at most ``TX_FIFO_LIMIT`` flits after every write, the limit
+of 8 entries that *Sombor-LLS architecture* (Units and pipeline) sets for
+fresh headers included, while ``clk_phy_tx`` runs. With the PHY clock
+stopped the upper rule allows three flits more. Control and initialization
+flits need the count and the pipe together to hold fewer than two flits and
+fewer than ``TX_FIFO_LIMIT``.
 
 No control flit is sent during a replay, because one sent behind a timeout
 replay would draw a NAK. New flits wait until the replay reads have drained.
@@ -776,8 +791,8 @@ carry, from the behaviour described above, against that need at 46%, 54% and
      - 1.4 starts a flit, 0.99 messages
      - 1.41, 1.27, 1.18 starts a flit
    * - transmit FIFO and pipe
-     - 1 flit while the FIFO has a flit, with at most 8 flits in the FIFO and 3
-       in the pipe
+     - 1 flit while the FIFO has a flit, with at most 8 flits in the FIFO and
+       10 in the count and pipe
      - 0.709 flits
    * - unpacker with the double take (Receive path)
      - 0.684, 0.749 and 0.796 flits (964, 1,057 and 1,123 permille)

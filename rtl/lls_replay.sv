@@ -18,6 +18,7 @@ module lls_replay (
   output logic         replay_busy,
   output logic         replay_start,
   output logic         protocol_error,
+  output logic         read_pending,
   output logic         read_valid,
   output logic [571:0] read_entry
 );
@@ -143,6 +144,7 @@ module lls_replay (
 
   assign replay_active = active_q;
   assign replay_busy = active_q || read_issue_q[0] || read_valid;
+  assign read_pending = read_issue_q[0];
 
   // Drive memory ports
   assign row_enable[0] = (write_valid && !next_seq_q[8]) || (read_issue && !read_seq_q[8]);

@@ -40,6 +40,9 @@ module lls_tx_link #(
   logic         fifo_room;
   logic         fifo_low;
   logic [1:0]   in_flight;
+  logic [2:0]   pipe_flits;
+  logic         room_streaming;
+  logic         room_exact;
   logic         replay_busy;
   logic         window_open;
   logic         run_ready;
@@ -50,6 +53,7 @@ module lls_tx_link #(
   logic         send_init;
 
   // Replay read
+  logic         read_pending;
   logic         read_valid;
   logic [571:0] read_entry;
 
@@ -79,10 +83,18 @@ module lls_tx_link #(
   // Nothing enters in the first cycle of run, because the sequence number is
   // still that of the previous session until link_restart has cleared it.
   assign in_flight = 2'(merge_valid_q) + 2'(header_valid_q) + 2'(crc_flit_valid_q);
-  // The count still holds the flit that the PHY reads while its pointer
-  // crosses, so a count equal to the limit leaves room for one more.
-  assign fifo_room = link_enable && fifo_wr_ready && (fifo_wr_count <= 7'(tx_fifo_limit));
-  assign fifo_low = link_enable && fifo_wr_ready && (fifo_wr_count + 7'(in_flight) < 7'd2);
+  assign pipe_flits = 3'(in_flight) + 3'(read_pending) + 3'(read_valid);
+
+  // Hold the FIFO to the limit
+  // The count lags the PHY's reads by the synchronizer, and a flit reaches the
+  // FIFO three to five cycles after it enters, so a FIFO that streams has lost
+  // about four flits by then. From a limit of 5 up, a flit may therefore enter
+  // with the count at the limit and two flits more in the count and pipe
+  // together. Below 5 the FIFO cannot stream, and the sum stays under the limit.
+  assign room_streaming = (fifo_wr_count <= 7'(tx_fifo_limit)) && (fifo_wr_count + 7'(pipe_flits) <= 7'(tx_fifo_limit) + 7'd2);
+  assign room_exact = fifo_wr_count + 7'(pipe_flits) < 7'(tx_fifo_limit);
+  assign fifo_room = link_enable && fifo_wr_ready && ((tx_fifo_limit >= 4'd5) ? room_streaming : room_exact);
+  assign fifo_low = link_enable && fifo_wr_ready && (fifo_wr_count + 7'(in_flight) < 7'd2) && (fifo_wr_count + 7'(in_flight) < 7'(tx_fifo_limit));
   assign run_ready = link_run && !link_restart;
   assign sequenced_ready = run_ready && flit_valid && window_open && !replay_busy;
   assign flit_ready = run_ready && window_open && !replay_busy && fifo_room;
@@ -108,6 +120,7 @@ module lls_tx_link #(
     .replay_busy    (replay_busy),
     .replay_start   (replay_start),
     .protocol_error (protocol_error),
+    .read_pending   (read_pending),
     .read_valid     (read_valid),
     .read_entry     (read_entry)
   );
