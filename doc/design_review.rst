@@ -194,10 +194,10 @@ Second reading
        five cycles later, which leaves 9 flits at the limit of 8. At the
        limit of 1 new flits keep entering on a count that holds none of the
        pipe's flits (4 flits), and control flits need only fewer than two.
-     - The pipe's flits, replay reads included, are counted. From a limit of
-       5 up a flit enters while the count is at most the limit and count and
-       pipe exceed it by at most two; below 5 count and pipe stay under the
-       limit. Control flits also stay under the limit (specification,
-       Transmit link details).
+     - The pipe's flits, replay reads included, are counted. At a limit of
+       6 or more, and while the PHY is seen reading, a flit enters while the
+       count is at most the limit and count and pipe exceed it by at most
+       two; otherwise count and pipe stay under the limit. Control flits also
+       stay under the limit (specification, Transmit link details).
      - ``make fifo-limit`` (every bench run and a sweep of limits 1 to 8
        under the workload) and ``make throughput``.

@@ -520,29 +520,30 @@ three new flits, or five replay reads) are the pipe. The write side's count
 leaves them out and lags the PHY's reads by the synchronizer.
 
 A sequenced flit enters the pipe, and a replay read is issued, on one of two
-rules:
+rules. The write side flags the PHY as reading while its synchronized read
+pointer has moved in either of the last two ring cycles, which a stream of
+one read every 1.41 ring cycles always does.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``TX_FIFO_LIMIT``
+   * - ``TX_FIFO_LIMIT``, PHY
      - Rule
-   * - 1 to 4
+   * - 1 to 5, or PHY not seen reading
      - count plus pipe below the limit
-   * - 5 to 8
+   * - 6 to 8, PHY seen reading
      - count at most the limit, and count plus pipe at most the limit plus 2
 
-At the lower limits the FIFO cannot keep the PHY busy, so the count and the
-pipe together bound the FIFO exactly. At 5 and above the FIFO streams, and
-the PHY reads at least four flits between the count's sample and the write
-of a flit that enters then (six to nine ring cycles), which the allowance of
-two leaves as margin. The
-FIFO then holds at most ``TX_FIFO_LIMIT`` flits after every write, the limit
-of 8 entries that *Sombor-LLS architecture* (Units and pipeline) sets for
-fresh headers included, while ``clk_phy_tx`` runs. With the PHY clock
-stopped the upper rule allows three flits more. Control and initialization
-flits need the count and the pipe together to hold fewer than two flits and
-fewer than ``TX_FIFO_LIMIT``.
+The first rule bounds the FIFO exactly. While the FIFO streams, the PHY
+reads at least four flits between the count's sample and the write of a
+flit that enters then (six to nine ring cycles), which the allowance of two
+leaves as margin, so the FIFO holds at most ``TX_FIFO_LIMIT`` flits after
+every write, the limit of 8 entries that *Sombor-LLS architecture* (Units
+and pipeline) sets for fresh headers included. The allowance starts at a
+limit of 6 because at 5 it left one write of a retry run with 6 flits. If
+the PHY stops reading while the flag is still up, the FIFO can exceed the
+limit by up to three flits. Control and initialization flits need the count and the pipe
+together to hold fewer than two flits and fewer than ``TX_FIFO_LIMIT``.
 
 No control flit is sent during a replay, because one sent behind a timeout
 replay would draw a NAK. New flits wait until the replay reads have drained.

@@ -7,6 +7,7 @@ module lls_phy_fifo (
   input  logic [639:0] wr_data,
   output logic         wr_ready,
   output logic [6:0]   wr_count,
+  output logic         wr_streaming,
   input  logic         rd_clk,
   input  logic         rd_rst,
   input  logic         rd_ready,
@@ -41,6 +42,9 @@ module lls_phy_fifo (
   logic [6:0] wr_gray_q;
   logic [6:0] wr_seen_ptr;
   logic [6:0] wr_count_q;
+  logic [6:0] wr_far_gray_q;
+  logic       wr_read_seen_q;
+  logic       wr_streaming_q;
 
   logic       rd_far_rst;
   logic       rd_far_active;
@@ -94,6 +98,22 @@ module lls_phy_fifo (
       wr_ptr_q <= wr_ptr_next;
       wr_gray_q <= wr_push ? bin_to_gray(wr_ptr_step) : wr_gray_q;
       wr_count_q <= wr_push ? wr_count_step : wr_count_hold;
+    end
+  end
+
+  // Flag reads seen in either of the last two cycles
+  // The PHY reads every 1.41 ring cycles while it has a flit, so a stream
+  // never leaves two cycles without a read.
+  assign wr_streaming = wr_streaming_q;
+
+  always_ff @(posedge wr_clk) begin
+    wr_far_gray_q <= wr_far_gray;
+    if (wr_reset) begin
+      wr_read_seen_q <= 1'b0;
+      wr_streaming_q <= 1'b0;
+    end else begin
+      wr_read_seen_q <= wr_far_gray != wr_far_gray_q;
+      wr_streaming_q <= (wr_far_gray != wr_far_gray_q) || wr_read_seen_q;
     end
   end
 

@@ -29,6 +29,7 @@ module lls_tx_link #(
   output logic                fifo_wr_valid,
   output logic [639:0]        fifo_wr_flit,
   input  logic [6:0]          fifo_wr_count,
+  input  logic                fifo_streaming,
   input  logic                fifo_wr_ready
 );
 
@@ -88,12 +89,14 @@ module lls_tx_link #(
   // Hold the FIFO to the limit
   // The count lags the PHY's reads by the synchronizer, and a flit reaches the
   // FIFO three to five cycles after it enters, so a FIFO that streams has lost
-  // about four flits by then. From a limit of 5 up, a flit may therefore enter
-  // with the count at the limit and two flits more in the count and pipe
-  // together. Below 5 the FIFO cannot stream, and the sum stays under the limit.
+  // at least four flits by then. From a limit of 6 up, and while the PHY is
+  // seen reading, a flit may therefore enter with the count at the limit and
+  // two flits more in the count and pipe together. Otherwise the sum stays
+  // under the limit. At a limit of 5 the allowance left one write of a retry
+  // run with 6 flits.
   assign room_streaming = (fifo_wr_count <= 7'(tx_fifo_limit)) && (fifo_wr_count + 7'(pipe_flits) <= 7'(tx_fifo_limit) + 7'd2);
   assign room_exact = fifo_wr_count + 7'(pipe_flits) < 7'(tx_fifo_limit);
-  assign fifo_room = link_enable && fifo_wr_ready && ((tx_fifo_limit >= 4'd5) ? room_streaming : room_exact);
+  assign fifo_room = link_enable && fifo_wr_ready && ((tx_fifo_limit >= 4'd6) && fifo_streaming ? room_streaming : room_exact);
   assign fifo_low = link_enable && fifo_wr_ready && (fifo_wr_count + 7'(in_flight) < 7'd2) && (fifo_wr_count + 7'(in_flight) < 7'(tx_fifo_limit));
   assign run_ready = link_run && !link_restart;
   assign sequenced_ready = run_ready && flit_valid && window_open && !replay_busy;

@@ -234,6 +234,7 @@ module sombor_lls #(
   logic [639:0]          tx_fifo_wr_flit;
   logic [6:0]            tx_fifo_wr_count;
   logic                  tx_fifo_wr_ready;
+  logic                  tx_fifo_streaming;
 
   lls_tx_link #(.NUM_VC(NUM_VC)) u_tx_link (
     .clk             (ring_clk),
@@ -262,6 +263,7 @@ module sombor_lls #(
     .fifo_wr_valid   (tx_fifo_wr_valid),
     .fifo_wr_flit    (tx_fifo_wr_flit),
     .fifo_wr_count   (tx_fifo_wr_count),
+    .fifo_streaming  (tx_fifo_streaming),
     .fifo_wr_ready   (tx_fifo_wr_ready)
   );
 
@@ -277,6 +279,7 @@ module sombor_lls #(
     .wr_data  (tx_fifo_wr_flit),
     .wr_ready (tx_fifo_wr_ready),
     .wr_count (tx_fifo_wr_count),
+    .wr_streaming (tx_fifo_streaming),
     .rd_clk   (phy_tx_clk),
     .rd_rst   (phy_tx_rst),
     .rd_ready (tx_fifo_rd_ready),
@@ -325,6 +328,7 @@ module sombor_lls #(
     .wr_data  (rx_fifo_wr_data),
     .wr_ready (rx_fifo_wr_ready),
     .wr_count (rx_fifo_wr_count),
+    .wr_streaming (),
     .rd_clk   (ring_clk),
     .rd_rst   (ring_rst),
     .rd_ready (rx_fifo_rd_ready),

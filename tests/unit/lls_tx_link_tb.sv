@@ -42,6 +42,9 @@ module lls_tx_link_tb;
   logic [639:0]        fifo_wr_flit;
   logic [6:0]          fifo_wr_count;
   logic                fifo_wr_ready;
+  logic                fifo_streaming;
+  bit                  popped;
+  bit                  popped_before;
 
   lls_tx_link #(.NUM_VC(NUM_VC)) dut (
     .clk             (clk),
@@ -70,6 +73,7 @@ module lls_tx_link_tb;
     .fifo_wr_valid   (fifo_wr_valid),
     .fifo_wr_flit    (fifo_wr_flit),
     .fifo_wr_count   (fifo_wr_count),
+    .fifo_streaming  (fifo_streaming),
     .fifo_wr_ready   (fifo_wr_ready)
   );
 
@@ -183,6 +187,7 @@ module lls_tx_link_tb;
     if (fifo_wr_valid && fifo_wr_flit[1:0] == TYPE_CONTROL && 10'(session_takes - int'(fifo_wr_flit[11:2])) > 10'd4)
       fail($sformatf("control flit with sequence %0d written after %0d takes in this session", fifo_wr_flit[11:2], session_takes));
 
+    popped = 1'b0;
     phy_phase += PHY_STEP;
     if (phy_phase >= 1000) begin
       phy_phase -= 1000;
@@ -190,6 +195,7 @@ module lls_tx_link_tb;
         window_phy_cycles++;
       if (fifo.size() != 0) begin
         logic [639:0] flit;
+        popped = 1'b1;
         flit = fifo.pop_front();
         if (cycle >= window_start && cycle < window_end && flit[1:0] == TYPE_SEQUENCED)
           window_sequenced++;
@@ -202,6 +208,8 @@ module lls_tx_link_tb;
       end
     end
     fifo_wr_count <= 7'(fifo.size());
+    fifo_streaming <= popped || popped_before;
+    popped_before = popped;
   end
 
   // Remote receiver
@@ -382,6 +390,7 @@ module lls_tx_link_tb;
     replay_timeout = 16'd300;
     fifo_wr_ready = 1'b1;
     fifo_wr_count = '0;
+    fifo_streaming = 1'b0;
 
     // Initialization flits
     repeat (5) @(posedge clk);
