@@ -19,6 +19,11 @@ SYNTH_DIR = $(FLOW_WORK)/synth/$(FLOW_VARIANT)
 SYNTH_NETLIST = $(SYNTH_DIR)/sombor_lls.v
 REGFILE_LEF = $(FLOW_WORK)/platform/fakeregfile_128x64.lef
 
+# Repair hold after detailed routing with laypnr's routed-design repair
+# The hook uses a command of laypnr's own, so it is set here rather than in
+# the layout settings.
+export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_hold_eco.tcl
+
 # The stock Makefile reruns synthesis on every call unless its two outputs
 # are marked old with -o (full paths).
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
