@@ -65,7 +65,7 @@ ci-simulation:
 	@$(CI_STEP) unit
 	@$(CI_STEP) xcheck
 	@$(CI_STEP) xcheck-bad
-	@$(CI_STEP) fifo-limit tx_fifo_limit
+	@$(CI_STEP) fifo-limit
 	@$(CI_STEP) fifo-limit-bad
 	@$(CI_STEP) bench
 
