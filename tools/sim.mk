@@ -113,13 +113,30 @@ rate-bad:
 	  echo "rate-bad: the workload did not fail on the receive rate check"; exit 1; \
 	fi
 
-# Hold the transmit FIFO to TX_FIFO_LIMIT in every run of the bench
-# The occupancy check is bound into a build at the default 4 VCs, outside the
-# sign-off's bench, which may not reach into the design. Each run goes on past
-# its first error, so that its figures cover the whole run, and fails on any
-# write above the limit.
+# Hold the transmit FIFO to TX_FIFO_LIMIT in every bench run and at every limit
+# The occupancy check and the limit hold are bound into a build at the default
+# 4 VCs, outside the sign-off's bench, which may not reach into the design.
+# Each run goes on past its first error, so that its figures cover the whole
+# run, and fails on any write above the limit. The bench runs of design.json
+# come first, then the workload at 54% lines with TX_FIFO_LIMIT held at each
+# value from 1 to 8, because the bench's own traffic meets only 8 and 1.
+#
+# A sweep run also fails on a missing figure or held-limit line, or on any
+# error but one. Below a limit of 5 the FIFO cannot keep the PHY busy, and the
+# workload's own throughput check (the receive rate with lines in slots 1 and
+# 3) may fail. A run at any limit whose only errors come from that check is
+# judged by the occupancy check alone and keeps its pass, because the goal
+# applies at the reset limit, where make throughput measures it. Such a run
+# and every run below 995 permille either way are listed as missing the
+# throughput figure. FIFO_LIMIT_RTL and FIFO_LIMIT_PARTS let fifo-limit-bad
+# run either part on a patched copy of the RTL.
+FIFO_LIMIT_RTL = rtl
 FIFO_LIMIT_WORK = $(SIM_WORK)/fifo_limit
-FIFO_LIMIT_BAD_WORK = $(SIM_WORK)/fifo_limit_bad
+FIFO_LIMIT_PARTS = runs sweep
+FIFO_LIMIT_SWEEP = 1 2 3 4 5 6 7 8
+FIFO_HOLD = tests/throughput/lls_tx_fifo_limit_hold.sv
+SWEEP_ARGS = +test=workload +lines=54 +period_ns=0.709 +max_errors=1000000
+RATE_CHECK = workload: with lines only in slots 1 and 3
 
 .PHONY: fifo-limit fifo-limit-bad
 fifo-limit:
@@ -128,49 +145,130 @@ fifo-limit:
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(FIFO_LIMIT_WORK)/runs.txt
 	@test -s $(FIFO_LIMIT_WORK)/runs.txt || { echo "fifo-limit: design.json lists no bench run"; exit 1; }
-	@echo "fifo-limit: building the bench with the occupancy check"
+	@echo "fifo-limit: building the bench on $(FIFO_LIMIT_RTL) with the occupancy check and the limit hold"
 	@$(VERILATE) --assert --Mdir $(FIFO_LIMIT_WORK)/obj \
-	  $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(FIFO_PROBE) -o bench > $(FIFO_LIMIT_WORK)/build.log 2>&1 \
+	  $(patsubst rtl/%,$(FIFO_LIMIT_RTL)/%,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) $(FIFO_PROBE) $(FIFO_HOLD) -o bench \
+	  > $(FIFO_LIMIT_WORK)/build.log 2>&1 \
 	  || { echo "fifo-limit: build failed"; tail -20 $(FIFO_LIMIT_WORK)/build.log; exit 1; }
-	@failed=0; failed_runs=""; \
+	@touch $(FIFO_LIMIT_WORK)/results.txt
+
+# Run every bench run at the reset limit
+	@case " $(FIFO_LIMIT_PARTS) " in *" runs "*) ;; *) exit 0;; esac; \
 	while read -r run; do \
-	  log=$(FIFO_LIMIT_WORK)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
-	  $(FIFO_LIMIT_WORK)/obj/bench $$run +max_errors=1000000 +period_ns=0.709 > $$log 2>&1; \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); log=$(FIFO_LIMIT_WORK)/$$name.log; \
+	  $(FIFO_LIMIT_WORK)/obj/bench $$run +max_errors=1000000 +period_ns=0.709 > $$log 2>&1; status=$$?; \
 	  most=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
 	  writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
 	  over=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-	  echo "fifo-limit: $$run: $$writes writes, at most $$most flits, $$over above the limit"; \
-	  echo "fifo-limit:   $$verdict"; \
-	  if [ -z "$$most" ] || [ -z "$$writes" ] || [ "$$writes" -eq 0 ] || [ $$over -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
-	    failed=$$((failed+1)); failed_runs="$$failed_runs $$(basename $$log .log)"; \
-	  fi; \
-	done < $(FIFO_LIMIT_WORK)/runs.txt; \
-	echo "fifo-limit: $$failed of $$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) runs failed:$${failed_runs:- none} (logs in $(FIFO_LIMIT_WORK))"; \
-	test $$failed -eq 0
+	  echo "fifo-limit: $$run: $${writes:-no} writes checked, at most $${most:-?} flits, $$over above the limit"; \
+	  echo "fifo-limit:   $${verdict:-no verdict, exit $$status}"; \
+	  result=pass; \
+	  if [ $$status -ne 0 ] || [ -z "$$most" ] || [ -z "$$writes" ] || [ "$$writes" -eq 0 ] || [ $$over -ne 0 ] \
+	     || [ "$$verdict" != "BENCH PASS" ]; then result=fail; fi; \
+	  echo "run $$name $$result $${writes:--} $${most:--} $$over - - -" >> $(FIFO_LIMIT_WORK)/results.txt; \
+	done < $(FIFO_LIMIT_WORK)/runs.txt
 
-# Show that the check fails on a link that writes one flit more
-# The patched RTL lets a flit enter the pipe while the count is one above the
-# limit. The workload reaches the limit of 8 on the correct RTL and never
-# passes it.
+# Run the workload at each held limit
+	@case " $(FIFO_LIMIT_PARTS) " in *" sweep "*) ;; *) exit 0;; esac; \
+	for limit in $(FIFO_LIMIT_SWEEP); do \
+	  log=$(FIFO_LIMIT_WORK)/hold_$$limit.log; \
+	  $(FIFO_LIMIT_WORK)/obj/bench $(SWEEP_ARGS) +hold_tx_fifo_limit=$$limit > $$log 2>&1; status=$$?; \
+	  held=$$(awk '/^FIGURE tx_fifo_limit_held/ {print $$3}' $$log); \
+	  most=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
+	  writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
+	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
+	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
+	  over=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
+	  rate=$$(grep -c '^ERROR .*$(RATE_CHECK)' $$log); \
+	  other=$$(grep '^ERROR' $$log | grep -v 'transmit FIFO holds' | grep -vc '$(RATE_CHECK)'); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "fifo-limit: +hold_tx_fifo_limit=$$limit: held at $${held:-no figure}, $${writes:-no} writes checked," \
+	    "at most $${most:-?} flits, $$over above the limit, tx $${tx:-?} rx $${rx:-?} permille"; \
+	  echo "fifo-limit:   $${verdict:-no verdict, exit $$status}"; \
+	  why=""; \
+	  [ "$$held" = "$$limit" ] || why="$$why, no held limit of $$limit"; \
+	  { [ -n "$$most" ] && [ -n "$$writes" ] && [ -n "$$tx" ] && [ -n "$$rx" ]; } || why="$$why, a figure is missing"; \
+	  [ "$${writes:-0}" -gt 0 ] || why="$$why, no write checked"; \
+	  [ $$over -eq 0 ] || why="$$why, $$over writes above the limit"; \
+	  [ $$other -eq 0 ] || why="$$why, $$other other errors"; \
+	  [ $$status -eq 0 ] || why="$$why, exit $$status"; \
+	  case "$$verdict" in \
+	    "BENCH PASS") ;; \
+	    "BENCH FAIL"*) [ $$rate -gt 0 ] || why="$$why, BENCH FAIL"; ;; \
+	    *) why="$$why, no verdict";; \
+	  esac; \
+	  throughput=met; \
+	  if [ "$${tx:-0}" -lt 995 ] || [ "$${rx:-0}" -lt 995 ]; then \
+	    throughput=missed; echo "fifo-limit:   below the throughput figure of 995 permille, not counted as a failure"; \
+	  fi; \
+	  if [ $$rate -gt 0 ]; then \
+	    throughput=missed; echo "fifo-limit:   the workload failed its receive rate check, not counted as a failure"; \
+	  fi; \
+	  result=pass; \
+	  if [ -n "$$why" ]; then result=fail; echo "fifo-limit:   failed:$${why#,}"; fi; \
+	  echo "sweep $$limit $$result $${writes:--} $${most:--} $$over $${tx:--} $${rx:--} $$throughput" >> $(FIFO_LIMIT_WORK)/results.txt; \
+	done
+
+# Count the failures of both parts
+	@awk -v runs=$$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) -v limits="$(FIFO_LIMIT_SWEEP)" -v parts=" $(FIFO_LIMIT_PARTS) " \
+	  -v work=$(FIFO_LIMIT_WORK) ' \
+	  $$1 == "run" { run_count++; if ($$3 != "pass") { run_failed++; run_list = run_list " " $$2 } } \
+	  $$1 == "sweep" { sweep_count++; if ($$3 != "pass") { sweep_failed++; sweep_list = sweep_list " " $$2 } \
+	    if ($$9 != "met") low_list = low_list " " $$2 } \
+	  END { \
+	    sweeps = split(limits, unused, " "); \
+	    if (parts ~ / runs / && run_count != runs) { print "fifo-limit: " run_count " of " runs " bench runs reported"; run_failed++ } \
+	    if (parts ~ / sweep / && sweep_count != sweeps) { print "fifo-limit: " sweep_count " of " sweeps " sweep runs reported"; sweep_failed++ } \
+	    runs_text = parts !~ / runs / ? "bench runs not run" : \
+	      sprintf("%d of %d bench runs failed:%s", run_failed, run_count, run_list ? run_list : " none"); \
+	    sweep_text = parts !~ / sweep / ? "sweep not run" : \
+	      sprintf("%d of %d sweep runs failed:%s; throughput figure missed at held limits:%s", \
+	        sweep_failed, sweep_count, sweep_list ? sweep_list : " none", low_list ? low_list : " none"); \
+	    print "fifo-limit: " runs_text "; " sweep_text " (logs in " work ")"; \
+	    exit (run_failed + sweep_failed > 0) }' $(FIFO_LIMIT_WORK)/results.txt
+
+# Show that each part of the check fails on a link that takes one flit more
+# The lower patch lets a flit enter while the count and the pipe reach the
+# limit, at limits 1 to 4, and the bench runs must catch it. The upper patch
+# lets them reach the limit plus 3 from a limit of 5 up, and the sweep must
+# catch it at a held limit from 2 to 7. The reset limit alone cannot show the
+# upper one, because no bench run on it goes above 8 flits. Each step lists
+# the runs that caught its patch, and the sweep also the limits from 5 up
+# that let it through.
+FIFO_LIMIT_BAD_WORK = $(SIM_WORK)/fifo_limit_bad
+
 fifo-limit-bad:
 	@rm -rf $(FIFO_LIMIT_BAD_WORK)
-	@mkdir -p $(FIFO_LIMIT_BAD_WORK)
-	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/rtl
-	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK) < tests/cases/tx_fifo_limit_plus_one.patch
-	@echo "fifo-limit-bad: building the bench on the patched RTL"
-	@$(VERILATE) --assert --Mdir $(FIFO_LIMIT_BAD_WORK)/obj \
-	  $(addprefix $(FIFO_LIMIT_BAD_WORK)/,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) $(FIFO_PROBE) -o bench \
-	  > $(FIFO_LIMIT_BAD_WORK)/build.log 2>&1 \
-	  || { echo "fifo-limit-bad: build failed"; tail -20 $(FIFO_LIMIT_BAD_WORK)/build.log; exit 1; }
-	@$(FIFO_LIMIT_BAD_WORK)/obj/bench +test=workload +period_ns=0.709 > $(FIFO_LIMIT_BAD_WORK)/workload.log 2>&1; \
-	grep -E "^BENCH|^FIGURE tx_fifo" $(FIFO_LIMIT_BAD_WORK)/workload.log; \
-	if grep -qE "^BENCH FAIL workload: transmit FIFO holds [0-9]+ flits after a write at .* above TX_FIFO_LIMIT 8" \
-	  $(FIFO_LIMIT_BAD_WORK)/workload.log; then \
-	  echo "fifo-limit-bad: failed as expected"; \
-	else \
-	  echo "fifo-limit-bad: the workload did not fail on the occupancy check"; exit 1; \
+	@mkdir -p $(FIFO_LIMIT_BAD_WORK)/lower $(FIFO_LIMIT_BAD_WORK)/upper
+
+# Try every bench run on the lower rule plus one flit
+	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/lower/rtl
+	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/lower < tests/cases/tx_fifo_limit_lower_plus_one.patch
+	@echo "fifo-limit-bad: the bench runs on the lower rule plus one flit"
+	@if $(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_RTL=$(FIFO_LIMIT_BAD_WORK)/lower/rtl \
+	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/lower/check FIFO_LIMIT_PARTS=runs; then \
+	  echo "fifo-limit-bad: the bench runs passed on the lower rule plus one flit"; exit 1; \
 	fi
+	@awk '$$1 == "run" && $$6 > 0 { print "fifo-limit-bad:   " $$2 " caught it, " $$6 " writes above the limit"; caught++ } \
+	  END { if (!caught) { print "fifo-limit-bad: no bench run failed on the occupancy check"; exit 1 } }' \
+	  $(FIFO_LIMIT_BAD_WORK)/lower/check/results.txt
+
+# Try the limit sweep on the upper rule plus one flit
+	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/upper/rtl
+	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/upper < tests/cases/tx_fifo_limit_plus_one.patch
+	@echo "fifo-limit-bad: the limit sweep on the upper rule plus one flit"
+	@if $(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_RTL=$(FIFO_LIMIT_BAD_WORK)/upper/rtl \
+	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/upper/check FIFO_LIMIT_PARTS=sweep; then \
+	  echo "fifo-limit-bad: the limit sweep passed on the upper rule plus one flit"; exit 1; \
+	fi
+	@awk '$$1 == "sweep" && $$6 > 0 { print "fifo-limit-bad:   held limit " $$2 " caught it, " $$6 " writes above the limit"; \
+	    if ($$2 >= 2 && $$2 <= 7) caught++ } \
+	  $$1 == "sweep" && $$6 == 0 && $$2 >= 5 { missed = missed " " $$2 } \
+	  END { if (missed) print "fifo-limit-bad:   not caught at held limits" missed; \
+	    if (!caught) { print "fifo-limit-bad: the sweep did not fail on the occupancy check at a limit from 2 to 7"; exit 1 } }' \
+	  $(FIFO_LIMIT_BAD_WORK)/upper/check/results.txt
+	@echo "fifo-limit-bad: failed as expected"
 
 # Require known control outputs after reset, from X, on the RTL
 .PHONY: xcheck xcheck-bad
