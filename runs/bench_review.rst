@@ -88,6 +88,11 @@ run again and passed, except the transmit FIFO occupancy check of D6.
        8 flits in the FIFO in every throughput case; ``make fifo-limit``
        fails 5 of 12 runs, with 9 flits at the limit of 8 during replays
        and 4 at the limit of 1
+   * - D7
+     - ``make fifo-limit`` on the RTL of commit ``a21caea``
+     - pass
+     - at most 7 flits in every bench run, and at most the held limit at
+       each limit from 1 to 8 (see Transmit FIFO limits 1 to 8)
 
 The link model variant with a settled restart (``link_settle``) also passed,
 4,942,088 states in 177 s. Several review rows had named runs that the bench
@@ -278,6 +283,188 @@ Not checked: the sign-off's bench, which may not reach into the design, and
 its gate-level runs carry no occupancy check. The check runs at 3 and 8 VCs
 only in the throughput cases, and the bench never stops the PHY clock, so
 the specification's bound with the clock stopped is untested.
+
+Transmit FIFO limits 1 to 8
+---------------------------
+
+These runs use the RTL of commit ``a21caea``, which counts the transmit pipe
+against ``TX_FIFO_LIMIT`` with the two rules of the specification (Transmit
+link details). The bench's own traffic meets only the limits of 8 and 1, so
+``make fifo-limit`` now also holds the limit at each value from 1 to 8 under
+the workload (``+test=workload +lines=54 +period_ns=0.709``). The hold in
+``tests/throughput`` forces the limit register from time 0 when the bench is
+given ``+hold_tx_fifo_limit=N``, fails the run if the link ever sees another
+value, and reports the value as ``FIGURE tx_fifo_limit_held``. Without the
+plusarg it does nothing. You run both parts and the bad cases with::
+
+    make fifo-limit SIM_WORK=DIR
+    make fifo-limit-bad SIM_WORK=DIR
+
+Each target took about 40 s here. All twelve bench runs now pass the check,
+where five failed before the change:
+
+.. list-table:: ``make fifo-limit``, bench runs at the reset limit
+   :header-rows: 1
+
+   * - Run
+     - Most flits before
+     - Writes above before
+     - Writes checked after
+     - Most flits after
+     - Writes above after
+   * - ``workload``
+     - 8
+     - 0
+     - 8,433
+     - 7
+     - 0
+   * - ``retries``
+     - 9
+     - 169
+     - 9,455
+     - 7
+     - 0
+   * - ``resets`` (seeds 1, 2, 3)
+     - 9
+     - 11, 10, 9
+     - 20,144, 18,446, 17,692
+     - 7
+     - 0
+   * - ``reset_sweep``
+     - 4
+     - 0
+     - 1,952
+     - 4
+     - 0
+   * - ``registers``
+     - 9
+     - 382
+     - 7,286
+     - 7
+     - 0
+   * - ``pools``, ``vc_hold``, ``stale_credit``, ``link_restart``
+     - 8
+     - 0
+     - 7,297, 13,732, 4,019, 8,737
+     - 7
+     - 0
+   * - ``header_replay``
+     - 2
+     - 0
+     - 1,324
+     - 2
+     - 0
+
+Every sweep run passes, and the FIFO never holds more than the held limit:
+
+.. list-table:: ``make fifo-limit``, workload at 54% lines with the limit held
+   :header-rows: 1
+
+   * - Held limit
+     - Writes checked
+     - Most flits
+     - Writes above
+     - tx / rx permille
+     - Verdict
+   * - 1
+     - 1,266
+     - 1
+     - 0
+     - 143 / 997
+     - ``BENCH PASS``
+   * - 2
+     - 2,520
+     - 2
+     - 0
+     - 286 / 1000
+     - ``BENCH PASS``
+   * - 3
+     - 3,703
+     - 2
+     - 0
+     - 428 / 1000
+     - ``BENCH PASS``
+   * - 4
+     - 4,887
+     - 3
+     - 0
+     - 571 / 997
+     - ``BENCH PASS``
+   * - 5
+     - 8,360
+     - 5
+     - 0
+     - 988 / 1000
+     - ``BENCH PASS``
+   * - 6
+     - 8,398
+     - 6
+     - 0
+     - 997 / 1000
+     - ``BENCH PASS``
+   * - 7
+     - 8,392
+     - 6
+     - 0
+     - 993 / 999
+     - ``BENCH PASS``
+   * - 8
+     - 8,425
+     - 7
+     - 0
+     - 998 / 999
+     - ``BENCH PASS``
+
+::
+
+    fifo-limit: +hold_tx_fifo_limit=5: held at 5, 8360 writes checked, at most 5 flits, 0 above the limit, tx 988 rx 1000 permille
+    fifo-limit:   BENCH PASS
+    fifo-limit:   below the throughput figure of 995 permille, not counted as a failure
+    fifo-limit: 0 of 12 bench runs failed: none; 0 of 8 sweep runs failed: none; throughput figure missed at held limits: 1 2 3 4 5 7
+
+Below a limit of 5 the transmit side carries 143 permille for each flit of
+the limit, because the FIFO cannot keep the PHY busy there. At 5 and 7 the
+transmit side reaches 988 and 993 over the workload's 3 us window, which
+moves by 2 to 4 permille from seed to seed. The sweep lists these runs as
+missing the throughput figure and does not fail them, since the goal of 995
+permille applies at the reset limit and ``make throughput`` measures it.
+The workload's own receive rate check passed at every limit.
+
+``make fifo-limit-bad`` runs each part on a patched copy of the RTL. The
+lower patch lets a flit enter while the count and the pipe together reach
+the limit (limits 1 to 4). The rewritten upper patch lets them reach the
+limit plus 3 (limits 5 to 8)::
+
+    fifo-limit:   BENCH FAIL registers: transmit FIFO holds 2 flits after a write at 4148.004 ns, above TX_FIFO_LIMIT 1 (at 4148.713 ns)
+    fifo-limit-bad:   test-registers caught it, 119 writes above the limit
+    fifo-limit:   BENCH FAIL workload: transmit FIFO holds 6 flits after a write at 348.473 ns, above TX_FIFO_LIMIT 5 (at 349.182 ns)
+    fifo-limit-bad:   held limit 5 caught it, 56 writes above the limit
+    fifo-limit-bad:   not caught at held limits 6 7 8
+    fifo-limit-bad: failed as expected
+
+Each patch is caught at one limit only. The upper patch stays at or below
+the limit at held limits 6 to 8, and in a trial run of all twelve bench runs
+at the reset limit it reached 8 flits and never 9, so the check cannot tell
+the allowance of two flits from three at those limits. A variant that lets
+the count alone reach the limit plus 1 was caught in no run of the sweep or
+the bench. The lower patch passed the workload at held limits 2 to 4 in
+trial runs, and ``retries`` and ``resets`` with the limit held at 2 and 3
+caught it (3 and 4 flits).
+
+Trial runs of ``retries`` and ``resets`` (seeds 1 to 3) with the limit held
+at 1 to 8 on the correct RTL passed, except ``resets`` with seed 1 at a held
+limit of 5. There one write left 6 flits, at 9392.478 ns, about 13 ns after
+a 20 ns pulse of ``rst_phy_tx_n`` alone. This is open and not diagnosed. The
+sweep runs the workload only, so ``make fifo-limit`` does not see it. You
+repeat it on the build of ``make fifo-limit`` with::
+
+    DIR/fifo_limit/obj/bench +test=resets +period_ns=0.709 +max_errors=1000000 +hold_tx_fifo_limit=5
+
+Not checked: the sweep runs at 4 VCs, one seed and the workload's 3 us
+window only. The hold's own check was seen to fail once, on a build with the
+force taken out (the link saw 0 against a held 3), which no target repeats.
+The bench never stops the PHY clock, so the bound with the clock stopped is
+still untested.
 
 The surviving mutant
 --------------------
