@@ -117,25 +117,39 @@ rate-bad:
 # The occupancy check and the limit hold are bound into a build at the default
 # 4 VCs, outside the sign-off's bench, which may not reach into the design.
 # Each run goes on past its first error, so that its figures cover the whole
-# run, and fails on any write above the limit. The bench runs of design.json
-# come first, then the workload at 54% lines with TX_FIFO_LIMIT held at each
-# value from 1 to 8, because the bench's own traffic meets only 8 and 1.
+# run. The bench runs of design.json come first. The sweep then holds the
+# limit at each value from 1 to 8, because the bench's own traffic meets only
+# 8 and 1, and runs the workload at 54% lines and retries and resets with
+# seeds 1 to 3 at each. Replays and resets in mid-traffic fill the transmit
+# pipe in ways that the workload alone does not.
 #
-# A sweep run also fails on a missing figure or held-limit line, or on any
-# error but one. Below a limit of 5 the FIFO cannot keep the PHY busy, and the
+# A run fails on any write above the limit, a missing occupancy figure, no
+# write checked, a nonzero exit, no verdict or any verdict but BENCH PASS.
+# A sweep run also fails when the held-limit figure is missing or differs from
+# its limit, when the workload prints no tx or rx figure, and on any error
+# line but one. Below a limit of 5 the FIFO cannot keep the PHY busy, and the
 # workload's own throughput check (the receive rate with lines in slots 1 and
-# 3) may fail. A run at any limit whose only errors come from that check is
-# judged by the occupancy check alone and keeps its pass, because the goal
-# applies at the reset limit, where make throughput measures it. Such a run
-# and every run below 995 permille either way are listed as missing the
-# throughput figure. FIFO_LIMIT_RTL and FIFO_LIMIT_PARTS let fifo-limit-bad
-# run either part on a patched copy of the RTL.
+# 3) may fail. A run whose only errors come from that check is judged by the
+# occupancy check alone and keeps its pass, because the goal applies at the
+# reset limit, where make throughput measures it. Such a run and every
+# workload below 995 permille either way are listed as missing the throughput
+# figure. Retries and resets print no throughput figure.
+#
+# FIFO_LIMIT_RTL, FIFO_LIMIT_PARTS and FIFO_LIMIT_SWEEP let fifo-limit-bad run
+# either part on a patched copy of the RTL. Each line of results.txt gives the
+# part, run name, held limit (- at the reset limit), result, writes checked,
+# most flits, writes above the limit, tx and rx permille, throughput and the
+# run's plusargs without their spaces.
 FIFO_LIMIT_RTL = rtl
 FIFO_LIMIT_WORK = $(SIM_WORK)/fifo_limit
 FIFO_LIMIT_PARTS = runs sweep
 FIFO_LIMIT_SWEEP = 1 2 3 4 5 6 7 8
+FIFO_LIMIT_SEEDS = 1 2 3
+FIFO_LIMIT_SWEEP_RUNS = +test=workload+lines=54 \
+	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=retries+seed=$(seed)) \
+	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=resets+seed=$(seed))
+FIFO_LIMIT_ARGS = +period_ns=0.709 +max_errors=1000000
 FIFO_HOLD = tests/throughput/lls_tx_fifo_limit_hold.sv
-SWEEP_ARGS = +test=workload +lines=54 +period_ns=0.709 +max_errors=1000000
 RATE_CHECK = workload: with lines only in slots 1 and 3
 
 .PHONY: fifo-limit fifo-limit-bad
@@ -156,7 +170,7 @@ fifo-limit:
 	@case " $(FIFO_LIMIT_PARTS) " in *" runs "*) ;; *) exit 0;; esac; \
 	while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); log=$(FIFO_LIMIT_WORK)/$$name.log; \
-	  $(FIFO_LIMIT_WORK)/obj/bench $$run +max_errors=1000000 +period_ns=0.709 > $$log 2>&1; status=$$?; \
+	  $(FIFO_LIMIT_WORK)/obj/bench $$run $(FIFO_LIMIT_ARGS) > $$log 2>&1; status=$$?; \
 	  most=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
 	  writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
 	  over=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
@@ -166,108 +180,156 @@ fifo-limit:
 	  result=pass; \
 	  if [ $$status -ne 0 ] || [ -z "$$most" ] || [ -z "$$writes" ] || [ "$$writes" -eq 0 ] || [ $$over -ne 0 ] \
 	     || [ "$$verdict" != "BENCH PASS" ]; then result=fail; fi; \
-	  echo "run $$name $$result $${writes:--} $${most:--} $$over - - -" >> $(FIFO_LIMIT_WORK)/results.txt; \
+	  echo "run $$name - $$result $${writes:--} $${most:--} $$over - - - $$(echo "$$run" | tr -d ' ')" >> $(FIFO_LIMIT_WORK)/results.txt; \
 	done < $(FIFO_LIMIT_WORK)/runs.txt
 
-# Run the workload at each held limit
+# Run the workload, retries and resets at each held limit
 	@case " $(FIFO_LIMIT_PARTS) " in *" sweep "*) ;; *) exit 0;; esac; \
 	for limit in $(FIFO_LIMIT_SWEEP); do \
-	  log=$(FIFO_LIMIT_WORK)/hold_$$limit.log; \
-	  $(FIFO_LIMIT_WORK)/obj/bench $(SWEEP_ARGS) +hold_tx_fifo_limit=$$limit > $$log 2>&1; status=$$?; \
-	  held=$$(awk '/^FIGURE tx_fifo_limit_held/ {print $$3}' $$log); \
-	  most=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
-	  writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
-	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
-	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
-	  over=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
-	  rate=$$(grep -c '^ERROR .*$(RATE_CHECK)' $$log); \
-	  other=$$(grep '^ERROR' $$log | grep -v 'transmit FIFO holds' | grep -vc '$(RATE_CHECK)'); \
-	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-	  echo "fifo-limit: +hold_tx_fifo_limit=$$limit: held at $${held:-no figure}, $${writes:-no} writes checked," \
-	    "at most $${most:-?} flits, $$over above the limit, tx $${tx:-?} rx $${rx:-?} permille"; \
-	  echo "fifo-limit:   $${verdict:-no verdict, exit $$status}"; \
-	  why=""; \
-	  [ "$$held" = "$$limit" ] || why="$$why, no held limit of $$limit"; \
-	  { [ -n "$$most" ] && [ -n "$$writes" ] && [ -n "$$tx" ] && [ -n "$$rx" ]; } || why="$$why, a figure is missing"; \
-	  [ "$${writes:-0}" -gt 0 ] || why="$$why, no write checked"; \
-	  [ $$over -eq 0 ] || why="$$why, $$over writes above the limit"; \
-	  [ $$other -eq 0 ] || why="$$why, $$other other errors"; \
-	  [ $$status -eq 0 ] || why="$$why, exit $$status"; \
-	  case "$$verdict" in \
-	    "BENCH PASS") ;; \
-	    "BENCH FAIL"*) [ $$rate -gt 0 ] || why="$$why, BENCH FAIL"; ;; \
-	    *) why="$$why, no verdict";; \
-	  esac; \
-	  throughput=met; \
-	  if [ "$${tx:-0}" -lt 995 ] || [ "$${rx:-0}" -lt 995 ]; then \
-	    throughput=missed; echo "fifo-limit:   below the throughput figure of 995 permille, not counted as a failure"; \
-	  fi; \
-	  if [ $$rate -gt 0 ]; then \
-	    throughput=missed; echo "fifo-limit:   the workload failed its receive rate check, not counted as a failure"; \
-	  fi; \
-	  result=pass; \
-	  if [ -n "$$why" ]; then result=fail; echo "fifo-limit:   failed:$${why#,}"; fi; \
-	  echo "sweep $$limit $$result $${writes:--} $${most:--} $$over $${tx:--} $${rx:--} $$throughput" >> $(FIFO_LIMIT_WORK)/results.txt; \
+	  for word in $(FIFO_LIMIT_SWEEP_RUNS); do \
+	    args="$$(echo $$word | sed 's/+/ +/g; s/^ //') +hold_tx_fifo_limit=$$limit"; \
+	    name=hold-$${limit}_$$(echo $$word | sed 's/^+//; s/+/_/g; s/=/-/g'); log=$(FIFO_LIMIT_WORK)/$$name.log; \
+	    $(FIFO_LIMIT_WORK)/obj/bench $$args $(FIFO_LIMIT_ARGS) > $$log 2>&1; status=$$?; \
+	    held=$$(awk '/^FIGURE tx_fifo_limit_held/ {print $$3}' $$log); \
+	    most=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
+	    writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
+	    tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
+	    rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
+	    over=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
+	    rate=$$(grep -c '^ERROR .*$(RATE_CHECK)' $$log); \
+	    other=$$(grep '^ERROR' $$log | grep -v 'transmit FIFO holds' | grep -vc '$(RATE_CHECK)'); \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	    case $$word in +test=workload*) workload=1; rates=", tx $${tx:-?} rx $${rx:-?} permille";; *) workload=0; rates="";; esac; \
+	    echo "fifo-limit: $$args: held at $${held:-no figure}, $${writes:-no} writes checked," \
+	      "at most $${most:-?} flits, $$over above the limit$$rates"; \
+	    echo "fifo-limit:   $${verdict:-no verdict, exit $$status}"; \
+	    why=""; \
+	    [ "$$held" = "$$limit" ] || why="$$why, no held limit of $$limit"; \
+	    { [ -n "$$most" ] && [ -n "$$writes" ]; } || why="$$why, an occupancy figure is missing"; \
+	    [ $$workload -eq 0 ] || { [ -n "$$tx" ] && [ -n "$$rx" ]; } || why="$$why, a throughput figure is missing"; \
+	    [ "$${writes:-0}" -gt 0 ] || why="$$why, no write checked"; \
+	    [ $$over -eq 0 ] || why="$$why, $$over writes above the limit"; \
+	    [ $$other -eq 0 ] || why="$$why, $$other other errors"; \
+	    [ $$status -eq 0 ] || why="$$why, exit $$status"; \
+	    case "$$verdict" in \
+	      "BENCH PASS") ;; \
+	      "BENCH FAIL"*) [ $$rate -gt 0 ] || why="$$why, BENCH FAIL"; ;; \
+	      *) why="$$why, no verdict";; \
+	    esac; \
+	    throughput=-; \
+	    if [ $$workload -eq 1 ]; then \
+	      throughput=met; \
+	      if [ "$${tx:-0}" -lt 995 ] || [ "$${rx:-0}" -lt 995 ]; then \
+	        throughput=missed; echo "fifo-limit:   below the throughput figure of 995 permille, not counted as a failure"; \
+	      fi; \
+	    fi; \
+	    if [ $$rate -gt 0 ]; then \
+	      throughput=missed; echo "fifo-limit:   the workload failed its receive rate check, not counted as a failure"; \
+	    fi; \
+	    result=pass; \
+	    if [ -n "$$why" ]; then result=fail; echo "fifo-limit:   $$name failed:$${why#,}"; fi; \
+	    echo "sweep $$name $$limit $$result $${writes:--} $${most:--} $$over $${tx:--} $${rx:--} $$throughput $$word" \
+	      >> $(FIFO_LIMIT_WORK)/results.txt; \
+	  done; \
 	done
 
 # Count the failures of both parts
-	@awk -v runs=$$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) -v limits="$(FIFO_LIMIT_SWEEP)" -v parts=" $(FIFO_LIMIT_PARTS) " \
-	  -v work=$(FIFO_LIMIT_WORK) ' \
-	  $$1 == "run" { run_count++; if ($$3 != "pass") { run_failed++; run_list = run_list " " $$2 } } \
-	  $$1 == "sweep" { sweep_count++; if ($$3 != "pass") { sweep_failed++; sweep_list = sweep_list " " $$2 } \
-	    if ($$9 != "met") low_list = low_list " " $$2 } \
+	@awk -v runs=$$(wc -l < $(FIFO_LIMIT_WORK)/runs.txt) -v limits="$(FIFO_LIMIT_SWEEP)" \
+	  -v per_limit=$(words $(FIFO_LIMIT_SWEEP_RUNS)) -v parts=" $(FIFO_LIMIT_PARTS) " -v work=$(FIFO_LIMIT_WORK) ' \
+	  $$1 == "run" { run_count++; if ($$4 != "pass") { run_failed++; run_list = run_list " " $$2 } } \
+	  $$1 == "sweep" { sweep_count++; count[$$3]++; if ($$6 > most[$$3]) most[$$3] = $$6; \
+	    if ($$4 != "pass") { sweep_failed++; sweep_list = sweep_list " " $$2; failed[$$3]++; names[$$3] = names[$$3] " " $$2 } \
+	    if ($$10 == "missed") low_list = low_list " " $$3 } \
 	  END { \
-	    sweeps = split(limits, unused, " "); \
+	    sweeps = split(limits, held, " ") * per_limit; \
+	    if (parts ~ / sweep /) \
+	      for (i = 1; i <= sweeps / per_limit; i++) \
+	        printf "fifo-limit: held limit %s: %d of %d runs failed, at most %s flits%s\n", held[i], failed[held[i]], \
+	          count[held[i]], most[held[i]] == "" ? "?" : most[held[i]], names[held[i]] ? ":" names[held[i]] : ""; \
 	    if (parts ~ / runs / && run_count != runs) { print "fifo-limit: " run_count " of " runs " bench runs reported"; run_failed++ } \
 	    if (parts ~ / sweep / && sweep_count != sweeps) { print "fifo-limit: " sweep_count " of " sweeps " sweep runs reported"; sweep_failed++ } \
 	    runs_text = parts !~ / runs / ? "bench runs not run" : \
 	      sprintf("%d of %d bench runs failed:%s", run_failed, run_count, run_list ? run_list : " none"); \
 	    sweep_text = parts !~ / sweep / ? "sweep not run" : \
-	      sprintf("%d of %d sweep runs failed:%s; throughput figure missed at held limits:%s", \
+	      sprintf("%d of %d sweep runs failed:%s; workload throughput figure missed at held limits:%s", \
 	        sweep_failed, sweep_count, sweep_list ? sweep_list : " none", low_list ? low_list : " none"); \
 	    print "fifo-limit: " runs_text "; " sweep_text " (logs in " work ")"; \
 	    exit (run_failed + sweep_failed > 0) }' $(FIFO_LIMIT_WORK)/results.txt
 
 # Show that each part of the check fails on a link that takes one flit more
 # The lower patch lets a flit enter while the count and the pipe reach the
-# limit, at limits 1 to 4, and the bench runs must catch it. The upper patch
-# lets them reach the limit plus 3 from a limit of 5 up, and the sweep must
-# catch it at a held limit from 2 to 7. The reset limit alone cannot show the
-# upper one, because no bench run on it goes above 8 flits. Each step lists
-# the runs that caught its patch, and the sweep also the limits from 5 up
-# that let it through.
+# limit, under the rule of limits 1 to 4. It gets the bench runs and the sweep
+# at held limits 1 to 4, and the sweep must catch it at 2, 3 or 4, which the
+# bench's own traffic never holds. The upper patch lets the count and the pipe
+# reach the limit plus 3, under the rule from 5 up, and the sweep at held
+# limits 5 to 8 must catch it. No bench run at the reset limit goes above
+# 8 flits on it.
+#
+# Every run that went above the limit on a patch is repeated on the unpatched
+# RTL, and it counts as a catch only if it stays within the limit there. A run
+# that also fails on the unpatched RTL says nothing of the patch. Each step
+# lists the runs that caught its patch and the held limits at which no run
+# went above the limit.
 FIFO_LIMIT_BAD_WORK = $(SIM_WORK)/fifo_limit_bad
+FIFO_LIMIT_LOWER = 1 2 3 4
+FIFO_LIMIT_UPPER = 5 6 7 8
+
+# Judge a patch: folder, lowest and highest held limit that must catch it
+define fifo_limit_caught
+	@awk '$$7 > 0 { print $$2, $$3, $$7, $$11 }' $(FIFO_LIMIT_BAD_WORK)/$(1)/check/results.txt \
+	  > $(FIFO_LIMIT_BAD_WORK)/$(1)/above.txt
+	@counted=0; \
+	while read -r name limit over word; do \
+	  hold=""; [ "$$limit" = "-" ] || hold="+hold_tx_fifo_limit=$$limit"; \
+	  log=$(FIFO_LIMIT_BAD_WORK)/reference/$$name.log; \
+	  $(FIFO_LIMIT_BAD_WORK)/reference/obj/bench $$(echo $$word | sed 's/+/ +/g') $$hold $(FIFO_LIMIT_ARGS) > $$log 2>&1; \
+	  writes=$$(awk '/^FIGURE tx_fifo_writes_checked/ {print $$3}' $$log); \
+	  again=$$(grep -c '^ERROR .*transmit FIFO holds' $$log); \
+	  if [ -z "$$writes" ] || [ "$$writes" -eq 0 ]; then \
+	    echo "fifo-limit-bad:   $$name checked no write on the unpatched RTL (see $$log)"; exit 1; \
+	  elif [ $$again -eq 0 ]; then \
+	    echo "fifo-limit-bad:   $$name caught it, $$over writes above the limit, none on the unpatched RTL"; \
+	    if [ "$$limit" != "-" ] && [ $$limit -ge $(2) ] && [ $$limit -le $(3) ]; then counted=$$((counted+1)); fi; \
+	  else \
+	    echo "fifo-limit-bad:   $$name is not counted, $$over writes above the limit and $$again on the unpatched RTL"; \
+	  fi; \
+	done < $(FIFO_LIMIT_BAD_WORK)/$(1)/above.txt; \
+	awk '$$1 == "sweep" && !($$3 in seen) { seen[$$3] = 1; order[++count] = $$3 } \
+	  $$1 == "sweep" && $$7 > 0 { above[$$3] = 1 } \
+	  END { for (i = 1; i <= count; i++) if (!above[order[i]]) missed = missed " " order[i]; \
+	    if (missed) print "fifo-limit-bad:   no run above the limit at held limits" missed }' \
+	  $(FIFO_LIMIT_BAD_WORK)/$(1)/check/results.txt; \
+	if [ $$counted -eq 0 ]; then \
+	  echo "fifo-limit-bad: no sweep run caught the $(1) patch at a held limit from $(2) to $(3)"; exit 1; \
+	fi
+endef
 
 fifo-limit-bad:
 	@rm -rf $(FIFO_LIMIT_BAD_WORK)
 	@mkdir -p $(FIFO_LIMIT_BAD_WORK)/lower $(FIFO_LIMIT_BAD_WORK)/upper
 
-# Try every bench run on the lower rule plus one flit
+# Build the unpatched bench for the repeats
+	@$(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/reference FIFO_LIMIT_PARTS=none
+
+# Try the bench runs and the lower sweep on the lower rule plus one flit
 	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/lower/rtl
 	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/lower < tests/cases/tx_fifo_limit_lower_plus_one.patch
-	@echo "fifo-limit-bad: the bench runs on the lower rule plus one flit"
+	@echo "fifo-limit-bad: the bench runs and the sweep at held limits $(FIFO_LIMIT_LOWER) on the lower rule plus one flit"
 	@if $(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_RTL=$(FIFO_LIMIT_BAD_WORK)/lower/rtl \
-	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/lower/check FIFO_LIMIT_PARTS=runs; then \
-	  echo "fifo-limit-bad: the bench runs passed on the lower rule plus one flit"; exit 1; \
+	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/lower/check FIFO_LIMIT_SWEEP="$(FIFO_LIMIT_LOWER)"; then \
+	  echo "fifo-limit-bad: the check passed on the lower rule plus one flit"; exit 1; \
 	fi
-	@awk '$$1 == "run" && $$6 > 0 { print "fifo-limit-bad:   " $$2 " caught it, " $$6 " writes above the limit"; caught++ } \
-	  END { if (!caught) { print "fifo-limit-bad: no bench run failed on the occupancy check"; exit 1 } }' \
-	  $(FIFO_LIMIT_BAD_WORK)/lower/check/results.txt
+	$(call fifo_limit_caught,lower,2,4)
 
-# Try the limit sweep on the upper rule plus one flit
+# Try the upper sweep on the upper rule plus one flit
 	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/upper/rtl
 	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/upper < tests/cases/tx_fifo_limit_plus_one.patch
-	@echo "fifo-limit-bad: the limit sweep on the upper rule plus one flit"
+	@echo "fifo-limit-bad: the sweep at held limits $(FIFO_LIMIT_UPPER) on the upper rule plus one flit"
 	@if $(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_RTL=$(FIFO_LIMIT_BAD_WORK)/upper/rtl \
-	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/upper/check FIFO_LIMIT_PARTS=sweep; then \
-	  echo "fifo-limit-bad: the limit sweep passed on the upper rule plus one flit"; exit 1; \
+	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/upper/check FIFO_LIMIT_PARTS=sweep FIFO_LIMIT_SWEEP="$(FIFO_LIMIT_UPPER)"; then \
+	  echo "fifo-limit-bad: the sweep passed on the upper rule plus one flit"; exit 1; \
 	fi
-	@awk '$$1 == "sweep" && $$6 > 0 { print "fifo-limit-bad:   held limit " $$2 " caught it, " $$6 " writes above the limit"; \
-	    if ($$2 >= 2 && $$2 <= 7) caught++ } \
-	  $$1 == "sweep" && $$6 == 0 && $$2 >= 5 { missed = missed " " $$2 } \
-	  END { if (missed) print "fifo-limit-bad:   not caught at held limits" missed; \
-	    if (!caught) { print "fifo-limit-bad: the sweep did not fail on the occupancy check at a limit from 2 to 7"; exit 1 } }' \
-	  $(FIFO_LIMIT_BAD_WORK)/upper/check/results.txt
+	$(call fifo_limit_caught,upper,5,8)
 	@echo "fifo-limit-bad: failed as expected"
 
 # Require known control outputs after reset, from X, on the RTL
