@@ -10,7 +10,7 @@ Review cases
 ------------
 
 Each serious case of the design review names the runs below. Every one was
-run again and passed, except the transmit FIFO occupancy check of D6.
+run again and passed, except the transmit FIFO occupancy checks of D6 and D7.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +90,11 @@ run again and passed, except the transmit FIFO occupancy check of D6.
        and 4 at the limit of 1
    * - D7
      - ``make fifo-limit`` on the RTL of commit ``a21caea``
-     - pass
+     - fail
      - at most 7 flits in every bench run, and at most the held limit at
-       each limit from 1 to 8 (see Transmit FIFO limits 1 to 8)
+       each limit from 1 to 8 but 5, where ``retries`` with seeds 2 and 3
+       and ``resets`` with seed 1 leave 6 flits (see Transmit FIFO limits
+       1 to 8)
 
 The link model variant with a settled restart (``link_settle``) also passed,
 4,942,088 states in 177 s. Several review rows had named runs that the bench
@@ -290,18 +292,33 @@ Transmit FIFO limits 1 to 8
 These runs use the RTL of commit ``a21caea``, which counts the transmit pipe
 against ``TX_FIFO_LIMIT`` with the two rules of the specification (Transmit
 link details). The bench's own traffic meets only the limits of 8 and 1, so
-``make fifo-limit`` now also holds the limit at each value from 1 to 8 under
-the workload (``+test=workload +lines=54 +period_ns=0.709``). The hold in
-``tests/throughput`` forces the limit register from time 0 when the bench is
-given ``+hold_tx_fifo_limit=N``, fails the run if the link ever sees another
-value, and reports the value as ``FIGURE tx_fifo_limit_held``. Without the
-plusarg it does nothing. You run both parts and the bad cases with::
+``make fifo-limit`` also holds the limit at each value from 1 to 8. The hold
+in ``tests/throughput`` forces the limit register from time 0 when the bench
+is given ``+hold_tx_fifo_limit=N``, fails the run if the link ever sees
+another value, and reports the value as ``FIGURE tx_fifo_limit_held``.
+Without the plusarg it does nothing. At each held limit the sweep runs the
+workload (``+test=workload +lines=54``) and ``retries`` and ``resets`` with
+seeds 1 to 3 (``+seed=N``), all with ``+period_ns=0.709``. You run both parts
+and the bad cases with::
 
     make fifo-limit SIM_WORK=DIR
     make fifo-limit-bad SIM_WORK=DIR
 
-Each target took about 40 s here. All twelve bench runs now pass the check,
-where five failed before the change:
+Here ``make fifo-limit`` took 207 s and ``make fifo-limit-bad`` 299 s, with
+one build at a time on 4 threads. With the workload alone in the sweep each
+took about 40 s.
+
+A sweep run fails on a write above its limit, a held-limit figure that is
+missing or differs from the limit, a missing occupancy figure, no write
+checked, a nonzero exit, no verdict, and any error other than the workload's
+receive rate check. A workload run also fails without its tx and rx figures.
+Below a limit of 5 the FIFO cannot keep the PHY busy, so a workload whose
+only errors come from that rate check keeps its pass and is listed as missing
+the throughput figure, as is every workload below 995 permille either way.
+The goal of 995 permille applies at the reset limit, where
+``make throughput`` measures it.
+
+All twelve bench runs pass the check, where five failed before the change:
 
 .. list-table:: ``make fifo-limit``, bench runs at the reset limit
    :header-rows: 1
@@ -355,116 +372,165 @@ where five failed before the change:
      - 2
      - 0
 
-Every sweep run passes, and the FIFO never holds more than the held limit:
+The sweep fails 3 of its 56 runs, all at the held limit of 5. When it ran the
+workload alone, all 8 of its runs passed, and the workload figures below are
+unchanged from then:
 
-.. list-table:: ``make fifo-limit``, workload at 54% lines with the limit held
+.. list-table:: ``make fifo-limit``, most flits in the FIFO with the limit held
    :header-rows: 1
 
    * - Held limit
-     - Writes checked
-     - Most flits
-     - Writes above
-     - tx / rx permille
-     - Verdict
+     - Workload
+     - Workload tx / rx permille
+     - ``retries``, seeds 1, 2, 3
+     - ``resets``, seeds 1, 2, 3
+     - Failed runs
    * - 1
-     - 1,266
      - 1
-     - 0
      - 143 / 997
-     - ``BENCH PASS``
+     - 1, 1, 1
+     - 1, 1, 1
+     - none
    * - 2
-     - 2,520
      - 2
-     - 0
      - 286 / 1000
-     - ``BENCH PASS``
+     - 2, 2, 2
+     - 2, 2, 2
+     - none
    * - 3
-     - 3,703
      - 2
-     - 0
      - 428 / 1000
-     - ``BENCH PASS``
+     - 3, 3, 3
+     - 3, 3, 3
+     - none
    * - 4
-     - 4,887
      - 3
-     - 0
      - 571 / 997
-     - ``BENCH PASS``
+     - 4, 4, 4
+     - 4, 4, 4
+     - none
    * - 5
-     - 8,360
      - 5
-     - 0
      - 988 / 1000
-     - ``BENCH PASS``
+     - 5, 6, 6
+     - 6, 5, 5
+     - ``retries`` seed 2 (2 writes above), seed 3 (1), ``resets`` seed 1 (1)
    * - 6
-     - 8,398
      - 6
-     - 0
      - 997 / 1000
-     - ``BENCH PASS``
+     - 6, 6, 6
+     - 6, 6, 6
+     - none
    * - 7
-     - 8,392
      - 6
-     - 0
      - 993 / 999
-     - ``BENCH PASS``
+     - 6, 6, 6
+     - 6, 6, 6
+     - none
    * - 8
-     - 8,425
      - 7
-     - 0
      - 998 / 999
-     - ``BENCH PASS``
+     - 7, 7, 7
+     - 7, 7, 7
+     - none
 
 ::
 
-    fifo-limit: +hold_tx_fifo_limit=5: held at 5, 8360 writes checked, at most 5 flits, 0 above the limit, tx 988 rx 1000 permille
-    fifo-limit:   BENCH PASS
-    fifo-limit:   below the throughput figure of 995 permille, not counted as a failure
-    fifo-limit: 0 of 12 bench runs failed: none; 0 of 8 sweep runs failed: none; throughput figure missed at held limits: 1 2 3 4 5 7
+    fifo-limit: +test=retries +seed=2 +hold_tx_fifo_limit=5: held at 5, 9174 writes checked, at most 6 flits, 2 above the limit
+    fifo-limit:   BENCH FAIL retries: transmit FIFO holds 6 flits after a write at 1861.479 ns, above TX_FIFO_LIMIT 5 (at 1862.188 ns)
+    fifo-limit:   hold-5_test-retries_seed-2 failed: 2 writes above the limit, BENCH FAIL
+    fifo-limit: +test=resets +seed=1 +hold_tx_fifo_limit=5: held at 5, 20538 writes checked, at most 6 flits, 1 above the limit
+    fifo-limit:   BENCH FAIL resets: transmit FIFO holds 6 flits after a write at 9392.478 ns, above TX_FIFO_LIMIT 5 (at 9393.187 ns)
+    fifo-limit: held limit 5: 3 of 7 runs failed, at most 6 flits: hold-5_test-retries_seed-2 hold-5_test-retries_seed-3 hold-5_test-resets_seed-1
+    fifo-limit: 0 of 12 bench runs failed: none; 3 of 56 sweep runs failed: hold-5_test-retries_seed-2 hold-5_test-retries_seed-3 hold-5_test-resets_seed-1; workload throughput figure missed at held limits: 1 2 3 4 5 7
 
-Below a limit of 5 the transmit side carries 143 permille for each flit of
-the limit, because the FIFO cannot keep the PHY busy there. At 5 and 7 the
-transmit side reaches 988 and 993 over the workload's 3 us window, which
-moves by 2 to 4 permille from seed to seed. The sweep lists these runs as
-missing the throughput figure and does not fail them, since the goal of 995
-permille applies at the reset limit and ``make throughput`` measures it.
-The workload's own receive rate check passed at every limit.
+Every miss leaves one flit above the limit, and only at 5, the lowest limit
+of the upper rule. In ``resets`` with seed 1 the write at 9392.478 ns comes
+about 13 ns after a 20 ns pulse of ``rst_phy_tx_n`` alone. In ``retries``
+with seed 2 both writes (1861.479 and 2475.473 ns) fall in the step of
+random corruption and loss both ways, and with seed 3 the write at
+8817.479 ns falls in the 600 ns in which no flit reaches the block. An
+earlier trial had seen only the ``resets`` miss. None is diagnosed, and no
+change to the RTL followed here. You repeat a miss on the build of
+``make fifo-limit`` with::
 
-``make fifo-limit-bad`` runs each part on a patched copy of the RTL. The
-lower patch lets a flit enter while the count and the pipe together reach
-the limit (limits 1 to 4). The rewritten upper patch lets them reach the
-limit plus 3 (limits 5 to 8)::
+    DIR/fifo_limit/obj/bench +test=retries +seed=2 +period_ns=0.709 +max_errors=1000000 +hold_tx_fifo_limit=5
 
-    fifo-limit:   BENCH FAIL registers: transmit FIFO holds 2 flits after a write at 4148.004 ns, above TX_FIFO_LIMIT 1 (at 4148.713 ns)
-    fifo-limit-bad:   test-registers caught it, 119 writes above the limit
-    fifo-limit:   BENCH FAIL workload: transmit FIFO holds 6 flits after a write at 348.473 ns, above TX_FIFO_LIMIT 5 (at 349.182 ns)
-    fifo-limit-bad:   held limit 5 caught it, 56 writes above the limit
-    fifo-limit-bad:   not caught at held limits 6 7 8
+Below 5 the transmit side carries 143 permille for each flit of the limit,
+because the FIFO cannot keep the PHY busy there. At 5 and 7 the workload
+reaches 988 and 993 over its 3 us window, which moves by 2 to 4 permille from
+seed to seed. Its receive rate check passed at every limit.
+
+``make fifo-limit-bad`` builds the unpatched RTL once, then runs each patch
+on a patched copy of the RTL. The lower patch lets a flit enter while the
+count and the pipe together reach the limit (the rule of limits 1 to 4) and
+gets the bench runs and the sweep at held limits 1 to 4. The upper patch lets
+them reach the limit plus 3 (the rule from 5 up) and gets the sweep at 5 to
+8. Every run that goes above the limit on a patch is repeated on the
+unpatched RTL and counts as a catch only if it stays within the limit there,
+because a run that fails on both says nothing of the patch. The target
+requires a catch of the lower patch at a held limit from 2 to 4 and of the
+upper one from 5 to 8.
+
+.. list-table:: ``make fifo-limit-bad``, runs that caught each patch
+   :header-rows: 1
+
+   * - Patch
+     - Held limit
+     - Runs that caught it
+     - Writes above the limit
+   * - lower
+     - reset limit
+     - ``registers``
+     - 119
+   * - lower
+     - 1
+     - every run
+     - 879 to 2,782
+   * - lower
+     - 2
+     - ``retries`` and ``resets``, seeds 1 to 3
+     - 30 to 352
+   * - lower
+     - 3
+     - ``retries`` and ``resets``, seeds 1 to 3
+     - 1 to 6
+   * - lower
+     - 4
+     - ``resets``, seeds 2 and 3
+     - 2 and 3
+   * - upper
+     - 5
+     - workload, ``retries`` seed 1, ``resets`` seeds 2 and 3
+     - 56, 206, 161 and 213
+   * - upper
+     - 6 to 8
+     - none
+     - 0
+
+::
+
+    fifo-limit-bad:   hold-4_test-resets_seed-2 caught it, 2 writes above the limit, none on the unpatched RTL
+    fifo-limit-bad:   hold-5_test-retries_seed-2 is not counted, 228 writes above the limit and 2 on the unpatched RTL
+    fifo-limit-bad:   no run above the limit at held limits 6 7 8
     fifo-limit-bad: failed as expected
 
-Each patch is caught at one limit only. The upper patch stays at or below
-the limit at held limits 6 to 8, and in a trial run of all twelve bench runs
-at the reset limit it reached 8 flits and never 9, so the check cannot tell
-the allowance of two flits from three at those limits. A variant that lets
-the count alone reach the limit plus 1 was caught in no run of the sweep or
-the bench. The lower patch passed the workload at held limits 2 to 4 in
-trial runs, and ``retries`` and ``resets`` with the limit held at 2 and 3
-caught it (3 and 4 flits).
+The workload alone missed the lower patch at held limits 2 to 4, and the
+replays and resets now catch it at each of them. At the held limit of 5 the
+upper patch also drove ``retries`` with seeds 2 and 3 and ``resets`` with
+seed 1 above the limit (228, 211 and 222 writes), which are not counted
+because they fail on the unpatched RTL too. At 6 to 8 no run went above the
+limit on the upper patch (at most 6, 7 and 8 flits), so the check still
+cannot tell the allowance of two flits from three at those limits.
 
-Trial runs of ``retries`` and ``resets`` (seeds 1 to 3) with the limit held
-at 1 to 8 on the correct RTL passed, except ``resets`` with seed 1 at a held
-limit of 5. There one write left 6 flits, at 9392.478 ns, about 13 ns after
-a 20 ns pulse of ``rst_phy_tx_n`` alone. This is open and not diagnosed. The
-sweep runs the workload only, so ``make fifo-limit`` does not see it. You
-repeat it on the build of ``make fifo-limit`` with::
-
-    DIR/fifo_limit/obj/bench +test=resets +period_ns=0.709 +max_errors=1000000 +hold_tx_fifo_limit=5
-
-Not checked: the sweep runs at 4 VCs, one seed and the workload's 3 us
-window only. The hold's own check was seen to fail once, on a build with the
-force taken out (the link saw 0 against a held 3), which no target repeats.
-The bench never stops the PHY clock, so the bound with the clock stopped is
-still untested.
+Not checked: the sweep runs at 4 VCs only, the workload at one seed over its
+3 us window, and ``retries`` and ``resets`` at seeds 1 to 3. The other bench
+runs are not run with the limit held. The lower patch is not run at held
+limits 5 to 8, and the upper patch not at 1 to 4 or at the reset limit,
+because each changes only the rule of its own limits. The hold's own check
+was seen to fail once, on a build with the force taken out (the link saw 0
+against a held 3), which no target repeats. The bench never stops the PHY
+clock, so the bound with the clock stopped is still untested.
 
 The surviving mutant
 --------------------
