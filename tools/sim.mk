@@ -127,13 +127,14 @@ rate-bad:
 # write checked, a nonzero exit, no verdict or any verdict but BENCH PASS.
 # A sweep run also fails when the held-limit figure is missing or differs from
 # its limit, when the workload prints no tx or rx figure, and on any error
-# line but one. Below a limit of 5 the FIFO cannot keep the PHY busy, and the
-# workload's own throughput check (the receive rate with lines in slots 1 and
-# 3) may fail. A run whose only errors come from that check is judged by the
-# occupancy check alone and keeps its pass, because the goal applies at the
-# reset limit, where make throughput measures it. Such a run and every
-# workload below 995 permille either way are listed as missing the throughput
-# figure. Retries and resets print no throughput figure.
+# line but one. Under the exact rule, which governs limits 1 to 5, the FIFO
+# cannot keep the PHY busy, and the workload's own throughput check (the
+# receive rate with lines in slots 1 and 3) may fail. A run whose only errors
+# come from that check is judged by the occupancy check alone and keeps its
+# pass, because the goal applies at the reset limit, where make throughput
+# measures it. Such a run and every workload below 995 permille either way are
+# listed as missing the throughput figure. Retries and resets print no
+# throughput figure.
 #
 # FIFO_LIMIT_RTL, FIFO_LIMIT_PARTS and FIFO_LIMIT_SWEEP let fifo-limit-bad run
 # either part on a patched copy of the RTL. Each line of results.txt gives the
@@ -256,14 +257,15 @@ fifo-limit:
 	    print "fifo-limit: " runs_text "; " sweep_text " (logs in " work ")"; \
 	    exit (run_failed + sweep_failed > 0) }' $(FIFO_LIMIT_WORK)/results.txt
 
-# Show that each part of the check fails on a link that takes one flit more
-# The lower patch lets a flit enter while the count and the pipe reach the
-# limit, under the rule of limits 1 to 4. It gets the bench runs and the sweep
-# at held limits 1 to 4, and the sweep must catch it at 2, 3 or 4, which the
-# bench's own traffic never holds. The upper patch lets the count and the pipe
-# reach the limit plus 3, under the rule from 5 up, and the sweep at held
-# limits 5 to 8 must catch it. No bench run at the reset limit goes above
-# 8 flits on it.
+# Show that each rule of the check fails on a link that breaks it
+# The lower patch lets a flit enter while the count and the pipe together reach
+# the limit, one flit more than the exact rule allows. That rule governs limits
+# 1 to 5, and every limit while the PHY is not seen reading, so the patch gets
+# the bench runs and the sweep at every held limit. The sweep must catch it at
+# 2 to 5, which the bench's own traffic never holds. The upper patch grants the
+# allowance of two flits from a limit of 5 instead of 6. It changes nothing at
+# any other limit, so it gets the sweep at the held limit of 5 alone, and a run
+# there must catch it.
 #
 # Every run that went above the limit on a patch is repeated on the unpatched
 # RTL, and it counts as a catch only if it stays within the limit there. A run
@@ -271,8 +273,8 @@ fifo-limit:
 # lists the runs that caught its patch and the held limits at which no run
 # went above the limit.
 FIFO_LIMIT_BAD_WORK = $(SIM_WORK)/fifo_limit_bad
-FIFO_LIMIT_LOWER = 1 2 3 4
-FIFO_LIMIT_UPPER = 5 6 7 8
+FIFO_LIMIT_LOWER = 1 2 3 4 5 6 7 8
+FIFO_LIMIT_UPPER = 5
 
 # Judge a patch: folder, lowest and highest held limit that must catch it
 define fifo_limit_caught
@@ -311,25 +313,25 @@ fifo-limit-bad:
 # Build the unpatched bench for the repeats
 	@$(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/reference FIFO_LIMIT_PARTS=none
 
-# Try the bench runs and the lower sweep on the lower rule plus one flit
+# Try the bench runs and the sweep on the exact rule plus one flit
 	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/lower/rtl
 	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/lower < tests/cases/tx_fifo_limit_lower_plus_one.patch
-	@echo "fifo-limit-bad: the bench runs and the sweep at held limits $(FIFO_LIMIT_LOWER) on the lower rule plus one flit"
+	@echo "fifo-limit-bad: the bench runs and the sweep at held limits $(FIFO_LIMIT_LOWER) on the exact rule plus one flit"
 	@if $(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_RTL=$(FIFO_LIMIT_BAD_WORK)/lower/rtl \
 	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/lower/check FIFO_LIMIT_SWEEP="$(FIFO_LIMIT_LOWER)"; then \
-	  echo "fifo-limit-bad: the check passed on the lower rule plus one flit"; exit 1; \
+	  echo "fifo-limit-bad: the check passed on the exact rule plus one flit"; exit 1; \
 	fi
-	$(call fifo_limit_caught,lower,2,4)
+	$(call fifo_limit_caught,lower,2,5)
 
-# Try the upper sweep on the upper rule plus one flit
+# Try the sweep at 5 with the allowance from 5
 	@cp -r rtl $(FIFO_LIMIT_BAD_WORK)/upper/rtl
-	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/upper < tests/cases/tx_fifo_limit_plus_one.patch
-	@echo "fifo-limit-bad: the sweep at held limits $(FIFO_LIMIT_UPPER) on the upper rule plus one flit"
+	@patch -s -p1 -d $(FIFO_LIMIT_BAD_WORK)/upper < tests/cases/tx_fifo_limit_upper_from_5.patch
+	@echo "fifo-limit-bad: the sweep at held limit $(FIFO_LIMIT_UPPER) with the allowance from a limit of 5"
 	@if $(MAKE) --no-print-directory fifo-limit FIFO_LIMIT_RTL=$(FIFO_LIMIT_BAD_WORK)/upper/rtl \
 	  FIFO_LIMIT_WORK=$(FIFO_LIMIT_BAD_WORK)/upper/check FIFO_LIMIT_PARTS=sweep FIFO_LIMIT_SWEEP="$(FIFO_LIMIT_UPPER)"; then \
-	  echo "fifo-limit-bad: the sweep passed on the upper rule plus one flit"; exit 1; \
+	  echo "fifo-limit-bad: the sweep passed with the allowance from a limit of 5"; exit 1; \
 	fi
-	$(call fifo_limit_caught,upper,5,8)
+	$(call fifo_limit_caught,upper,5,5)
 	@echo "fifo-limit-bad: failed as expected"
 
 # Require known control outputs after reset, from X, on the RTL
