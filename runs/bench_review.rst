@@ -10,7 +10,7 @@ Review cases
 ------------
 
 Each serious case of the design review names the runs below. Every one was
-run again and passed, except the transmit FIFO occupancy checks of D6 and D7.
+run again and passed, except the transmit FIFO occupancy check of D6.
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +89,12 @@ run again and passed, except the transmit FIFO occupancy checks of D6 and D7.
        fails 5 of 12 runs, with 9 flits at the limit of 8 during replays
        and 4 at the limit of 1
    * - D7
-     - ``make fifo-limit`` on the RTL of commit ``a21caea``
-     - fail
-     - at most 7 flits in every bench run, and at most the held limit at
-       each limit from 1 to 8 but 5, where ``retries`` with seeds 2 and 3
-       and ``resets`` with seed 1 leave 6 flits (see Transmit FIFO limits
-       1 to 8)
+     - ``make fifo-limit`` on the RTL of commit ``5f1d183``
+     - pass
+     - at most 7 flits in every bench run, and at most the held limit in
+       every run at each limit from 1 to 8 (see Transmit FIFO limits 1 to
+       8). The RTL of ``a21caea`` left 6 flits in 3 runs at the held limit
+       of 5.
 
 The link model variant with a settled restart (``link_settle``) also passed,
 4,942,088 states in 177 s. Several review rows had named runs that the bench
@@ -275,9 +275,9 @@ fewer than two flits in the FIFO and pipe, so at the limit of 1 an idle link
 also leaves 2. No change to the RTL or the specification followed here, and
 the miss is listed in ``signoff/pending`` as ``tx_fifo_limit``.
 
-``make fifo-limit-bad`` applies ``tests/cases/tx_fifo_limit_plus_one.patch``,
-which lets a flit enter while the count is one above the limit, and the
-workload then fails at the start of traffic::
+``make fifo-limit-bad`` then applied a patch that let a flit enter while the
+count is one above the limit, and the workload failed at the start of
+traffic::
 
     BENCH FAIL workload: transmit FIFO holds 9 flits after a write at 207.383 ns, above TX_FIFO_LIMIT 8 (at 208.092 ns)
 
@@ -289,9 +289,14 @@ the specification's bound with the clock stopped is untested.
 Transmit FIFO limits 1 to 8
 ---------------------------
 
-These runs use the RTL of commit ``a21caea``, which counts the transmit pipe
-against ``TX_FIFO_LIMIT`` with the two rules of the specification (Transmit
-link details). The bench's own traffic meets only the limits of 8 and 1, so
+These runs use the RTL of commit ``5f1d183``, the RTL of record for the
+transmit FIFO limit. Its transmit link admits a flit on one of the two rules
+of the specification (Transmit link details). Count plus pipe must stay below
+the limit at limits 1 to 5, and at every limit while the PHY is not seen
+reading. The allowance of two flits applies only at limits 6 to 8 while the
+PHY is seen reading.
+
+The bench's own traffic meets only the limits of 8 and 1, so
 ``make fifo-limit`` also holds the limit at each value from 1 to 8. The hold
 in ``tests/throughput`` forces the limit register from time 0 when the bench
 is given ``+hold_tx_fifo_limit=N``, fails the run if the link ever sees
@@ -304,77 +309,73 @@ and the bad cases with::
     make fifo-limit SIM_WORK=DIR
     make fifo-limit-bad SIM_WORK=DIR
 
-Here ``make fifo-limit`` took 207 s and ``make fifo-limit-bad`` 299 s, with
-one build at a time on 4 threads. With the workload alone in the sweep each
-took about 40 s.
+Each target was run twice here, with one build at a time on 4 threads, and
+both runs gave the same figures. ``make fifo-limit`` took 193 and 215 s, and
+``make fifo-limit-bad`` 260 and 279 s.
 
 A sweep run fails on a write above its limit, a held-limit figure that is
 missing or differs from the limit, a missing occupancy figure, no write
 checked, a nonzero exit, no verdict, and any error other than the workload's
 receive rate check. A workload run also fails without its tx and rx figures.
-Below a limit of 5 the FIFO cannot keep the PHY busy, so a workload whose
+Under the exact rule the FIFO cannot keep the PHY busy, so a workload whose
 only errors come from that rate check keeps its pass and is listed as missing
 the throughput figure, as is every workload below 995 permille either way.
 The goal of 995 permille applies at the reset limit, where
 ``make throughput`` measures it.
 
-All twelve bench runs pass the check, where five failed before the change:
+The earlier RTL of commit ``a21caea`` applied the allowance from a limit of 5
+whether or not the PHY was reading. It passed every bench run but failed 3 of
+the 56 sweep runs at the held limit of 5 (``retries`` with seeds 2 and 3 and
+``resets`` with seed 1), each with one or two writes that left 6 flits. The
+``resets`` miss came about 13 ns after a pulse of ``rst_phy_tx_n`` alone.
+
+Results
+~~~~~~~
+
+On ``5f1d183`` all 12 bench runs and all 56 sweep runs pass::
+
+    fifo-limit: held limit 5: 0 of 7 runs failed, at most 5 flits
+    fifo-limit: held limit 8: 0 of 7 runs failed, at most 7 flits
+    fifo-limit: 0 of 12 bench runs failed: none; 0 of 56 sweep runs failed: none; workload throughput figure missed at held limits: 1 2 3 4 5 6
 
 .. list-table:: ``make fifo-limit``, bench runs at the reset limit
    :header-rows: 1
 
    * - Run
-     - Most flits before
-     - Writes above before
-     - Writes checked after
-     - Most flits after
-     - Writes above after
+     - Writes checked
+     - Most flits
+     - Writes above the limit
    * - ``workload``
-     - 8
-     - 0
-     - 8,433
+     - 8,434
      - 7
      - 0
    * - ``retries``
-     - 9
-     - 169
-     - 9,455
+     - 9,585
      - 7
      - 0
    * - ``resets`` (seeds 1, 2, 3)
-     - 9
-     - 11, 10, 9
-     - 20,144, 18,446, 17,692
+     - 17,347, 19,773, 18,912
      - 7
      - 0
    * - ``reset_sweep``
-     - 4
-     - 0
      - 1,952
      - 4
      - 0
    * - ``registers``
-     - 9
-     - 382
-     - 7,286
+     - 7,271
      - 7
      - 0
    * - ``pools``, ``vc_hold``, ``stale_credit``, ``link_restart``
-     - 8
-     - 0
-     - 7,297, 13,732, 4,019, 8,737
+     - 7,297, 13,336, 4,020, 9,573
      - 7
      - 0
    * - ``header_replay``
-     - 2
-     - 0
      - 1,324
      - 2
      - 0
 
-The sweep fails 3 of its 56 runs, all at the held limit of 5. When it ran the
-workload alone, all 8 of its runs passed, and the workload figures below are
-unchanged from then:
+The bench runs gave the same most flits on ``a21caea``. The sweep, with the
+most flits of each run and the failed runs before and after the change:
 
 .. list-table:: ``make fifo-limit``, most flits in the FIFO with the limit held
    :header-rows: 1
@@ -384,12 +385,14 @@ unchanged from then:
      - Workload tx / rx permille
      - ``retries``, seeds 1, 2, 3
      - ``resets``, seeds 1, 2, 3
-     - Failed runs
+     - Failed runs on ``a21caea``
+     - Failed runs on ``5f1d183``
    * - 1
      - 1
      - 143 / 997
      - 1, 1, 1
      - 1, 1, 1
+     - none
      - none
    * - 2
      - 2
@@ -397,11 +400,13 @@ unchanged from then:
      - 2, 2, 2
      - 2, 2, 2
      - none
+     - none
    * - 3
      - 2
      - 428 / 1000
      - 3, 3, 3
      - 3, 3, 3
+     - none
      - none
    * - 4
      - 3
@@ -409,68 +414,59 @@ unchanged from then:
      - 4, 4, 4
      - 4, 4, 4
      - none
+     - none
    * - 5
-     - 5
-     - 988 / 1000
-     - 5, 6, 6
-     - 6, 5, 5
-     - ``retries`` seed 2 (2 writes above), seed 3 (1), ``resets`` seed 1 (1)
+     - 4
+     - 714 / 1000
+     - 4, 4, 4
+     - 4, 5, 5
+     - 3 (6 flits)
+     - none
    * - 6
      - 6
-     - 997 / 1000
+     - 994 / 1000
+     - 6, 5, 6
      - 6, 6, 6
-     - 6, 6, 6
+     - none
      - none
    * - 7
      - 6
-     - 993 / 999
+     - 998 / 998
      - 6, 6, 6
      - 6, 6, 6
+     - none
      - none
    * - 8
      - 7
-     - 998 / 999
+     - 999 / 997
      - 7, 7, 7
      - 7, 7, 7
      - none
+     - none
 
-::
+Under the exact rule the transmit side carries 143 permille for each flit of
+the limit, so the held limit of 5 now gives 714, where ``a21caea`` gave 988
+with the allowance. At 6 the workload gave 994 against 997 before. That is
+within the 2 to 4 permille by which its 3 us window moves from seed to seed,
+and it is listed as missing the figure without failing. The receive rate
+check passed at every limit. ``make throughput``, which measures the goal at
+the reset limit, was not run on ``5f1d183`` here.
 
-    fifo-limit: +test=retries +seed=2 +hold_tx_fifo_limit=5: held at 5, 9174 writes checked, at most 6 flits, 2 above the limit
-    fifo-limit:   BENCH FAIL retries: transmit FIFO holds 6 flits after a write at 1861.479 ns, above TX_FIFO_LIMIT 5 (at 1862.188 ns)
-    fifo-limit:   hold-5_test-retries_seed-2 failed: 2 writes above the limit, BENCH FAIL
-    fifo-limit: +test=resets +seed=1 +hold_tx_fifo_limit=5: held at 5, 20538 writes checked, at most 6 flits, 1 above the limit
-    fifo-limit:   BENCH FAIL resets: transmit FIFO holds 6 flits after a write at 9392.478 ns, above TX_FIFO_LIMIT 5 (at 9393.187 ns)
-    fifo-limit: held limit 5: 3 of 7 runs failed, at most 6 flits: hold-5_test-retries_seed-2 hold-5_test-retries_seed-3 hold-5_test-resets_seed-1
-    fifo-limit: 0 of 12 bench runs failed: none; 3 of 56 sweep runs failed: hold-5_test-retries_seed-2 hold-5_test-retries_seed-3 hold-5_test-resets_seed-1; workload throughput figure missed at held limits: 1 2 3 4 5 7
-
-Every miss leaves one flit above the limit, and only at 5, the lowest limit
-of the upper rule. In ``resets`` with seed 1 the write at 9392.478 ns comes
-about 13 ns after a 20 ns pulse of ``rst_phy_tx_n`` alone. In ``retries``
-with seed 2 both writes (1861.479 and 2475.473 ns) fall in the step of
-random corruption and loss both ways, and with seed 3 the write at
-8817.479 ns falls in the 600 ns in which no flit reaches the block. An
-earlier trial had seen only the ``resets`` miss. None is diagnosed, and no
-change to the RTL followed here. You repeat a miss on the build of
-``make fifo-limit`` with::
-
-    DIR/fifo_limit/obj/bench +test=retries +seed=2 +period_ns=0.709 +max_errors=1000000 +hold_tx_fifo_limit=5
-
-Below 5 the transmit side carries 143 permille for each flit of the limit,
-because the FIFO cannot keep the PHY busy there. At 5 and 7 the workload
-reaches 988 and 993 over its 3 us window, which moves by 2 to 4 permille from
-seed to seed. Its receive rate check passed at every limit.
+Bad cases
+~~~~~~~~~
 
 ``make fifo-limit-bad`` builds the unpatched RTL once, then runs each patch
 on a patched copy of the RTL. The lower patch lets a flit enter while the
-count and the pipe together reach the limit (the rule of limits 1 to 4) and
-gets the bench runs and the sweep at held limits 1 to 4. The upper patch lets
-them reach the limit plus 3 (the rule from 5 up) and gets the sweep at 5 to
-8. Every run that goes above the limit on a patch is repeated on the
-unpatched RTL and counts as a catch only if it stays within the limit there,
-because a run that fails on both says nothing of the patch. The target
-requires a catch of the lower patch at a held limit from 2 to 4 and of the
-upper one from 5 to 8.
+count and the pipe together reach the limit, one flit more than the exact
+rule allows. That rule governs limits 1 to 5 and every limit while the PHY is
+not seen reading, so the patch gets the bench runs and the sweep at every
+held limit, and the target requires a catch at a held limit from 2 to 5. The
+upper patch grants the allowance from a limit of 5 instead of 6. It changes
+nothing at any other limit, so it gets the sweep at the held limit of 5
+alone, and a run there must catch it. Every run that goes above the limit on
+a patch is repeated on the unpatched RTL and counts as a catch only if it
+stays within the limit there. Every run that went above the limit on either
+patch stayed within it on the unpatched RTL.
 
 .. list-table:: ``make fifo-limit-bad``, runs that caught each patch
    :header-rows: 1
@@ -499,38 +495,46 @@ upper one from 5 to 8.
      - 4
      - ``resets``, seeds 2 and 3
      - 2 and 3
+   * - lower
+     - 5 to 8
+     - none (at most 5, 6, 6 and 7 flits)
+     - 0
    * - upper
      - 5
-     - workload, ``retries`` seed 1, ``resets`` seeds 2 and 3
-     - 56, 206, 161 and 213
-   * - upper
-     - 6 to 8
-     - none
-     - 0
+     - ``retries``, seeds 1 to 3
+     - 1 each
 
 ::
 
     fifo-limit-bad:   hold-4_test-resets_seed-2 caught it, 2 writes above the limit, none on the unpatched RTL
-    fifo-limit-bad:   hold-5_test-retries_seed-2 is not counted, 228 writes above the limit and 2 on the unpatched RTL
-    fifo-limit-bad:   no run above the limit at held limits 6 7 8
+    fifo-limit-bad:   no run above the limit at held limits 5 6 7 8
+    fifo-limit:   BENCH FAIL retries: transmit FIFO holds 6 flits after a write at 3089.467 ns, above TX_FIFO_LIMIT 5 (at 3090.176 ns)
+    fifo-limit-bad:   hold-5_test-retries_seed-1 caught it, 1 writes above the limit, none on the unpatched RTL
     fifo-limit-bad: failed as expected
 
-The workload alone missed the lower patch at held limits 2 to 4, and the
-replays and resets now catch it at each of them. At the held limit of 5 the
-upper patch also drove ``retries`` with seeds 2 and 3 and ``resets`` with
-seed 1 above the limit (228, 211 and 222 writes), which are not counted
-because they fail on the unpatched RTL too. At 6 to 8 no run went above the
-limit on the upper patch (at most 6, 7 and 8 flits), so the check still
-cannot tell the allowance of two flits from three at those limits.
+With the upper patch the workload at the held limit of 5 reached 984 permille
+with at most 5 flits, and the three ``resets`` runs stayed within the limit.
+The three ``retries`` runs each left one write with 6 flits, which matches
+the reason that the specification gives for starting the allowance at 6.
 
-Not checked: the sweep runs at 4 VCs only, the workload at one seed over its
-3 us window, and ``retries`` and ``resets`` at seeds 1 to 3. The other bench
-runs are not run with the limit held. The lower patch is not run at held
-limits 5 to 8, and the upper patch not at 1 to 4 or at the reset limit,
-because each changes only the rule of its own limits. The hold's own check
-was seen to fail once, on a build with the force taken out (the link saw 0
-against a held 3), which no target repeats. The bench never stops the PHY
-clock, so the bound with the clock stopped is still untested.
+Not checked
+~~~~~~~~~~~
+
+The lower patch goes uncaught at held limits 5 to 8. The check therefore does
+not show that the exact rule is needed at 5, or at 6 to 8 while the PHY is
+not seen reading. A trial outside the targets raised the allowance to three
+flits on ``5f1d183``. It passed all 12 bench runs and the sweep at held limits
+6 to 8, with at most 6, 7 and 8 flits, so the check still cannot tell the
+allowance of two from three at those limits. The bench never stops the PHY
+clock, so neither the bound with the clock stopped nor a PHY that stops
+reading while the flag is still up is tested.
+
+The sweep runs at 4 VCs only, the workload at one seed over its 3 us window,
+and ``retries`` and ``resets`` at seeds 1 to 3. The other bench runs are not
+run with the limit held. The hold's own check was seen to fail once, on a
+build with the force taken out (the link saw 0 against a held 3), which no
+target repeats. The unit tests, ``make throughput`` and the sign-off's bench
+were not run on ``5f1d183`` here.
 
 The surviving mutant
 --------------------
