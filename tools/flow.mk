@@ -128,8 +128,8 @@ $(FINAL_ODB) $(ROUTED_SPEF) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.
 # $(1) names the log, $(2) the prefix of the progress lines, $(3) the session.
 define laypnr_view
 	@mkdir -p $(HANDOFF)/logs
-	@$(3) > $(HANDOFF)/logs/$(1).log 2>&1; status=$$$$?; grep '^$(2):' $(HANDOFF)/logs/$(1).log; \
-	  if [ $$$$status -ne 0 ]; then echo "$(2): failed, see $(HANDOFF)/logs/$(1).log"; exit 1; fi
+	@$(3) > $(HANDOFF)/logs/$(1).log 2>&1; status=$$?; grep '^$(2):' $(HANDOFF)/logs/$(1).log; \
+	  if [ $$status -ne 0 ]; then echo "$(2): failed, see $(HANDOFF)/logs/$(1).log"; exit 1; fi
 endef
 
 $(HANDOFF)/sombor_lls_%.lib: $(FINAL_ODB) $(ROUTED_SPEF) scripts/timing_view.tcl scripts/load_layout.tcl $(wildcard constraints/*.sdc)
