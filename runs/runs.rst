@@ -224,3 +224,21 @@ the same flow with the earlier scripts named in their records.
      - 
      - 177 / 
      - the band's edges drop but timing repair adds more elsewhere; not taken
+   * - R16
+     - routed, RTL ``a21caea``, flow of ``9271221``
+     - 
+     - +47.1
+     - -0.4
+     - 3.34%
+     - 36.3 / 299.5
+     - 23 / 0
+     - memory inputs lose up to 56 ps of hold in routing; hold repair on the routed design (``12_fifo_limit.rst``)
+   * - R17
+     - routed, RTL ``5f1d183``, hold repair after detailed routing (``b2607ef``)
+     - 96,862
+     - +11.8
+     - +10.5
+     - 5.57%
+     - 45.1 / 290.0
+     - 54 / 0
+     - the layout of release 1.1 (``12_fifo_limit.rst``)
