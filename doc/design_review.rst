@@ -199,5 +199,8 @@ Second reading
        count is at most the limit and count and pipe exceed it by at most
        two; otherwise count and pipe stay under the limit. Control flits also
        stay under the limit (specification, Transmit link details).
-     - ``make fifo-limit`` (every bench run and a sweep of limits 1 to 8
-       under the workload) and ``make throughput``.
+     - ``make fifo-limit`` (every bench run, and the workload, retries and
+       resets runs at held limits 1 to 8) passes, and ``make throughput``
+       reaches 995 to 1000 permille each way at 54% and 60% lines. The check
+       cannot tell an allowance of two flits from three at limits 6 to 8,
+       and no run stops the PHY clock.

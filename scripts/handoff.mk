@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R15
-LAYOUT_COMMIT ?= 9271221
+LAYOUT_RUN ?= R17
+LAYOUT_COMMIT ?= 9c52994
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures
 CORNER_NAMES = slow typical fast
