@@ -159,3 +159,47 @@ passes (utilization 54.8%, SLVT 5.3%, every schedule group within 17.8 ps
 of plan at the slow corner), and the scan shift simulation and the
 four-state reset check pass. ``signoff --only slack,electrical`` passed
 both groups.
+
+Whole sign-off of R17
+---------------------
+
+``make signoff`` with ``--record`` ran from a clean checkout of ``9c52994``
+beside the locked limits. Its flow rebuilt R17 to the same final DEF and
+netlist, byte for byte, and the run took 129 minutes with CI beside it::
+
+    PASS  slack        36 of 36 items passed, 558 s
+    PASS  electrical   13 of 13 items passed, 553 s
+    PASS  ir           2 of 2 items passed, 2035 s
+    PASS  drc          3 of 3 items passed, 2651 s
+    PASS  clocks       19 of 19 items passed, 6553 s
+    PASS  constrained  19 of 19 items passed, 6588 s
+    SIGNOFF PASS sombor_lls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout checks, the scan shift simulation (24 chains) and the
+four-state reset check then passed on the same layout. The figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - R17
+   * - worst setup slack (ps)
+     - +40.3
+     - +13.2
+   * - worst hold slack (ps)
+     - +0.8
+     - +8.5
+   * - ``clk_ring`` port skew, slow (ps, at most 35.45)
+     - 18.0
+     - 20.2
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 2.19% / 2.32%
+     - 2.34% / 2.69%
+   * - power (mW)
+     - 172.2
+     - 175.8
+
+The worst setup path is the pass-through input ``io_in[512]`` into its
+first stage, the path that the flow also reads worst.
