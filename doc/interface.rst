@@ -291,6 +291,32 @@ sends a credit return only while it holds a credit-return credit.
 Messages of one VC are injected in the order in which the remote socket
 ejected them. Messages of different VCs have no order. A credit return
 carries every credit that has collected for the agent since its last return.
+The agents of one bank (``agent[1:0]``) with credit to return are served in
+round-robin order of ``agent[8:2]``, ascending from the last agent returned,
+so that no agent of the bank is returned twice while another one waits.
+
+PHY ports
+---------
+
+A flit moves on each ``clk_phy_tx`` or ``clk_phy_rx`` cycle whose valid is 1.
+There is no back pressure in either direction. The block drives
+``phy_tx_valid`` in every cycle in which its transmit FIFO holds a flit, and
+writes control flits when it has nothing else to send, so that acknowledgments
+and credits keep flowing on an idle link.
+
+Either PHY clock may stop for any time, longer than ``REPLAY_TIMEOUT`` too,
+and start again without a reset. The link stays in run, and no message is
+lost, duplicated or reordered. While ``clk_phy_tx`` is stopped, the ring side
+keeps at most ``TX_FIFO_LIMIT`` flits in the transmit FIFO, or up to three more
+when the clock stops in the middle of a stream. The flits in the FIFO leave
+first when the clock starts again, with the ``ack`` and credit fields of the
+time they were written. A replay of the unacknowledged flits, started by the
+replay timer during the stop, follows them. While ``clk_phy_rx`` is stopped,
+no acknowledgment or link-credit limit arrives. The block sends new flits
+while its link credits and the window of 511 flits allow, and replays the
+window each time ``REPLAY_TIMEOUT`` passes. Each replay is counted in
+``STATUS_ERRORS``, and the specification (Stopped PHY clocks) gives the
+details.
 
 Register port
 -------------
@@ -353,10 +379,11 @@ may start once ``reg_ack`` is 0. An access takes about 10 ``clk_reg`` cycles.
      - bits 7:0, receive entries of VC v
 
 Addresses without a register read as 0, and writes to them are ignored.
-Bits above a register's width read as 0 and are ignored on a write; no
-register is wider than 16 bits, so ``reg_wdata`` bits 31:16 are never
-used. A
-write to ``TX_FIFO_LIMIT`` outside 1 to 8, or to ``REPLAY_TIMEOUT`` of 0, is
+Bits outside those that the table gives read as 0. Only ``CONTROL``,
+``TX_FIFO_LIMIT``, ``REPLAY_TIMEOUT`` and ``RX_REGION_SIZE`` take written
+bits, all within bits 15:0, so ``reg_wdata`` bits 31:16 are never used.
+``ID``, ``CONFIG`` and ``STATUS`` ignore writes, and a write to
+``STATUS_ERRORS`` clears it whatever its data. A write to ``TX_FIFO_LIMIT`` outside 1 to 8, or to ``REPLAY_TIMEOUT`` of 0, is
 ignored. A write to ``RX_REGION_SIZE`` is ignored unless ``link_enable`` is 0
 and the receive buffer is empty, or if it would make the sizes add up to more
 than 128 or a size 0. Writing ``STATUS_ERRORS`` with any value clears all four

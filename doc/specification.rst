@@ -415,7 +415,11 @@ The replay buffer keeps only the sequenced part of a flit: the sequence
 number, slot map, slots and credit-pool updates. Replayed flits merge into the
 transmit pipe ahead of header insertion and CRC, so that each flit, new or
 replayed, leaves with the current ``ack``, NAK and credit limit and a fresh
-CRC.
+CRC. The buffer is two rows of five macros, and bit 8 of the sequence number
+selects the row. A macro is enabled only in a cycle in which its own row is
+read or written, so all 511 flits of a full window are kept until they are
+acknowledged, and a replayed flit carries exactly the sequence number, slot
+map, slots and updates of its first transmission.
 
 Link credits
 ~~~~~~~~~~~~
@@ -538,12 +542,23 @@ The first rule bounds the FIFO exactly. While the FIFO streams, the PHY
 reads at least four flits between the count's sample and the write of a
 flit that enters then (six to nine ring cycles), which the allowance of two
 leaves as margin, so the FIFO holds at most ``TX_FIFO_LIMIT`` flits after
-every write, the limit of 8 entries that *Sombor-LLS architecture* (Units
-and pipeline) sets for fresh headers included. The allowance starts at a
-limit of 6 because at 5 it left one write of a retry run with 6 flits. If
-the PHY stops reading while the flag is still up, the FIFO can exceed the
-limit by up to three flits. Control and initialization flits need the count and the pipe
+every write. The allowance starts at a limit of 6 because at 5 it left one
+write of a retry run with 6 flits. If the PHY stops reading while the flag is
+still up, the FIFO can exceed the limit by up to three flits (see Stopped PHY
+clocks). Control and initialization flits need the count and the pipe
 together to hold fewer than two flits and fewer than ``TX_FIFO_LIMIT``.
+
+The limit of 8 at reset comes from two bounds. A flit's ``ack`` and credit
+fields are written as it enters the FIFO, so they are as old as the flits
+ahead of it when it leaves, one PHY cycle each, and every flit of FIFO depth
+adds 1 ns to the remote's acknowledgment and credit loops. The FIFO must also
+cover the ring side's own loop, or the PHY runs dry: a read reaches the count
+in the third ring cycle, and a flit that enters the pipe then is written
+three ring cycles later, or five for a replay read, so up to eight ring cycles
+(5.7 ns, six PHY reads) pass between a read and the write that refills it.
+Eight flits cover that loop with two to spare and keep the fields at most
+8 ns old, against 64 ns for the whole FIFO. Limits below 6 leave the loop
+uncovered and are meant for tests.
 
 No control flit is sent during a replay, because one sent behind a timeout
 replay would draw a NAK. New flits wait until the replay reads have drained.
@@ -564,6 +579,42 @@ sent twice, and the receiver drops the copy as a duplicate.
 Each flit carries the live ``ack`` and credit fields, initialization flits
 included. ``credit_vc`` advances with every flit of any type. A NAK is sent in
 one control or sequenced flit for each rise of the receiver's request.
+
+Stopped PHY clocks
+~~~~~~~~~~~~~~~~~~
+
+A PHY may stop ``clk_phy_tx`` or ``clk_phy_rx`` for any time, for example
+while it retrains its lanes, and start it again without a reset. The link
+stays in run, the ring ports and registers keep working, and no message is
+lost, duplicated or reordered. Only the replays that the stop causes are
+counted in ``STATUS_ERRORS``.
+
+While ``clk_phy_tx`` is stopped no flit leaves. The PHY flag falls two ring
+cycles after the last read reaches the write side, and from then on the
+first rule holds the FIFO at ``TX_FIFO_LIMIT`` flits at most. Flits that
+entered the pipe while the flag was still up can leave the FIFO up to three
+flits above the limit, so a stop that begins while the FIFO streams at its
+limit ends with at most ``TX_FIFO_LIMIT`` + 3 flits in it. A stop that
+begins while the link sends only control flits, with messages arriving after
+the flag has fallen, ends with at most ``TX_FIFO_LIMIT``.
+Messages then wait in the staging entries, and eject and pool-update credits
+are returned only as flits are built. No acknowledgment can arrive, so after
+``REPLAY_TIMEOUT`` ring cycles a replay starts from the oldest
+unacknowledged flit and waits for room in the FIFO. When the clock starts
+again the flits in the FIFO leave first, with the cumulative fields of the
+time they were written, and the replayed flits follow with live fields. The
+remote discards those that it already holds as duplicates.
+
+While ``clk_phy_rx`` is stopped no flit arrives, so neither an
+acknowledgment, a NAK nor a new link-credit limit. The transmitter keeps
+sending while it holds link credits and the window has room, and flits that
+carry only pool updates need no link credit, so the window can fill to 511
+flits. Each time ``REPLAY_TIMEOUT`` ring cycles pass without an
+acknowledgment, the whole window is replayed. The receive side injects the
+messages that are already in the receive FIFO and buffer. A flit that the
+remote sent during the stop and that never arrived is recovered by the
+remote's replay. When the clock starts again, the first good flit's ``ack``
+releases the window and its credit fields restore the link credits.
 
 Receive path
 ------------
@@ -662,6 +713,14 @@ because reset does not clear the register file.
 Each bank sees at most one update a flit, so at most 0.709 updates a ring
 cycle, which leaves over a quarter of its cycles for returns. The four banks
 share the ``ring_crd_*`` port, served round robin.
+
+A bank returns its agents with pending credit in round-robin order of word
+address. The next return goes to the lowest pending word above the last word
+returned, or to the lowest pending word when none lies above it. An agent
+whose credit is pending is therefore returned before any other agent of its
+bank is returned twice. The search reads the pending bits of the previous
+cycle, so an update that reaches the bank up to two cycles before a return
+may wait for the next round.
 
 Register port
 -------------
