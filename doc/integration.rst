@@ -201,6 +201,11 @@ the block's own flow control makes a fault case only. Hold ``phy_rx_valid``
 at 0 for eight ``clk_phy_rx`` cycles after ``rst_phy_rx_n`` rises. Each PHY
 reset must be at least 20 ns long.
 
+The PHY may stop either clock, for example to retrain its lanes, and start
+it again without a reset. The link stays in run and recovers by replay, as
+the interface description (PHY ports) says, so a stop costs throughput but
+loses no message.
+
 The link credits assume 20 ns of PHY and channel latency in each direction.
 A longer channel lowers throughput once the credit round trip exceeds the
 128 receive entries, and ``REPLAY_TIMEOUT`` (1,024 ring cycles at reset,
@@ -317,3 +322,6 @@ What the chip and package owners must still check
 - The clock tree of the die against the blocks' mean arrivals, so that each
   copy's ring stop, PHY and I/O stack are balanced to it.
 - Top-level routing to the abstract's pins, which has not been tried.
+- Changes after the layout is fixed. The block holds no spare cells, so any
+  change of function needs new placement and routing inside the block, and
+  a metal-only change is not possible in this release.
