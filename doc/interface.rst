@@ -308,8 +308,9 @@ Either PHY clock may stop for any time, longer than ``REPLAY_TIMEOUT`` too,
 and start again without a reset. The link stays in run, and no message is
 lost, duplicated or reordered. While ``clk_phy_tx`` is stopped, the ring side
 keeps at most ``TX_FIFO_LIMIT`` flits in the transmit FIFO, or up to three more
-when the clock stops in the middle of a stream. The flits in the FIFO leave
-first when the clock starts again, with the ``ack`` and credit fields of the
+when the clock stops in the middle of a stream, besides the head flit that
+was fetched for the PHY before the stop. The flits in the FIFO leave first
+when the clock starts again, with the ``ack`` and credit fields of the
 time they were written. A replay of the unacknowledged flits, started by the
 replay timer during the stop, follows them. While ``clk_phy_rx`` is stopped,
 no acknowledgment or link-credit limit arrives. The block sends new flits

@@ -472,7 +472,9 @@ another bank, in each sequenced flit. A flit that carries only updates is
 built when no message is waiting.
 
 The transmit FIFO is 64 entries deep, but the ring side keeps at most
-``TX_FIFO_LIMIT`` flits (8 at reset) in it, so that headers stay fresh. When no sequenced flit is ready and the FIFO holds fewer than two
+``TX_FIFO_LIMIT`` flits (8 at reset) in it, so that headers stay fresh. These
+are the flits written and not yet fetched for the PHY. The head flit, already
+fetched into the register files' output registers, is not counted. When no sequenced flit is ready and the FIFO holds fewer than two
 flits, the link writes a control flit, so that the cumulative fields keep
 flowing. In initialization it writes initialization flits on the same rule.
 
@@ -596,7 +598,10 @@ entered the pipe while the flag was still up can leave the FIFO up to three
 flits above the limit, so a stop that begins while the FIFO streams at its
 limit ends with at most ``TX_FIFO_LIMIT`` + 3 flits in it. A stop that
 begins while the link sends only control flits, with messages arriving after
-the flag has fallen, ends with at most ``TX_FIFO_LIMIT``.
+the flag has fallen, ends with at most ``TX_FIFO_LIMIT``. In both cases the
+head flit, fetched before the stop, leaves ahead of these, so up to
+``TX_FIFO_LIMIT`` + 4 or ``TX_FIFO_LIMIT`` + 1 flits leave before the
+first flit written after the clock starts again.
 Messages then wait in the staging entries, and eject and pool-update credits
 are returned only as flits are built. No acknowledgment can arrive, so after
 ``REPLAY_TIMEOUT`` ring cycles a replay starts from the oldest
