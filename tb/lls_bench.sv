@@ -128,6 +128,7 @@ package lls_bench;
   int remote_bad_crc [2];
   int remote_lost_in_reset [2];
   int remote_limits_checked [2];
+  int unsigned remote_oldest_number [2];
 
   // Block as seen by the remote
   int block_region [8];
@@ -216,6 +217,7 @@ package lls_bench;
       remote_bad_crc[side] = 0;
       remote_lost_in_reset[side] = 0;
       remote_limits_checked[side] = 0;
+      remote_oldest_number[side] = 0;
     end
     for (int vc = 0; vc < 8; vc++) begin
       block_region[vc] = (vc < vcs) ? 128 / vcs : 0;

@@ -100,6 +100,7 @@ module lls_remote_model
     next_seq = '0;
     oldest = '0;
     oldest_number = flit_number;
+    remote_oldest_number[SIDE] = oldest_number;
     replaying = 1'b0;
     idle_count = 0;
     nak_pending = 1'b0;
@@ -448,6 +449,7 @@ module lls_remote_model
     if (offset != 0) begin
       oldest = ack;
       oldest_number += offset;
+      remote_oldest_number[SIDE] = oldest_number;
       idle_count = 0;
       if (replaying && ((replay_seq - oldest) & 10'h3FF) > (span - offset)) replay_seq = oldest;
     end

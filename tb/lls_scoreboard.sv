@@ -37,6 +37,13 @@ package lls_scoreboard;
   pool_entry_t pool [512][$];
   logic [63:0] last_return [512];
 
+  // Word of each bank's last return, -1 until the first return after a ring reset, and
+  // the remote's oldest unacknowledged flit at the bank's last two returns
+  int last_word [4];
+  int unsigned acknowledged_at_return [4][2];
+  int unsigned order_checked = 0;
+  int unsigned order_with_waiting = 0;
+
   // Messages of each VC at the tail of to_remote whose eject credit has not come back,
   // so they are still in their staging entries
   int ungranted [8];
@@ -70,6 +77,10 @@ package lls_scoreboard;
       last_return[agent] = '0;
     end
     reset_pending = 1'b0;
+    last_word = '{-1, -1, -1, -1};
+    acknowledged_at_return = '{default: '{0, 0}};
+    order_checked = 0;
+    order_with_waiting = 0;
     message_serial = 0;
     delivered_to_remote = 0;
     delivered_to_ring = 0;
@@ -214,12 +225,61 @@ package lls_scoreboard;
     pool[update.agent].push_back(entry);
   endfunction
 
+  // Certainly pending agents
+  // A bank may choose its next agent long before a credit lets that choice out on
+  // ring_crd, and may hold it while its previous return waits at the shared port. An
+  // agent therefore counts against a return only if an update of it is still
+  // unreturned and the remote had seen the flit that carried it acknowledged before
+  // the bank's return before the previous one appeared. That acknowledgment crossed
+  // the block's transmit FIFO and 20 ns of channel after the block accepted the flit,
+  // which covers the few ring cycles that the update takes into the bank's pending
+  // bits, the two cycles by which the search can miss it, and the return's own path
+  // to the port.
+  function automatic bit pending_before(int agent, int unsigned acknowledged);
+    return pool[agent].size() > 0 && pool[agent][0].flit < acknowledged;
+  endfunction
+
+  // A bank returns the lowest pending word above its last return, else the lowest
+  // pending word, so a return must never pass over a certainly pending agent of its
+  // bank in cyclic order. A word returned twice in a row passes over every other word.
+  function automatic void check_return_order(int agent);
+    int bank = agent % 4;
+    int word = agent / 4;
+    bit waiting = 1'b0;
+    if (reset_pending) begin
+      last_word[bank] = -1;
+      acknowledged_at_return[bank] = '{0, 0};
+      return;
+    end
+    if (last_word[bank] >= 0) begin
+      order_checked++;
+      for (int other_word = 0; other_word < 128; other_word++)
+        if (other_word != word && pending_before(4 * other_word + bank, acknowledged_at_return[bank][1]))
+          waiting = 1'b1;
+      if (waiting) order_with_waiting++;
+      for (int step = 1; step < 128; step++) begin
+        int passed_word = (last_word[bank] + step) % 128;
+        int passed = 4 * passed_word + bank;
+        if (passed_word == word) break;
+        if (pending_before(passed, acknowledged_at_return[bank][1])) begin
+          fail($sformatf("ring_crd returned agent %0d (bank %0d, word %0d) after word %0d, passing over agent %0d (word %0d), whose update in flit %0d was acknowledged two returns of the bank before and is not returned",
+                         agent, bank, word, last_word[bank], passed, passed_word, pool[passed][0].flit));
+          break;
+        end
+      end
+    end
+    last_word[bank] = word;
+    acknowledged_at_return[bank][1] = acknowledged_at_return[bank][0];
+    acknowledged_at_return[bank][0] = remote_oldest_number[0];
+  endfunction
+
   // A return carries the saturated sum of a prefix of the agent's updates, because
   // the bank takes them in flit order and the return may fall anywhere between them.
   function automatic void credit_returned(int agent, logic [63:0] counts);
     int sums [8];
     int match = -1;
     if (trace) progress($sformatf("trace: ring_crd agent %0d counts %016h", agent, counts));
+    check_return_order(agent);
     if (counts == '0 && !reset_pending) begin
       fail($sformatf("ring_crd returned agent %0d with no credits (%0d updates pending)", agent, pool[agent].size()));
       return;
@@ -254,6 +314,8 @@ package lls_scoreboard;
   // Link sessions and resets
   function automatic void ring_reset();
     reset_pending = 1'b1;
+    last_word = '{-1, -1, -1, -1};
+    acknowledged_at_return = '{default: '{0, 0}};
     for (int vc = 0; vc < 8; vc++) begin
       foreach (to_remote[vc][i]) to_remote[vc][i].may_lose = 1'b1;
       foreach (to_ring[vc][i]) to_ring[vc][i].may_lose = 1'b1;

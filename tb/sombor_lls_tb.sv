@@ -1269,6 +1269,41 @@ module sombor_lls_tb;
       wait_ns(40);
     end
 
+    // Agents pile up in every bank while the credits are held, spread over the
+    // groups of eight words, and the bank's round-robin order is checked as they
+    // drain. Half of the rounds let part of them out first and then add agents
+    // below and above the words that the banks have reached.
+    progress("pools: agents pending in every bank over many groups of eight words, returned after the credits are released");
+    for (int round = 0; round < 4; round++) begin
+      int checked = lls_scoreboard::order_with_waiting;
+      int added = 0;
+      for (int batch = 0; batch < 1 + round % 2; batch++) begin
+        int words [4][$];
+        for (int bank = 0; bank < 4; bank++)
+          for (int group = 0; group < 16; group++)
+            if (chance(600)) words[bank].push_back(8 * group + random_below(8));
+        for (int i = 0; i < 16; i++)
+          for (int bank = 0; bank < 4; bank++)
+            if (i < words[bank].size()) begin
+              remote_directed_updates[0].push_back('{agent: 9'(4 * words[bank][i] + bank), vc: 3'(random_below(8)),
+                                                     count: 8'(1 + random_below(3))});
+              added++;
+            end
+        wait_ns(300);
+        ring_crd_give = (batch == 0 && round % 2 == 1) ? 6 + random_below(10) : 1000;
+        wait_ns(100);
+      end
+      for (int i = 0; i < 40 && lls_scoreboard::outstanding() > 0; i++) wait_ns(20);
+      ring_crd_give = 0;
+      if (lls_scoreboard::outstanding() != 0)
+        fail($sformatf("pools: round %0d left updates unreturned:%s", round, lls_scoreboard::outstanding_text()));
+      progress($sformatf("pools: round %0d, %0d agents updated, %0d returns made while another agent of the bank was certainly pending",
+                         round, added, lls_scoreboard::order_with_waiting - checked));
+      if (lls_scoreboard::order_with_waiting - checked < added / 2)
+        fail($sformatf("pools: round %0d gave the return order check only %0d returns with another agent waiting",
+                       round, lls_scoreboard::order_with_waiting - checked));
+    end
+
     progress("pools: every update in bank 0 for 3000 ns, returns must still flow");
     ring_crd_hold = 1'b0;
     remote_update_bank_mask[0] = 4'b0001;
@@ -1283,6 +1318,8 @@ module sombor_lls_tb;
     count = remote_update_flits_driven[0] - count;
     progress($sformatf("pools: %0d flits with bank 0 updates and %0d returns in %0.0f ns (%0.3f returns a ring cycle)",
                        count, returns, phase_ns, returns * ring_period / phase_ns));
+    progress($sformatf("pools: return order checked on %0d returns, %0d of them with another agent of the bank waiting",
+                       lls_scoreboard::order_checked, lls_scoreboard::order_with_waiting));
     if (returns * ring_period / phase_ns < 0.15)
       fail($sformatf("pools: only %0d returns in %0.0f ns with every update in bank 0", returns, phase_ns));
     drain(5000);
