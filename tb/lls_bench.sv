@@ -129,6 +129,8 @@ package lls_bench;
   int remote_lost_in_reset [2];
   int remote_limits_checked [2];
   int unsigned remote_oldest_number [2];
+  int remote_duplicates_compared [2];
+  int remote_duplicates_with_slots [2][2];
 
   // Block as seen by the remote
   int block_region [8];
@@ -218,6 +220,8 @@ package lls_bench;
       remote_lost_in_reset[side] = 0;
       remote_limits_checked[side] = 0;
       remote_oldest_number[side] = 0;
+      remote_duplicates_compared[side] = 0;
+      remote_duplicates_with_slots[side] = '{0, 0};
     end
     for (int vc = 0; vc < 8; vc++) begin
       block_region[vc] = (vc < vcs) ? 128 / vcs : 0;

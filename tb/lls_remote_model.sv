@@ -11,6 +11,7 @@ module lls_remote_model
 ) (
   input  logic  clk_tx,
   input  logic  clk_rx,
+  input  logic  rx_port_clock,
   input  logic  rst_tx_n,
   output logic  tx_valid,
   output flit_t tx_flit,
@@ -594,6 +595,28 @@ module lls_remote_model
     end
   endfunction
 
+  // Every duplicate must repeat the sequenced part of the copy that was accepted
+  function automatic void compare_duplicate(flit_t flit);
+    header_t header = header_of(flit);
+    flit_t part = sequenced_part(flit);
+    if (!seen_valid[header.seq]) begin
+      fail($sformatf("remote %0d: duplicate of flit %0d, which was never accepted in this session: %s",
+                     SIDE, header.seq, describe(flit)));
+      return;
+    end
+    remote_duplicates_compared[SIDE]++;
+    if (header.slot_map != '0) remote_duplicates_with_slots[SIDE][header.seq[8]]++;
+    if (seen_store[header.seq] != part) begin
+      header_t first = header_of(seen_store[header.seq]);
+      int slot = -1;
+      for (int i = 3; i >= 0; i--)
+        if (slot_of(seen_store[header.seq], i) != slot_of(part, i)) slot = i;
+      fail($sformatf("remote %0d: replayed flit %0d differs from the copy accepted (slot map %b, was %b; updates %0d/%0d, were %0d/%0d; first slot that differs %0d)",
+                     SIDE, header.seq, header.slot_map, first.slot_map, header.update0_valid, header.update1_valid,
+                     first.update0_valid, first.update1_valid, slot));
+    end
+  endfunction
+
   function automatic void receive_run(flit_t flit);
     header_t header = header_of(flit);
     int distance;
@@ -626,8 +649,8 @@ module lls_remote_model
       seen_store[header.seq] = sequenced_part(flit);
       seen_valid[header.seq] = 1'b1;
       request_replay();
-    end else if (seen_valid[header.seq] && seen_store[header.seq] != sequenced_part(flit)) begin
-      fail($sformatf("remote %0d: replayed flit %0d differs from the one accepted", SIDE, header.seq));
+    end else begin
+      compare_duplicate(flit);
     end
   endfunction
 
@@ -663,10 +686,18 @@ module lls_remote_model
     receive_run(flit);
   endfunction
 
+  // The channel runs on its own clock, so flits already sent still arrive while
+  // the block's transmit clock is stopped. A flit is taken only in a cycle in
+  // which that clock rose, because the pins keep their last value meanwhile.
+  bit rx_port_ran = 1'b0;
+
+  always @(posedge rx_port_clock) rx_port_ran = 1'b1;
+
   always @(negedge clk_rx) begin
     channel_entry_t entry;
     rx_cycle++;
-    entry.valid = (rx_valid === 1'b1);
+    entry.valid = rx_port_ran && (rx_valid === 1'b1);
+    rx_port_ran = 1'b0;
     entry.flit = entry.valid ? rx_flit : '0;
     entry.due = rx_cycle + CHANNEL_CYCLES;
     in_channel.push_back(entry);

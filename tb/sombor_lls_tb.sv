@@ -89,12 +89,23 @@ module sombor_lls_tb;
     end
   end
 
+  // PHY clocks
+  // Each PHY clock follows a free-running source, which also clocks the remote's
+  // side of the channel. A stopped clock stays low and leaves out whole cycles, so
+  // that every cycle it gives has the stated period.
+  logic phy_tx_source = 1'b0;
+  logic phy_rx_source = 1'b0;
+  bit phy_tx_stopped = 1'b0;
+  bit phy_rx_stopped = 1'b0;
+
   initial begin
     real edge_time = 0.0;
     forever begin
       edge_time += phy_tx_period / 2.0;
       #(edge_time - $realtime);
-      clk_phy_tx = ~clk_phy_tx;
+      phy_tx_source = ~phy_tx_source;
+      if (!phy_tx_source) clk_phy_tx = 1'b0;
+      else if (!phy_tx_stopped) clk_phy_tx = 1'b1;
       next_edge[1] = edge_time + phy_tx_period / 2.0;
     end
   end
@@ -105,7 +116,9 @@ module sombor_lls_tb;
     forever begin
       edge_time += phy_rx_period / 2.0;
       #(edge_time - $realtime);
-      clk_phy_rx = ~clk_phy_rx;
+      phy_rx_source = ~phy_rx_source;
+      if (!phy_rx_source) clk_phy_rx = 1'b0;
+      else if (!phy_rx_stopped) clk_phy_rx = 1'b1;
       next_edge[2] = edge_time + phy_rx_period / 2.0;
     end
   end
@@ -188,13 +201,14 @@ module sombor_lls_tb;
   );
 
   lls_remote_model #(.NUM_VC(NUM_VC), .SIDE(0)) remote (
-    .clk_tx   (clk_phy_rx),
-    .clk_rx   (clk_phy_tx),
-    .rst_tx_n (rst_phy_rx_n),
-    .tx_valid (phy_rx_valid),
-    .tx_flit  (phy_rx_flit),
-    .rx_valid (phy_tx_valid),
-    .rx_flit  (phy_tx_flit)
+    .clk_tx        (phy_rx_source),
+    .clk_rx        (phy_tx_source),
+    .rx_port_clock (clk_phy_tx),
+    .rst_tx_n      (rst_phy_rx_n),
+    .tx_valid      (phy_rx_valid),
+    .tx_flit       (phy_rx_flit),
+    .rx_valid      (phy_tx_valid),
+    .rx_flit       (phy_tx_flit)
   );
 
   // Pass-through: three ring cycles, no reset
