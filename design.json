@@ -92,8 +92,6 @@
       "+test=workload",
       "+test=retries",
       "+test=resets",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3",
       "+test=reset_sweep",
       "+test=registers",
       "+test=pools",

@@ -833,12 +833,8 @@ module sombor_lls_tb;
   endtask
 
   // Each reset alone and all together, from random traffic at random moments
-  task automatic test_resets();
-    int rounds = 2;
+  task automatic reset_rounds(int rounds);
     int order [5];
-    int naks;
-    void'($value$plusargs("reset_rounds=%d", rounds));
-
     for (int round = 0; round < rounds; round++) begin
       progress($sformatf("resets: round %0d of %0d in random order", round + 1, rounds));
       foreach (order[i]) order[i] = i;
@@ -859,7 +855,11 @@ module sombor_lls_tb;
         endcase
       end
     end
+  endtask
 
+  // A transfer in the first cycle after each PHY reset
+  task automatic reset_first_cycles();
+    int naks;
     progress("resets: rst_phy_tx_n for 20 ns, an eject in the first ring cycle after");
     at_ring_edge();
     ring_eject_enable = 1'b0;
@@ -895,6 +895,23 @@ module sombor_lls_tb;
     remote_generate[0] = 1'b0;
     remote_budget[0] = -1;
     wait_quiet(2000, "flit in the eighth cycle after rst_phy_rx_n");
+  endtask
+
+  // Each start reseeds the random numbers, so the rounds after it begin from a
+  // traffic state and reset moments of their own, as separate runs with those seeds would.
+  task automatic test_resets();
+    int rounds = 2;
+    int starts = 3;
+    int seed = 1;
+    void'($value$plusargs("reset_rounds=%d", rounds));
+    void'($value$plusargs("reset_starts=%d", starts));
+    void'($value$plusargs("seed=%d", seed));
+    for (int start = 0; start < starts; start++) begin
+      progress($sformatf("resets: random start %0d of %0d, seed %0d", start + 1, starts, seed + start));
+      seed_random(longint'(seed + start));
+      reset_rounds(rounds);
+      reset_first_cycles();
+    end
     progress($sformatf("resets: the remote PHY held back %0d flits in its resets", remote_lost_in_reset[0]));
     drain(5000);
   endtask
