@@ -120,8 +120,9 @@ rate-bad:
 # run. The bench runs of design.json come first. The sweep then holds the
 # limit at each value from 1 to 8, because the bench's own traffic meets only
 # 8 and 1, and runs the workload at 54% lines and retries and resets with
-# seeds 1 to 3 at each. Replays and resets in mid-traffic fill the transmit
-# pipe in ways that the workload alone does not.
+# seeds 1 to 3 at each, each resets run from its one random start. Replays and
+# resets in mid-traffic fill the transmit pipe in ways that the workload alone
+# does not.
 #
 # A run fails on any write above the limit, a missing occupancy figure, no
 # write checked, a nonzero exit, no verdict or any verdict but BENCH PASS.
@@ -148,7 +149,7 @@ FIFO_LIMIT_SWEEP = 1 2 3 4 5 6 7 8
 FIFO_LIMIT_SEEDS = 1 2 3
 FIFO_LIMIT_SWEEP_RUNS = +test=workload+lines=54 \
 	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=retries+seed=$(seed)) \
-	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=resets+seed=$(seed))
+	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=resets+seed=$(seed)+reset_starts=1)
 FIFO_LIMIT_ARGS = +period_ns=0.709 +max_errors=1000000
 FIFO_HOLD = tests/throughput/lls_tx_fifo_limit_hold.sv
 RATE_CHECK = workload: with lines only in slots 1 and 3
