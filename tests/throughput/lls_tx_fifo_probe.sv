@@ -27,6 +27,18 @@ module lls_tx_fifo_probe
     edge_slot = (edge_slot + 1) % 4;
   end
 
+  // Find whether the PHY clock had stopped at a write
+  // The clock has missed an edge when the last one lies more than a period back.
+  function automatic bit phy_stopped_at(real when);
+    real latest = -1.0;
+    real previous = -1.0;
+    foreach (edge_time[i])
+      if (edge_time[i] >= 0.0 && edge_time[i] <= when && edge_time[i] > latest) latest = edge_time[i];
+    foreach (edge_time[i])
+      if (edge_time[i] >= 0.0 && edge_time[i] < latest && edge_time[i] > previous) previous = edge_time[i];
+    return previous >= 0.0 && when - latest > 1.05 * (latest - previous);
+  endfunction
+
   // Limits of the last six ring cycles, newest first
   int recent_limit [6] = '{default: 0};
 
@@ -39,6 +51,7 @@ module lls_tx_fifo_probe
 
   int most_flits = 0;
   longint writes_checked = 0;
+  longint stopped_writes = 0;
 
   // Judge each write one ring cycle late
   // Occupancy is the flits written and not yet fetched into the read register,
@@ -48,6 +61,8 @@ module lls_tx_fifo_probe
   // A write may leave at most the largest TX_FIFO_LIMIT of its own ring cycle
   // and the five before, because a flit enters the pipe up to five cycles
   // before its write and a lowered limit governs only the flits that enter after it.
+  // While the PHY clock is stopped, flits that entered the pipe before the write side
+  // saw the reads end may leave up to three more.
   always @(posedge ring_clk) begin
     if (pending) begin
       logic [6:0] read_at_write;
@@ -58,9 +73,15 @@ module lls_tx_fifo_probe
       flits = int'(7'(pending_write_pointer - read_at_write));
       writes_checked++;
       if (flits > most_flits) most_flits = flits;
-      if (flits > pending_limit)
+      if (phy_stopped_at(pending_time)) begin
+        stopped_writes++;
+        if (flits > pending_limit + 3)
+          fail($sformatf("transmit FIFO holds %0d flits after a write at %0.3f ns with the PHY clock stopped, above TX_FIFO_LIMIT %0d and three",
+                         flits, pending_time, pending_limit));
+      end else if (flits > pending_limit) begin
         fail($sformatf("transmit FIFO holds %0d flits after a write at %0.3f ns, above TX_FIFO_LIMIT %0d",
                        flits, pending_time, pending_limit));
+      end
     end
 
     for (int i = 5; i > 0; i--) recent_limit[i] = recent_limit[i-1];
@@ -80,6 +101,7 @@ module lls_tx_fifo_probe
   final begin
     $display("FIGURE tx_fifo_max_flits %0d", most_flits);
     $display("FIGURE tx_fifo_writes_checked %0d", writes_checked);
+    $display("FIGURE tx_fifo_writes_stopped %0d", stopped_writes);
   end
 
 endmodule
