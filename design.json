@@ -98,7 +98,9 @@
       "+test=vc_hold",
       "+test=stale_credit",
       "+test=header_replay",
-      "+test=link_restart"
+      "+test=link_restart",
+      "+test=tx_stop",
+      "+test=rx_stop"
     ],
     "timescale": "1ns/1ps"
   },

@@ -260,6 +260,71 @@ module sombor_lls_tb;
     if (started && $isunknown(reg_ack)) fail("reg_ack is unknown after reset");
   end
 
+  // Flits on the PHY ports
+  // Each sequenced flit on phy_tx is new (the next sequence number of the session)
+  // or a replay of one already sent. A replayed flit that does not follow the
+  // sequenced flit before it marks the start of a replay. While the watch is on, the
+  // flits are kept, and a flit ahead of the next number, an initialization flit or a
+  // reserved type is an error.
+  typedef struct {
+    real     time_ns;
+    header_t header;
+    bit      replayed;
+  } sent_flit_t;
+
+  bit         watch_sent = 1'b0;
+  sent_flit_t sent_flits [$];
+  logic [9:0] sent_next = '0;
+  logic [9:0] sent_last_seq = '0;
+  int         sent_replays = 0;
+  logic [9:0] received_ack = '0;
+
+  always @(negedge clk_phy_tx)
+    if (phy_tx_valid === 1'b1 && crc_good(phy_tx_flit)) begin
+      sent_flit_t sent;
+      int behind;
+      sent.time_ns = $realtime;
+      sent.header = header_of(phy_tx_flit);
+      sent.replayed = 1'b0;
+      behind = (sent_next - sent.header.seq) & 10'h3FF;
+      case (sent.header.kind)
+        KIND_INIT: begin
+          sent_next = '0;
+          if (watch_sent) fail("the link left run while a PHY clock stopped and started again");
+        end
+        KIND_SEQUENCED: begin
+          if (behind == 0) begin
+            sent_next++;
+          end else if (behind < 512) begin
+            sent.replayed = 1'b1;
+            if (sent.header.seq != sent_last_seq + 10'd1) sent_replays++;
+          end else if (watch_sent) begin
+            fail($sformatf("phy_tx sent flit %0d while the next new flit was %0d", sent.header.seq, sent_next));
+          end
+          sent_last_seq = sent.header.seq;
+        end
+        KIND_CONTROL: begin
+          if (watch_sent && sent.header.seq != sent_next)
+            fail($sformatf("phy_tx sent a control flit with seq %0d while the next new flit was %0d",
+                           sent.header.seq, sent_next));
+        end
+        default: if (watch_sent) fail($sformatf("phy_tx sent a flit of type %0d", sent.header.kind));
+      endcase
+      if (watch_sent) sent_flits.push_back(sent);
+    end
+
+  // Acknowledgment of the last good flit that reached the receive FIFO
+  // A flit is written into the FIFO in the cycle after the port register takes it, so
+  // when clk_phy_rx stops, the last flit taken waits in the port register.
+  logic [9:0] port_ack = '0;
+  bit port_held = 1'b0;
+
+  always @(posedge clk_phy_rx) begin
+    if (port_held) received_ack = port_ack;
+    port_held = phy_rx_valid === 1'b1 && crc_good(phy_rx_flit) && header_of(phy_rx_flit).kind != KIND_INIT;
+    if (port_held) port_ack = header_of(phy_rx_flit).ack;
+  end
+
   // Throughput
   longint tx_cycles = 0;
   longint tx_full = 0;
@@ -1503,6 +1568,351 @@ module sombor_lls_tb;
     check_errors_register(0, 0, 0, 0, "header replay");
   endtask
 
+  // Stopped PHY clocks
+  localparam int STOP_MID_TRAFFIC = 0;
+  localparam int STOP_IN_REPLAY   = 1;
+  localparam int STOP_AT_LIMIT    = 2;
+  localparam int STOP_IDLE        = 3;
+
+  function automatic string stop_name(int situation);
+    case (situation)
+      STOP_MID_TRAFFIC: return "mid-traffic";
+      STOP_IN_REPLAY:   return "during a replay";
+      STOP_AT_LIMIT:    return "with the transmit FIFO at its limit";
+      default:          return "from an idle link, messages after the stop";
+    endcase
+  endfunction
+
+  // Sequence number a at or before b
+  function automatic bit seq_not_after(logic [9:0] a, logic [9:0] b);
+    return ((b - a) & 10'h3FF) < 512;
+  endfunction
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
+  // Traffic of each situation, with the remote sending throughout
+  task automatic stop_traffic(int situation);
+    ring_eject_line_percent = 75;
+    ring_eject_enable = situation != STOP_IDLE;
+    ring_eject_permille = (situation == STOP_MID_TRAFFIC) ? 400 : 1000;
+    ring_update_enable = situation != STOP_IDLE;
+    ring_update_permille = (situation == STOP_AT_LIMIT) ? 1000 : 100;
+    remote_generate[0] = 1'b1;
+    remote_line_percent[0] = 75;
+    remote_update_permille[0] = 200;
+  endtask
+
+  // Lose a flit at the remote and wait until the replay that its NAK asks for leaves
+  task automatic start_nak_replay();
+    int replays = sent_replays;
+    channel[1].drop_next = 1;
+    for (int i = 0; i < 200 && sent_replays == replays; i++) wait_ns(5);
+    if (sent_replays == replays) fail("no replay left phy_tx after a flit was lost at the remote");
+    repeat (3) @(negedge clk_phy_tx);
+  endtask
+
+  // Bring the block's transmit side to control flits alone, with the remote still sending
+  task automatic idle_transmit();
+    traffic(1'b0, 75);
+    ring_update_enable = 1'b0;
+    remote_update_permille[0] = 0;
+    wait_quiet(4000, "idle before the stop");
+    remote_generate[0] = 1'b1;
+    remote_update_permille[0] = 200;
+    sent_flits.delete();
+    wait_ns(200);
+    foreach (sent_flits[i])
+      if (sent_flits[i].header.kind != KIND_CONTROL) begin
+        fail($sformatf("phy_tx sent %s on an idle link", describe_header(sent_flits[i].header)));
+        break;
+      end
+  endtask
+
+  function automatic string describe_header(header_t header);
+    flit_t flit = '0;
+    flit[95:0] = header;
+    return describe(flit);
+  endfunction
+
+  // Recovery: everything arrives, the link stays in run, and the only errors are replays
+  task automatic check_recovery(string where, int session, int replays_low, int replays_high, int seen);
+    traffic(1'b0, 75);
+    ring_update_enable = 1'b0;
+    remote_update_permille[0] = 0;
+    wait_quiet(5000, where);
+    check_errors_register(0, 0, 0, 0, where);
+    expect_replays(replays_low, replays_high, where);
+    expect_replays(seen, seen, $sformatf("%s, against the %0d replays seen starting on phy_tx", where, seen));
+    reg_expect(ADDRESS_STATUS, 32'h1, 32'h1, $sformatf("STATUS after %s", where));
+    if (remote_sessions[0] != session)
+      fail($sformatf("%s: the link was initialized again (session %0d, was %0d)", where, remote_sessions[0], session));
+  endtask
+
+  // One stop of clk_phy_tx
+  // After the stop the replay waits for room, so the flits that leave after the restart
+  // and before the first replayed one are the FIFO's content. That content includes the
+  // head flit, fetched before the stop and not counted by the limit, so one flit more
+  // leaves than the FIFO's own bound. The flits that were sent before the stop are
+  // acknowledged during it, so the replay starts at the first flit that the FIFO held.
+  // A stop during a replay leaves replayed flits in the FIFO, which are told from the
+  // later ones by their acks: the remote sends throughout, so the flits written before
+  // the stop carry older acks than those written after the restart.
+  task automatic tx_stop_case(int situation, int limit, int timeout);
+    string where = $sformatf("tx stop %s, TX_FIFO_LIMIT %0d", stop_name(situation), limit);
+    int session = remote_sessions[0];
+    real stop_ns = timeout * ring_period + 500.0;
+    int high = ((situation == STOP_IDLE) ? limit : limit + 3) + 1;
+    int replays;
+    int first;
+    int content;
+    int replayed_at = -1;
+    real stop_time;
+    logic [9:0] last_before;
+    logic [9:0] stale_bound;
+    logic [9:0] live_bound;
+    logic [9:0] first_new;
+    bit new_seen = 1'b0;
+
+    progress($sformatf("%s: REPLAY_TIMEOUT %0d, clk_phy_tx stops for %0.0f ns", where, timeout, stop_ns));
+    reg_write_value(ADDRESS_TX_FIFO_LIMIT, limit);
+    reg_write_value(ADDRESS_REPLAY_TIMEOUT, timeout);
+    stop_traffic(situation);
+    wait_ns(800);
+    if (situation == STOP_IDLE) idle_transmit();
+    reg_write_value(ADDRESS_STATUS_ERRORS, 0);
+    replays = sent_replays;
+    if (situation == STOP_IN_REPLAY) start_nak_replay();
+
+    // Stop the clock after a flit has been taken
+    @(negedge clk_phy_tx);
+    phy_tx_stopped = 1'b1;
+    stop_time = $realtime;
+    #0.01;
+    last_before = sent_last_seq;
+    if (situation == STOP_IDLE) begin
+      ring_cycles(40);
+      ring_eject_enable = 1'b1;
+      ring_update_enable = 1'b1;
+    end
+    wait_until(stop_time + 100.0);
+    stale_bound = remote.next_seq;
+
+    // Check that a replay has started and waits for room
+    wait_until(stop_time + timeout * ring_period + 150.0);
+    reg_expect(ADDRESS_STATUS, 32'h3, 32'h3, $sformatf("STATUS of %s past REPLAY_TIMEOUT", where));
+    expect_replays(1, 1, $sformatf("%s, clock still stopped", where));
+    wait_until(stop_time + stop_ns - 60.0);
+    live_bound = remote.next_seq;
+    if (live_bound == stale_bound)
+      fail($sformatf("%s: the remote sent no new flit during the stop, so stale and live fields cannot be told apart", where));
+    wait_until(stop_time + stop_ns);
+    first = sent_flits.size();
+    phy_tx_stopped = 1'b0;
+
+    // Find the first replayed flit after the restart
+    for (int i = 0; i < 300 && replayed_at < 0; i++) begin
+      @(negedge clk_phy_tx);
+      #0.01;
+      for (int k = first; k < sent_flits.size() && replayed_at < 0; k++)
+        if (sent_flits[k].replayed) replayed_at = k;
+    end
+    if (replayed_at < 0) begin
+      fail($sformatf("%s: no replayed flit within 300 PHY cycles of the restart", where));
+      return;
+    end
+    content = replayed_at - first;
+
+    // The flits written before the restart carry the fields of their time, later ones live fields
+    if (!seq_not_after(sent_flits[first].header.ack, stale_bound))
+      fail($sformatf("%s: the first flit after the restart carries ack %0d, later than the %0d flits that the remote had sent 100 ns into the stop",
+                     where, sent_flits[first].header.ack, stale_bound));
+    if (first + high + 4 < sent_flits.size() && !seq_not_after(live_bound, sent_flits[first + high + 4].header.ack))
+      fail($sformatf("%s: flit %0d after the restart carries ack %0d, older than the %0d flits that the remote had sent 60 ns before it",
+                     where, high + 4, sent_flits[first + high + 4].header.ack, live_bound));
+
+    if (situation == STOP_IN_REPLAY) begin
+      if (!sent_flits[first].replayed || sent_flits[first].header.seq != last_before + 10'd1)
+        fail($sformatf("%s: the first flit after the restart is %s, not the next replayed flit %0d",
+                       where, describe_header(sent_flits[first].header), last_before + 10'd1));
+      repeat (high + 8) @(negedge clk_phy_tx);
+      #0.01;
+      content = 0;
+      while (first + content < sent_flits.size() && seq_not_after(sent_flits[first + content].header.ack, stale_bound))
+        content++;
+      progress($sformatf("%s: the replay goes on with flit %0d, %0d flits with acks up to %0d left the FIFO (at most %0d and the head)",
+                         where, sent_flits[first].header.seq, content, stale_bound, high - 1));
+      if (content > high)
+        fail($sformatf("%s: the transmit FIFO held %0d flits when clk_phy_tx started again, above %0d and the head flit",
+                       where, content, high - 1));
+      if (first + content >= sent_flits.size())
+        fail($sformatf("%s: no flit with a live ack within %0d PHY cycles of the restart", where, high + 8));
+      else if (!seq_not_after(live_bound, sent_flits[first + content].header.ack))
+        fail($sformatf("%s: flit %0d after the restart carries ack %0d, between the %0d of the stop and the %0d of the restart",
+                       where, content, sent_flits[first + content].header.ack, stale_bound, live_bound));
+    end else begin
+      for (int k = first; k < replayed_at; k++) begin
+        header_t header = sent_flits[k].header;
+        if (header.kind == KIND_SEQUENCED && !new_seen) begin
+          first_new = header.seq;
+          new_seen = 1'b1;
+        end
+        if (!seq_not_after(header.ack, stale_bound))
+          fail($sformatf("%s: flit %0d from the FIFO carries ack %0d, later than the %0d flits that the remote had sent 100 ns into the stop",
+                         where, k - first, header.ack, stale_bound));
+      end
+      if ($test$plusargs("trace"))
+        for (int k = (first > 3) ? first - 3 : 0; k <= replayed_at; k++)
+          progress($sformatf("trace: %0.3f %s%s", sent_flits[k].time_ns, describe_header(sent_flits[k].header), sent_flits[k].replayed ? " replayed" : ""));
+      progress($sformatf("%s: %0d flits left the transmit FIFO before the replay of flit %0d (at most %0d and the head), acks %0d from the FIFO and %0d live",
+                         where, content, sent_flits[replayed_at].header.seq, high - 1, sent_flits[first].header.ack,
+                         sent_flits[replayed_at].header.ack));
+      if (content > high)
+        fail($sformatf("%s: the transmit FIFO held %0d flits when clk_phy_tx started again, above %0d and the head flit",
+                       where, content, high - 1));
+      if (!new_seen)
+        fail($sformatf("%s: the transmit FIFO held no new sequenced flit when clk_phy_tx started again", where));
+      else if (sent_flits[replayed_at].header.seq != first_new)
+        fail($sformatf("%s: the replay started at flit %0d, not at %0d, the first flit that the FIFO held",
+                       where, sent_flits[replayed_at].header.seq, first_new));
+      if (!seq_not_after(live_bound, sent_flits[replayed_at].header.ack))
+        fail($sformatf("%s: the first replayed flit carries ack %0d, older than the %0d flits that the remote had sent 60 ns before the restart",
+                       where, sent_flits[replayed_at].header.ack, live_bound));
+    end
+
+    wait_ns(600);
+    check_recovery(where, session, 1, 1, sent_replays - replays);
+  endtask
+
+  task automatic test_tx_stop();
+    wait_ns(300);
+    watch_sent = 1'b1;
+    tx_stop_case(STOP_MID_TRAFFIC, 8, 400);
+    tx_stop_case(STOP_AT_LIMIT, 8, 1024);
+    tx_stop_case(STOP_AT_LIMIT, 6, 200);
+    tx_stop_case(STOP_IN_REPLAY, 8, 300);
+    tx_stop_case(STOP_IDLE, 8, 200);
+    tx_stop_case(STOP_IDLE, 6, 600);
+    reg_write_value(ADDRESS_TX_FIFO_LIMIT, 8);
+    reg_write_value(ADDRESS_REPLAY_TIMEOUT, 32'h400);
+    drain(5000);
+  endtask
+
+  // One stop of clk_phy_rx
+  // No flit reaches the block, so every flit that it sends meanwhile carries one ack,
+  // and its window is counted from the ack of the last flit that it received.
+  task automatic rx_stop_case(int situation, int timeout, real stop_ns);
+    string where = $sformatf("rx stop %s", stop_name(situation));
+    int session = remote_sessions[0];
+    int replays;
+    int first;
+    int last;
+    int most = 0;
+    int low = (situation == STOP_IN_REPLAY) ? 2 : 1;
+    int high = low + int'(stop_ns / (timeout * ring_period));
+    int with_slots [2];
+    int dropped = channel[1].dropped;
+    int unsigned limits [8];
+    real stop_time;
+    logic [9:0] held_ack;
+    logic [9:0] settled_ack;
+    bit settled = 1'b0;
+
+    progress($sformatf("%s: REPLAY_TIMEOUT %0d, clk_phy_rx stops for %0.0f ns", where, timeout, stop_ns));
+    reg_write_value(ADDRESS_REPLAY_TIMEOUT, timeout);
+    stop_traffic(situation);
+    wait_ns(800);
+    reg_write_value(ADDRESS_STATUS_ERRORS, 0);
+    replays = sent_replays;
+    with_slots = remote_duplicates_with_slots[0];
+    if (situation == STOP_IN_REPLAY) start_nak_replay();
+
+    // Stop late in row 1 of the replay buffer, so the window runs on into row 0
+    if (situation == STOP_AT_LIMIT) begin
+      for (int i = 0; i < 2000 && !(sent_next[8] && sent_next[7:0] >= 8'd200); i++) @(negedge clk_phy_tx);
+      if (!(sent_next[8] && sent_next[7:0] >= 8'd200))
+        fail($sformatf("%s: phy_tx did not reach the end of replay buffer row 1 (next flit %0d)", where, sent_next));
+    end
+
+    // Stop the clock after the block has taken a flit
+    @(negedge clk_phy_rx);
+    phy_rx_stopped = 1'b1;
+    stop_time = $realtime;
+    held_ack = received_ack;
+    for (int vc = 0; vc < NUM_VC; vc++) limits[vc] = remote.limit_sent[vc];
+    first = sent_flits.size();
+    progress($sformatf("%s: stopped at flit %0d with ack %0d received", where, sent_next, held_ack));
+    // Lose a flit at the remote, so that the remote accepts its replayed copy
+    if (situation == STOP_MID_TRAFFIC) begin
+      wait_ns(50);
+      channel[1].drop_next = 1;
+    end
+    wait_until(stop_time + stop_ns / 2.0);
+    reg_expect(ADDRESS_STATUS, 32'h1, 32'h1, $sformatf("STATUS of %s", where));
+    wait_until(stop_time + stop_ns);
+    last = sent_flits.size();
+    phy_rx_stopped = 1'b0;
+
+    // Check the ack and the window of every flit sent during the stop
+    for (int k = first; k < last; k++) begin
+      header_t header = sent_flits[k].header;
+      if (sent_flits[k].time_ns > stop_time + 40.0) begin
+        if (!settled) begin
+          settled_ack = header.ack;
+          settled = 1'b1;
+        end else if (header.ack != settled_ack) begin
+          fail($sformatf("%s: phy_tx ack moved from %0d to %0d while no flit reached the block", where, settled_ack,
+                         header.ack));
+          break;
+        end
+      end
+      if (header.kind == KIND_SEQUENCED && !sent_flits[k].replayed) begin
+        int window = ((header.seq - held_ack) & 10'h3FF) + 1;
+        if (window > most) most = window;
+        if (window > 511) begin
+          fail($sformatf("%s: flit %0d makes a window of %0d flits above ack %0d", where, header.seq, window, held_ack));
+          break;
+        end
+      end
+    end
+    progress($sformatf("%s: %0d flits sent during the stop, %0d replays started, window up to %0d flits",
+                       where, last - first, sent_replays - replays, most));
+    if (situation == STOP_AT_LIMIT && most < 511)
+      fail($sformatf("%s: the window reached %0d flits, short of the 511 that pool updates alone can fill", where, most));
+
+    // The first limits after the restart let the block start messages beyond the old ones
+    wait_ns(1500);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (remote.far_started[vc] <= limits[vc])
+        fail($sformatf("%s: 1500 ns after the restart vc %0d has started %0d messages, none beyond the limit %0d sent before the stop",
+                       where, vc, remote.far_started[vc], limits[vc]));
+
+    check_recovery(where, session, low, high, sent_replays - replays);
+    if (situation == STOP_MID_TRAFFIC && channel[1].dropped != dropped + 1)
+      fail($sformatf("%s: %0d flits were lost at the remote during the stop, expected one", where,
+                     channel[1].dropped - dropped));
+    if (situation == STOP_AT_LIMIT) begin
+      progress($sformatf("%s: the remote compared %0d and %0d replayed flits with messages from rows 0 and 1",
+                         where, remote_duplicates_with_slots[0][0] - with_slots[0],
+                         remote_duplicates_with_slots[0][1] - with_slots[1]));
+      for (int row = 0; row < 2; row++)
+        if (remote_duplicates_with_slots[0][row] - with_slots[row] < 20)
+          fail($sformatf("%s: only %0d replayed flits with messages came from replay buffer row %0d", where,
+                         remote_duplicates_with_slots[0][row] - with_slots[row], row));
+    end
+  endtask
+
+  task automatic test_rx_stop();
+    wait_ns(300);
+    watch_sent = 1'b1;
+    rx_stop_case(STOP_MID_TRAFFIC, 300, 1000.0);
+    rx_stop_case(STOP_IN_REPLAY, 1024, 1500.0);
+    rx_stop_case(STOP_AT_LIMIT, 800, 2000.0);
+    reg_write_value(ADDRESS_REPLAY_TIMEOUT, 32'h400);
+    drain(5000);
+  endtask
+
   // Run selection
   initial begin
     string test = "workload";
@@ -1544,6 +1954,8 @@ module sombor_lls_tb;
       "stale_credit":  test_stale_credit();
       "header_replay": test_header_replay();
       "link_restart":  test_link_restart();
+      "tx_stop":       test_tx_stop();
+      "rx_stop":       test_rx_stop();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     progress($sformatf("%s finished", test));
