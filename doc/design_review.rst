@@ -88,7 +88,7 @@ Minor
      - Reset does not clear the register file, so an agent's first update
        after a ring reset adds to its old count.
      - Per-agent valid bit, cleared by reset.
-     - ``resets`` runs (three seeds)
+     - ``resets`` run (three random starts)
    * - R9
      - More than 8 VCs would cut the counters below 8 bits.
      - ``NUM_VC`` is set between 3 and 8.
@@ -131,8 +131,8 @@ Second reading
      - ``rst_ring_n`` is shared with the ring stop, which clears its credit
        counts and in-flight transfers on these ports (specification,
        Resets). The block returns its initial credits after the reset.
-     - ``resets`` runs (three seeds) and ``reset_sweep`` run, ring model
-       cleared by the same reset
+     - ``resets`` run (three random starts) and ``reset_sweep`` run, ring
+       model cleared by the same reset
    * - D3 (serious)
      - At ``NUM_VC`` = 3, 60% line messages average 3.4 slots and need 0.83
        messages a ring cycle, but one credit a VC in a 4-cycle loop supplies
@@ -202,5 +202,6 @@ Second reading
      - ``make fifo-limit`` (every bench run, and the workload, retries and
        resets runs at held limits 1 to 8) passes, and ``make throughput``
        reaches 995 to 1000 permille each way at 54% and 60% lines. The check
-       cannot tell an allowance of two flits from three at limits 6 to 8,
-       and no run stops the PHY clock.
+       cannot tell an allowance of two flits from three at limits 6 to 8.
+       The ``tx_stop`` run stops the PHY clock at limits 8 and 6 and bounds
+       the FIFO's content at the restart from the port.

@@ -1011,14 +1011,17 @@ interface description, runs twelve runs under a watchdog each:
   receive flit figures and gives the activity for power.
 - ``retries``: corrupted flits, lost sequenced and control flits, NAK and
   timeout, with recovery checked by the scoreboard.
-- ``resets`` (three seeds) and ``reset_sweep``: each reset alone in
-  mid-traffic at its minimum length, and all together, from a random start
-  state, with an access in the first cycle after each reset ends, and a
-  sweep of the reset over each cycle of a transfer between clocks.
+- ``resets`` and ``reset_sweep``: each reset alone in mid-traffic at its
+  minimum length, and all together, in rounds from three random starts, with
+  an access in the first cycle after each reset ends, and a sweep of the
+  reset over each cycle of a transfer between clocks.
 - ``registers``: every register, and a remote that ignores the message
   start rate until the receive FIFO overflows, seen in the error counts.
 - ``pools``: a credit-pool update and a return of one agent racing at each
-  offset, saturation, and one bank serving every agent.
+  offset, saturation, many agents of every bank pending over many groups of
+  eight words while the return credits are held, and one bank serving every
+  agent. Every run checks each bank's return order against the agents that
+  were certainly pending.
 - ``vc_hold``: one VC's link credits held at a limit, so that every bit of
   the limit is compared.
 - ``stale_credit``: ``link_enable`` cleared and set again within a round
@@ -1026,6 +1029,16 @@ interface description, runs twelve runs under a watchdog each:
 - ``header_replay``: header-only flits replayed back to back.
 - ``link_restart``: the link leaving run and starting again, every flit of
   the old session dropped.
+- ``tx_stop``: ``clk_phy_tx`` stopped for longer than ``REPLAY_TIMEOUT`` in
+  mid-traffic, during a replay, with the transmit FIFO at its limit (limits
+  8 and 6) and from an idle link with messages offered after the stop
+  (limits 8 and 6). The flits that leave after the restart give the FIFO's
+  content, the replay that follows it, and its stale and live fields.
+- ``rx_stop``: ``clk_phy_rx`` stopped in mid-traffic with a flit lost at the
+  remote, during a replay, and with the transmit FIFO at its limit while pool
+  updates fill the window to 511 flits across both rows of the replay
+  buffer. The remote compares every duplicate with the copy that it
+  accepted.
 
 The design review table names the run that covers each finding.
 
