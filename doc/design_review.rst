@@ -5,8 +5,9 @@ The plan of Sombor-LLS was reviewed before design work against the
 requirements, by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan and the
-requirements added cases D1 to D4, and the workload runs near the ring
-port's limit added D5 and D6. Each row gives the failing case, its
+requirements added cases D1 to D4, the workload runs near the ring port's
+limit added D5 to D7, and a reading of release 1.1 added K1 to K6. Each row
+gives the failing case, its
 severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -205,3 +206,69 @@ Second reading
        cannot tell an allowance of two flits from three at limits 6 to 8.
        The ``tx_stop`` run stops the PHY clock at limits 8 and 6 and bounds
        the FIFO's content at the restart from the port.
+
+Review of release 1.1
+---------------------
+
+One reading of release 1.1 (layout R17, RTL of commit ``5f1d183``) and its
+records. The RTL stays as released, so a fix of function would be an ECO on
+R17. None of the new runs fails on the released RTL, so no ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - Three mutants of the sign-off's draw survive: the credit pool's
+       last-returned group taken from the candidate of bank b xor 2, the
+       transmit FIFO's PHY-reading flag stuck at 1, and the enable of replay
+       macro ``u_ram_r1_c0`` stuck at 1.
+     - Bench checks from the specification: each bank's return order
+       (Credit pools), the FIFO's content after a stop that begins on an
+       idle link (Stopped PHY clocks), and every duplicate that the remote
+       discards compared with its accepted copy over a window of more than
+       256 flits (replay buffer rows, stated first in Link protocol).
+     - mutants check: 30 of 30 and 20 of 20 caught. Mutant 1 fails the
+       ``pools`` run, mutant 10 the ``tx_stop`` run (11 flits leave from an
+       idle link at the limit of 8, against 9), mutant 20 the ``rx_stop``
+       run (replayed flit 927 differs in slot 0)
+   * - K2
+     - No run stops a PHY clock, and the specification lets the transmit
+       FIFO pass its limit by three flits without saying when.
+     - Specification (Stopped PHY clocks) and interface (PHY ports): the
+       FIFO bound with and without a stream at the stop, the head flit on
+       top, the replay timer, stale and live cumulative fields, link credits
+       and the replay count.
+     - ``tx_stop`` (six cases: mid-traffic, at the limit of 8 and of 6,
+       during a replay, from an idle link at 8 and 6) and ``rx_stop`` (mid
+       traffic with a flit lost, during a replay, a full window of 511
+       flits), both with the scoreboard; ``make fifo-limit`` in both runs
+   * - K3
+     - The specification takes the FIFO limit of 8 from a plan document
+       outside the repository, and the interface says that no register is
+       wider than 16 bits while ``ID`` and ``STATUS_ERRORS`` are 32 bits.
+     - The limit is derived in the specification (Transmit link details), and the
+       interface names the four registers that take written bits.
+     - ``registers`` run (unchanged)
+   * - K4
+     - R17 has about 4,100 more hold buffers than R16 (10,011, 5.57%), for
+       a reason not traced.
+     - Open. The trace and the recovery need new layouts, which this
+       release leaves as they are.
+     - the power and area release
+   * - K5
+     - The block holds no spare cells, so no metal-only change is possible
+       after the layout is fixed.
+     - Open. The integration notes say so.
+     - a later release
+   * - K6
+     - The worst setup path at the slow corner is an ``io_in`` bit into
+       pass-through stage 1 (+13.2 ps), so the west edge's budget, not the
+       core, sets the margin.
+     - Open. The budget is the specification's 320 ps, and the layout stays
+       as released.
+     - whole sign-off ``slack`` (the margin is read there)
