@@ -552,3 +552,83 @@ sign-off's mutants check reports the mutant caught by ``test=workload``, 28
 of 30 caught in all.
 
 Not run here: the gate-level bench, and the throughput cases on a netlist.
+
+Stopped PHY clocks and the three survivors
+------------------------------------------
+
+These runs use the released RTL (commit ``5f1d183``) and the bench of
+release 1.2. The bench stays at twelve runs: the three seeds of ``resets``
+became three rounds of one run, each from its own random start and with the
+same first-cycle accesses, and ``tx_stop`` and ``rx_stop`` were added. The
+remote model now transmits on a clock of its own, so its flits are lost while
+``clk_phy_rx`` is stopped, and it compares every duplicate that it discards
+with the copy that it accepted.
+
+``tx_stop`` stops ``clk_phy_tx`` for ``REPLAY_TIMEOUT`` (400, 1024, 200, 300,
+200 and 600 ring cycles) plus 500 ns: in mid-traffic, with the FIFO at the
+limits of 8 and 6, during a replay, and on an idle link with messages offered
+after the PHY flag has fallen, at 8 and 6. The flits that leave after the
+restart and before the first replayed one are the FIFO's content, the head
+flit included. The bench holds them to the limit plus four, or plus one from
+an idle link. The released RTL reaches both bounds exactly (12 flits at the
+limit of 8 in mid-stream, 9 from an idle link). The replay must start at the
+FIFO's first flit, the FIFO's flits must carry the acknowledgment of the stop
+and the later ones the live one, ``STATUS`` must show the replay during the
+stop, and ``STATUS_ERRORS`` must count exactly one replay.
+
+``rx_stop`` stops ``clk_phy_rx`` for 1000 to 2000 ns (``REPLAY_TIMEOUT`` of
+300, 1024 and 800) in mid-traffic with one flit lost at the remote, during a
+replay, and at full rate with pool updates. The full-rate case stops late in
+replay-buffer row 1, fills the window to exactly 511 flits and needs at least
+20 compared duplicates with messages from each row. After the restart every
+VC must start messages beyond its limits from before the stop, and the
+replays in ``STATUS_ERRORS`` must equal those seen on ``phy_tx``.
+
+``pools`` adds a phase that holds the credit-return credits while agents of
+all four banks become pending across many groups of eight words, then
+releases them in part or in full, over four rounds. In every run, an agent
+counts as certainly pending once the remote has seen its update's flit
+acknowledged before the bank's return two returns back, and a return that
+passes over such an agent in cyclic order fails. The check looks two returns
+back because the bank picks its next agent before the credit arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Release 1.1
+     - Release 1.2
+   * - 1, credit pool ``last_group_q`` from bank b xor 2
+     - survived
+     - caught by ``pools``
+   * - 10, transmit FIFO PHY flag stuck at 1
+     - survived
+     - caught by ``tx_stop`` (11 flits from an idle link at the limit of 8)
+   * - 20, replay macro ``u_ram_r1_c0`` enable stuck at 1
+     - survived
+     - caught by ``rx_stop`` (replayed flit 927 differs in slot 0)
+   * - all, and control logic
+     - 27 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The sign-off's bench, mutants and coverage checks (``--only
+design,bench,mutants,coverage``) passed with lines at 99.4% and branches at
+98.8%, and the twelve runs took 7.5 s together. ``make fifo-limit`` needed
+one change: a write made while ``clk_phy_tx`` is stopped is now held to the
+limit plus three, as the specification allows, and that branch was seen to
+fail on a copy of the RTL with an allowance of three. The sweep's resets runs
+keep one random start each, as before. ``make fifo-limit`` and ``make
+fifo-limit-bad`` passed. The gate-level bench of the synthesized netlist
+passed every run from three random starts and from all ones.
+
+Weaknesses. These checks were not seen failing on a bad design: the stale and
+live acknowledgments, the constant acknowledgment during an ``rx_stop``, the
+credits restored, ``STATUS`` bit 1 during a stop, the replay starting at the
+FIFO's first flit, the replay count against the port and the window reaching
+511. Copies of the RTL changed outside the repository showed three checks
+failing: a window of 512, a replay timer that runs during a replay (two
+replays counted), and a larger FIFO allowance, which only the case during a
+replay caught. The full-release rounds of the new pools phase did not catch
+mutant 1 on their own. From an idle link at the limit of 6, the FIFO stopped
+one flit below the limit with messages waiting, which the bound allows and
+which was not traced.
