@@ -113,6 +113,77 @@ rate-bad:
 	  echo "rate-bad: the workload did not fail on the receive rate check"; exit 1; \
 	fi
 
+# Show each check of the stopped-clock runs failing on a defect of its own
+# Every patch begins with the run that must catch it (Run:) and the text of
+# the BENCH FAIL line that it must give (Fails:), as an extended regular
+# expression for the part between the run name and the time. The unpatched
+# RTL must pass both runs first, or a failure says nothing of a patch.
+# Assertions are off, as in rate-bad, so that the bench's own checks meet
+# each defect.
+STOP_BAD_WORK = $(SIM_WORK)/stop_bad
+STOP_BAD_RUNS = tx_stop rx_stop
+STOP_BAD_PATCHES = tests/cases/tx_fifo_allowance_3.patch \
+	tests/cases/replay_timer_in_replay.patch \
+	tests/cases/status_replay_reads_only.patch \
+	tests/cases/replay_timeout_after_oldest.patch \
+	tests/cases/tx_ack_previous_flit.patch \
+	tests/cases/tx_fifo_limit_ignored.patch \
+	tests/cases/replay_window_512.patch \
+	tests/cases/replay_window_510.patch \
+	tests/cases/replay_count_naks_sent.patch \
+	tests/cases/tx_ack_stale_in_replay.patch \
+	tests/cases/link_credit_no_wakeup.patch
+
+.PHONY: stop-bad
+stop-bad:
+	@rm -rf $(STOP_BAD_WORK)
+	@mkdir -p $(STOP_BAD_WORK)/reference
+
+# Require both runs to pass on the unpatched RTL
+	@echo "stop-bad: building the bench on the unpatched RTL"
+	@$(VERILATE) --no-assert --Mdir $(STOP_BAD_WORK)/reference/obj \
+	  $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) -o bench > $(STOP_BAD_WORK)/reference/build.log 2>&1 \
+	  || { echo "stop-bad: build failed"; tail -20 $(STOP_BAD_WORK)/reference/build.log; exit 1; }
+	@for run in $(STOP_BAD_RUNS); do \
+	  log=$(STOP_BAD_WORK)/reference/$$run.log; \
+	  $(STOP_BAD_WORK)/reference/obj/bench +test=$$run > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "stop-bad: unpatched RTL, $$run: $${verdict:-no verdict, exit $$status}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || exit 1; \
+	done
+
+# Build each patched copy and require its run to fail on the named check
+	@failed=0; count=0; \
+	for patch in $(STOP_BAD_PATCHES); do \
+	  case=$$(basename $$patch .patch); work=$(STOP_BAD_WORK)/$$case; count=$$((count+1)); \
+	  run=$$(sed -n 's/^Run: //p' $$patch); expected=$$(sed -n 's/^Fails: //p' $$patch); \
+	  mkdir -p $$work; \
+	  if [ -z "$$run" ] || [ -z "$$expected" ]; then \
+	    echo "stop-bad: $$case: the patch names no run or no BENCH FAIL text"; failed=$$((failed+1)); continue; \
+	  fi; \
+	  cp -r rtl $$work/rtl; \
+	  if ! patch -s -p1 -d $$work < $$patch > $$work/patch.log 2>&1; then \
+	    echo "stop-bad: $$case: the patch does not apply"; cat $$work/patch.log; failed=$$((failed+1)); continue; \
+	  fi; \
+	  if ! $(VERILATE) --no-assert --Mdir $$work/obj $(addprefix $$work/,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) -o bench \
+	    > $$work/build.log 2>&1; then \
+	    echo "stop-bad: $$case: build failed"; tail -20 $$work/build.log; failed=$$((failed+1)); continue; \
+	  fi; \
+	  $$work/obj/bench +test=$$run > $$work/$$run.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$work/$$run.log | tail -1); \
+	  if echo "$$verdict" | grep -Eq "^BENCH FAIL $$run: $$expected \(at [0-9.]+ ns\)$$"; then \
+	    echo "stop-bad: $$case: $$run failed as expected: $${verdict#BENCH FAIL $$run: }"; \
+	  else \
+	    echo "stop-bad: $$case: $$run gave $${verdict:-no verdict, exit $$status}"; \
+	    echo "stop-bad:   expected BENCH FAIL $$run: $$expected"; \
+	    failed=$$((failed+1)); \
+	  fi; \
+	done; \
+	if [ $$count -eq 0 ] || [ $$failed -ne 0 ]; then \
+	  echo "stop-bad: $$failed of $$count cases did not fail as expected (logs in $(STOP_BAD_WORK))"; exit 1; \
+	fi; \
+	echo "stop-bad: all $$count cases failed as expected"
+
 # Hold the transmit FIFO to TX_FIFO_LIMIT in every bench run and at every limit
 # The occupancy check and the limit hold are bound into a build at the default
 # 4 VCs, outside the sign-off's bench, which may not reach into the design.
