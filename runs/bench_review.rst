@@ -632,3 +632,72 @@ replay caught. The full-release rounds of the new pools phase did not catch
 mutant 1 on their own. From an idle link at the limit of 6, the FIFO stopped
 one flit below the limit with messages waiting, which the bound allows and
 which was not traced.
+
+``make stop-bad`` now shows the stopped-clock checks failing on patched
+copies of the RTL. It requires ``tx_stop`` and ``rx_stop`` to pass on the
+unpatched RTL, then builds the bench with assertions off on each patch of
+``tests/cases`` that it lists and requires the BENCH FAIL line that the patch
+names. The eleven cases took 25 s. The target itself failed, as it must, on
+a patch that changes only a comment, on an empty patch and on the window-512
+patch held to the window-510 line.
+
+.. list-table:: ``make stop-bad``, check seen failing under each patch
+   :header-rows: 1
+
+   * - Check
+     - Patch
+     - Failing line (run, case)
+   * - ``STATUS`` bit 1 during a stop
+     - ``status_replay_reads_only``
+     - reads 00000005 past ``REPLAY_TIMEOUT`` (``tx_stop``, mid-traffic)
+   * - replay starting at the FIFO's first flit
+     - ``replay_timeout_after_oldest``
+     - the replay started at flit 547, not at 546 (``tx_stop``, mid-traffic)
+   * - live acknowledgment of the first replayed flit
+     - ``tx_ack_previous_flit``
+     - the first replayed flit carries ack 830 (``tx_stop``, mid-traffic)
+   * - live acknowledgment of flit 16 after the restart
+     - ``tx_fifo_limit_ignored``
+     - flit 16 after the restart carries ack 845 (``tx_stop``, mid-traffic)
+   * - constant acknowledgment during an ``rx_stop``
+     - ``tx_ack_stale_in_replay``
+     - ack moved from 83 to 102 (``rx_stop``, during a replay)
+   * - replay count against the port
+     - ``replay_count_naks_sent``
+     - 1 replay counted against 3 seen (``rx_stop``, mid-traffic)
+   * - window reaching 511 flits
+     - ``replay_window_510``
+     - the window reached 510 flits (``rx_stop``, FIFO at its limit)
+   * - link credits restored after an ``rx_stop``
+     - ``link_credit_no_wakeup``
+     - vc 0 has started 0 messages (``rx_stop``, mid-traffic)
+   * - transmit FIFO content at the restart
+     - ``tx_fifo_allowance_3``
+     - 13 flits, above 11 and the head flit (``tx_stop``, during a replay)
+   * - replay count during a stop
+     - ``replay_timer_in_replay``
+     - 2 replays counted, expected 1 (``tx_stop``, mid-traffic)
+   * - at most 511 unacknowledged flits
+     - ``replay_window_512``
+     - phy_tx sent flit 927 while the next new flit was 415 (``rx_stop``)
+
+Two results are weaker than the table suggests. With a window of 512 the
+timeout replay during the stop sends a flit 512 below the next new one, and
+the port monitor reports it first, so the ``rx_stop`` line for a window above
+511 is still not seen failing. ``link_credit_no_wakeup`` leaves every VC
+without credit from the start of run, and ``rx_stop`` reports it only because
+nothing before its credit check looks at the traffic. Subtler defects that
+took limits only from accepted flits, or not during a NAK episode, passed both
+runs. ``replay_count_naks_sent`` also fails ``tx_stop``, but there on the
+replay range (0 counted, 1 expected), because only in ``rx_stop`` does the
+count fall inside the range.
+
+The stale acknowledgments after a tx stop (the first flit after the restart,
+and each FIFO flit ahead of the replay) are not seen failing either. A flit
+can carry a later acknowledgment only if it was written more than about
+100 ns into the stop, but no read frees an entry while ``clk_phy_tx`` is
+stopped, so every rule that holds the FIFO to a limit fills it within a few
+ring cycles of the stop. A defect that
+lets flits in later overfills the FIFO, and the check of flit 16 or the
+content bound fails first, as with ``tx_fifo_limit_ignored``. No plausible
+defect was found that reaches these checks first.
