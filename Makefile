@@ -67,6 +67,7 @@ ci-simulation:
 	@$(CI_STEP) xcheck-bad
 	@$(CI_STEP) fifo-limit
 	@$(CI_STEP) fifo-limit-bad
+	@$(CI_STEP) stop-bad
 	@$(CI_STEP) bench
 
 ci-place:
