@@ -1054,4 +1054,7 @@ RTL freeze
 
 The RTL is frozen at the commit that the README names. From then on an RTL
 change needs a reason from a report, a review or a failing test, written in
-its commit message.
+its commit message. Since release 1.1 the RTL stays as released, so a change
+of function is an ECO: a patch in ``eco/`` that the build applies to a copy of
+``rtl/``, a scripted stage on the released routed database, and a sign-off
+configuration of its own with the same limits.
