@@ -7,7 +7,7 @@ the layout flow and its hooks, the sign-off configuration, and the scripts
 that build the hand-off views. The layout of record is still run R17, and
 ``make handoff`` writes its views (GDS, abstract LEF, routed and simulation
 netlists, SPEF, constraints of each mode, timing models at three corners,
-schedule and pin tables) into ``build/handoff``. SIGNOFF_RESULT
+schedule and pin tables) into ``build/handoff``.
 
 Release 1.2 differs from release 1.1 in its documents and its bench, not in
 the design:
@@ -35,14 +35,12 @@ one of release 1.1.
 What was run
 ------------
 
-SIGNOFF_RUN
 - The sign-off's bench, mutants and coverage checks on the new bench: every
   run passes, 30 of 30 and 20 of 20 mutants caught, 99.4% of lines and 98.8%
   of branches, 7.5 s for the twelve runs. The sign-off's gate-level bench of
   R17's synthesized and final netlists with the new runs passed 24 of 24.
 - ``make fifo-limit``, ``make fifo-limit-bad`` and ``make stop-bad`` on the
   released RTL.
-- CI_RUN
 
 What was not run
 ----------------
@@ -75,7 +73,7 @@ Misses that stand
      - cells under the replay memories and in the south-east corner;
        detailed routing is clean
    * - CI time
-     - CI_MISS
+     - 34 minutes on a clean clone of ``c3c76f9``
      - the early sign-off's shift-mode port audit runs in one thread for 28
        to 32 minutes, and the constraints stay as released
    * - review K4 to K6
