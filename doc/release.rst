@@ -41,6 +41,9 @@ What was run
   R17's synthesized and final netlists with the new runs passed 24 of 24.
 - ``make fifo-limit``, ``make fifo-limit-bad`` and ``make stop-bad`` on the
   released RTL.
+- ``make ci`` from a clean clone of ``cb44180`` with an empty home folder:
+  every step passed in 40 minutes, beside the whole sign-off
+  (``runs/13_release_1_2.rst`` gives each branch's time).
 
 What was not run
 ----------------
@@ -73,7 +76,8 @@ Misses that stand
      - cells under the replay memories and in the south-east corner;
        detailed routing is clean
    * - CI time
-     - 34 minutes on a clean clone of ``c3c76f9``
+     - 34 minutes on a clean clone of ``c3c76f9``, 40 on one of ``cb44180``
+       beside the whole sign-off
      - the early sign-off's shift-mode port audit runs in one thread for 28
        to 32 minutes, and the constraints stay as released
    * - review K4 to K6
