@@ -134,7 +134,8 @@ twenty minutes before the early sign-off. CI time stays listed in
 Whole sign-off
 --------------
 
-FILLED AFTER THE RUN
+``make signoff`` with ``--record`` runs from a clean checkout of ``cb44180``
+beside the locked limits; its result is not yet recorded here.
 
 Not run
 -------
