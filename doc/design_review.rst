@@ -257,8 +257,11 @@ R17. None of the new runs fails on the released RTL, so no ECO was made.
    * - K4
      - R17 has about 4,100 more hold buffers than R16 (10,011, 5.57%), for
        a reason not traced.
-     - Open. The trace and the recovery need new layouts, which this
-       release leaves as they are.
+     - Open. The stage logs place the increase in the global-route
+       stage's repair (4,840 buffers against 1,081) and the repair after
+       detailed routing (727), not in the tree step. Which paths took them
+       was not traced, and the recovery needs a new layout, which this
+       release leaves as it is.
      - the power and area release
    * - K5
      - The block holds no spare cells, so no metal-only change is possible

@@ -152,8 +152,10 @@ and detailed routing of the touched nets ended with no marker.
 
 R17's worst setup path is a pass-through input (``io_in[512]``) through
 its port buffer and four hold buffers, which meet the port's input delay
-at both corners. R17 has 4,100 more hold buffers than R16 from the tree
-step's repair, and the cause was not traced. On
+at both corners. R17 has 4,100 more hold buffers than R16, and the cause
+was not traced. (The release 1.2 record corrects this: they come from the
+global-route stage's repair and the repair after detailed routing, not from
+the tree step.) On
 R17 eqcheck proves the netlist equal to the RTL, every layout check
 passes (utilization 54.8%, SLVT 5.3%, every schedule group within 17.8 ps
 of plan at the slow corner), and the scan shift simulation and the

@@ -131,6 +131,42 @@ Each branch starts after the memory views (1 s), and the last three share
 twenty minutes before the early sign-off. CI time stays listed in
 ``signoff/pending`` as ``ci_time``.
 
+Hold buffers of R17 (review K4)
+-------------------------------
+
+Release 1.1 put R17's 4,100 more hold buffers than R16 down to the tree
+step. The repair messages of the two builds' stage logs say otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R16
+     - R17
+   * - placement, setup repair buffers
+     - 116
+     - 3,238
+   * - clock tree, hold buffers
+     - 4,790
+     - 4,440
+   * - global route, endpoints with hold misses / hold buffers
+     - 988 / 1,081
+     - 1,468 / 4,840
+   * - after detailed routing, hold buffers
+     - none (no such stage)
+     - 727
+   * - total in the routed design
+     - 5,875
+     - 10,011
+
+The tree step inserted fewer buffers in R17. The increase comes from the
+global-route stage, where half as many more endpoints missed hold and each
+took about three buffers against one in R16, and from the new repair after
+detailed routing. Placement's setup repair also grew from 116 to 3,238
+buffers with the RTL of ``5f1d183``. Which paths took the global-route
+buffers, and why they missed by more, was not traced; that and the recovery
+are left to the power and area release, as the review says.
+
 Whole sign-off
 --------------
 
