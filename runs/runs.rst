@@ -241,4 +241,4 @@ the same flow with the earlier scripts named in their records.
      - 5.57%
      - 45.1 / 290.0
      - 54 / 0
-     - the layout of release 1.1 (``12_fifo_limit.rst``)
+     - the layout of releases 1.1 and 1.2 (``12_fifo_limit.rst``, ``13_release_1_2.rst``); release 1.2 made no new layout run
