@@ -7,7 +7,9 @@ the layout flow and its hooks, the sign-off configuration, and the scripts
 that build the hand-off views. The layout of record is still run R17, and
 ``make handoff`` writes its views (GDS, abstract LEF, routed and simulation
 netlists, SPEF, constraints of each mode, timing models at three corners,
-schedule and pin tables) into ``build/handoff``.
+schedule and pin tables) into ``build/handoff``. The whole sign-off gives
+SIGNOFF PASS on R17 with the bench of this release, and three project items
+stay open (below).
 
 Release 1.2 differs from release 1.1 in its documents and its bench, not in
 the design:
@@ -35,6 +37,16 @@ one of release 1.1.
 What was run
 ------------
 
+- ``make signoff`` with ``--record`` from a clean checkout of ``cb44180``
+  beside the locked limits, whose flow rebuilt R17 to the same DEF and
+  netlist: SIGNOFF PASS, 28 checks passed (``frozen``, ``antenna``,
+  ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable), with
+  the bench, gate-level bench and mutants checks running the new runs
+  (mutants 30 of 30 and 20 of 20). Setup +13.2 ps, hold +8.5 ps,
+  ``clk_ring`` port skew 20.2 ps, IR drop 2.69% at most, power 175.8 mW, as
+  in release 1.1. ``runs/signoff.csv`` was written again with the same
+  figures. The layout checks, the scan shift simulation and the four-state
+  reset check passed on the same layout.
 - The sign-off's bench, mutants and coverage checks on the new bench: every
   run passes, 30 of 30 and 20 of 20 mutants caught, 99.4% of lines and 98.8%
   of branches, 7.5 s for the twelve runs. The sign-off's gate-level bench of
