@@ -195,6 +195,6 @@ four-state reset check passed on the same layout.
 Not run
 -------
 
-- ``make throughput``, the unit tests and the four-state check on a bench
-  other than CI's, since the RTL did not change.
+- ``make throughput`` and ``make handoff``, since neither the RTL nor the
+  layout changed. Their figures are those of release 1.1.
 - An ECO stage, since no run failed.
