@@ -55,7 +55,8 @@ What was run
   released RTL.
 - ``make ci`` from a clean clone of ``cb44180`` with an empty home folder:
   every step passed in 40 minutes, beside the whole sign-off
-  (``runs/13_release_1_2.rst`` gives each branch's time).
+  (``runs/13_release_1_2.rst`` gives each branch's time), and from one of
+  ``ac7b091``, with ``make stop-bad``, in 41 minutes alone.
 
 What was not run
 ----------------
@@ -88,8 +89,7 @@ Misses that stand
      - cells under the replay memories and in the south-east corner;
        detailed routing is clean
    * - CI time
-     - 34 minutes on a clean clone of ``c3c76f9``, 40 on one of ``cb44180``
-       beside the whole sign-off
+     - 41 minutes on a clean clone of ``ac7b091``, against 30
      - the early sign-off's shift-mode port audit runs in one thread for 28
        to 32 minutes, and the constraints stay as released
    * - review K4 to K6

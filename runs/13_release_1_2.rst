@@ -128,7 +128,9 @@ Each branch starts after the memory views (1 s), and the last three share
      - 1975
 
 ``make stop-bad`` adds about 25 s to the simulation branch, which ends
-twenty minutes before the early sign-off. CI time stays listed in
+twenty minutes before the early sign-off. ``make ci`` on a clean clone of
+``ac7b091`` with an empty home folder, run alone, passed every step in
+2443 s (41 minutes), of which the early sign-off took 2191 s. CI time stays listed in
 ``signoff/pending`` as ``ci_time``.
 
 Hold buffers of R17 (review K4)
