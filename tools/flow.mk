@@ -5,6 +5,12 @@
 # databases under FLOW_WORK, so a call redoes only what changed.
 
 LLS_NUM_VC ?= 4
+# Registers that share an enable with at least this many others get a clock
+# gate in synthesis (tools/synth.tcl); 0 turns that off.
+LLS_CLOCK_GATING ?= 8
+# At most this many registers behind one clock gate; the tree builder puts
+# buffers behind a gate that drives more.
+LLS_CLOCK_GATE_MAX_BITS ?= 64
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 SYNTH_RTL ?= $(filter-out rtl/models/%,$(wildcard rtl/*.sv))
@@ -23,6 +29,11 @@ REGFILE_LEF = $(FLOW_WORK)/platform/fakeregfile_128x64.lef
 # The hook uses a command of laypnr's own, so it is set here rather than in
 # the layout settings.
 export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_hold_eco.tcl
+
+# Hold repair after the tree and on the routed design pads only the ends
+# that miss the margin; by default it also pads ends that meet it narrowly.
+# The option is the router's own, so the layout's scripts take it from here.
+export LLS_HOLD_ARGS = -hold_missed_only
 
 # The stock Makefile reruns synthesis on every call unless its two outputs
 # are marked old with -o (full paths).
@@ -49,14 +60,17 @@ $(REGFILE_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 $(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR) $(FLOW_LOGS)
-	LLS_NUM_VC=$(LLS_NUM_VC) SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
+	LLS_NUM_VC=$(LLS_NUM_VC) LLS_CLOCK_GATING=$(LLS_CLOCK_GATING) LLS_CLOCK_GATE_MAX_BITS=$(LLS_CLOCK_GATE_MAX_BITS) SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(GATESYN) tools/synth.tcl > $(FLOW_LOGS)/1_gatesyn.log 2>&1; \
 	status=$$?; grep -E 'FLOW-040|Error' $(FLOW_LOGS)/1_gatesyn.log; exit $$status
 
+# A new netlist also takes away the stock flow's first database, which the
+# -o marks below would otherwise keep from the netlist before.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	@mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 	cp $< $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)

@@ -26,11 +26,18 @@ if {$cuts_set == 0} {
 # sign-off's timing has read up to 7 ps below the flow's. Each round extracts,
 # buffers the misses, mends slew and load limits, and routes them, and a round
 # that makes timing worse is undone. Hold buffers may use the kit's delay
-# cells, as in the tree step.
+# cells, as in the tree step. The margin is 8 ps (ROUTE_HOLD_MARGIN for
+# trials). With -hold_missed_only (LLS_HOLD_ARGS, tools/flow.mk) only the
+# ends under the margin are padded: without it, run R18b found 78 ends
+# under 8 ps with 10 ps missing in all and still inserted 1,672 buffers,
+# padding ends that met the margin narrowly; with it, 22 (run R18e).
 define_process_corner -ext_model_index 0 X
 set hold_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_routed_timing -rounds 3 -hold_margin 8 \
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 8}]
+puts "eco: hold margin $hold_margin ps"
+repair_routed_timing -rounds 3 -hold_margin $hold_margin \
+    -hold_args [list {*}[expr {[info exists ::env(LLS_HOLD_ARGS)] ? $::env(LLS_HOLD_ARGS) : ""}]] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -droute_end_iter 64]
 set_dont_use $hold_cells

@@ -41,6 +41,21 @@ set_dont_use {
     FAx1_* HAxp5_*
 }
 
+# Clock gates for registers that share an enable
+# Wide registers that load under one enable take a clock gate in place of
+# their hold multiplexers. The gate's test enable is tied low here and joined
+# to the scan enable by the layout (flow/scan_swap.tcl), as the gates that the
+# RTL places are.
+if {[info exists ::env(LLS_CLOCK_GATING)] && $::env(LLS_CLOCK_GATING) ne "0"} {
+    unset_dont_use ICGx1_ASAP7_75t_R
+    set gating_args [list -cells ICGx1_ASAP7_75t_R -min_bits $::env(LLS_CLOCK_GATING)]
+    if {[info exists ::env(LLS_CLOCK_GATE_MAX_BITS)] && $::env(LLS_CLOCK_GATE_MAX_BITS) ne ""} {
+        lappend gating_args -max_bits $::env(LLS_CLOCK_GATE_MAX_BITS)
+    }
+    set_clock_gating {*}$gating_args
+    puts "synth: clock gating of enables shared by $::env(LLS_CLOCK_GATING) bits or more"
+}
+
 # Keep every register of the source
 set_register_policy keep
 set_keep_registers
