@@ -61,7 +61,7 @@ export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/place_repair.tcl
 export SCAN_CHAINS = 24
 export SCAN_CHAIN_MAX = 1000
@@ -83,6 +83,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(FLOW_ROOT)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_setup.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

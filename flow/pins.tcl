@@ -47,3 +47,14 @@ foreach {name layer x y} $clock_pins {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     puts [format "pins: %-10s fixed near %.2f %.2f on %s" $name $x $y $layer]
 }
+
+# Every other pin at its position of release 1.2
+# The pin placer orders buses by the logic behind them, so a new netlist
+# would move them. The abstract keeps the released pins: each is placed
+# where run R17 had it, and the pin placement step then finds none left.
+source [file join [file dirname [info script]] pins_release_1_2.tcl]
+set placed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ni {NONE UNPLACED}} { incr placed }
+}
+puts "pins: $placed of [llength [[ord::get_db_block] getBTerms]] pins placed"

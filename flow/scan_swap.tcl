@@ -44,3 +44,41 @@ foreach inst [$block getInsts] {
         utl::error FLW 12 "[$inst getName] ([$master getName]) has no scan twin"
     }
 }
+
+# Join every clock gate's test enable to scan_en
+# Synthesis ties the test enable of the clock gates that it makes low, so in
+# shift mode their registers would get no clock while the functional enable
+# is off. Each gate whose test enable a tie cell drives takes scan_en
+# instead, as the gates of the RTL do, and the tie cell goes once nothing
+# else reads it.
+set joined 0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set tie_nets {}
+foreach inst $gates {
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net eq "NULL"} {
+        utl::error FLW 13 "clock gate [$inst getName] has an open test enable"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 14 "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie cell"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    dict set tie_nets [$net getName] $net
+    incr joined
+}
+set ties_removed 0
+dict for {name net} $tie_nets {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [[$net getFirstOutput] getInst]
+        odb::dbNet_destroy $net
+        incr ties_removed
+    }
+}
+puts "scan: $joined clock gate test enables joined to scan_en, $ties_removed tie cells removed"
