@@ -30,6 +30,14 @@ REGFILE_LEF = $(FLOW_WORK)/platform/fakeregfile_128x64.lef
 # the layout settings.
 export POST_DETAIL_ROUTE_TCL = $(CURDIR)/tools/route_hold_eco.tcl
 
+# Tree building with a bound on skew
+# The tree builder spends skew on timing unless a bound is given. With the
+# clock gates of synthesis it left clk_ring 55.0 ps of skew at the tree step
+# (R17: 39.5 ps) and 68.6 ps routed at the slow corner (R18k), against 60 ps.
+# The bound counts a reserve for routing. The stock arguments are repeated,
+# since CTS_ARGS replaces them; flow/cts_setup.tcl gives the buffer list.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 35
+
 # Hold repair after the tree and on the routed design pads only the ends
 # that miss the margin; by default it also pads ends that meet it narrowly.
 # The option is the router's own, so the layout's scripts take it from here.
