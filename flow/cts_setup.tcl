@@ -1,5 +1,10 @@
 # Clock tree setup
 
+# Tree cells
+# The tree's arguments are set in full (CTS_ARGS, tools/flow.mk), so the
+# buffer list is given here.
+set_cts_config -buf_list $::env(CTS_BUF_LIST)
+
 # Price clock wires on M5
 # The platform prices clock wires at 51 ohm/um, about M2, while the trees are
 # routed on M5 and above (19 ohm/um).
