@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R17
-LAYOUT_COMMIT ?= 9c52994
+LAYOUT_RUN ?= R18
+LAYOUT_COMMIT ?= e62a876
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures
 CORNER_NAMES = slow typical fast
