@@ -256,18 +256,30 @@ R17. None of the new runs fails on the released RTL, so no ECO was made.
      - ``registers`` run (unchanged)
    * - K4
      - R17 has about 4,100 more hold buffers than R16 (10,011, 5.57%), for
-       a reason not traced.
-     - Open. The stage logs place the increase in the global-route
-       stage's repair (4,840 buffers against 1,081) and the repair after
-       detailed routing (727), not in the tree step. Which paths took them
-       was not traced, and the recovery needs a new layout, which this
-       release leaves as it is.
-     - the power and area release
+       a reason not traced; placement's setup repair inserted 3,238
+       buffers where R16's inserted 116.
+     - Traced in release 1.3 (run record of release 1.3, ``make
+       hold-trace``). Global route's parasitics put clock leaves 8 to 15 ps
+       later than the tree step and the extracted design, so its repair
+       padded 1,468 ends that kept 40 to 60 ps at sign-off: global route now
+       repairs only misses beyond 15 ps. The router's hold repair also
+       padded ends that met its margin narrowly (1,672 buffers for 78 ends
+       under 8 ps on R18b's routed design): both hold repairs now pad only
+       ends that miss. The rest are port inputs, whose registers' clock
+       comes about 45 ps after the mean, and memory write data, both needed.
+       Placement's inserted buffers replace as many of synthesis's (3,224
+       removed on R17, net 14): they come with the ends that fail at
+       placement, and stay open (below).
+     - R18: 5,139 hold buffers, 3.16% of standard-cell area (layout check);
+       whole sign-off ``slack``
    * - K5
      - The block holds no spare cells, so no metal-only change is possible
        after the layout is fixed.
-     - Open. The integration notes say so.
-     - a later release
+     - Closed in release 1.3: 39 clusters of spare gates and flops along
+       the data flow, 133.6 um2, inputs tied low, off the scan chains and
+       clock trees (specification, Floorplan; integration notes).
+     - ``make spare-table`` (the spare cell table); whole sign-off, in which
+       the final netlist with its spares is proved equal to the RTL
    * - K6
      - The worst setup path at the slow corner is an ``io_in`` bit into
        pass-through stage 1 (+13.2 ps), so the west edge's budget, not the

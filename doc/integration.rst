@@ -322,6 +322,10 @@ What the chip and package owners must still check
 - The clock tree of the die against the blocks' mean arrivals, so that each
   copy's ring stop, PHY and I/O stack are balanced to it.
 - Top-level routing to the abstract's pins, which has not been tried.
-- Changes after the layout is fixed. The block holds no spare cells, so any
-  change of function needs new placement and routing inside the block, and
-  a metal-only change is not possible in this release.
+- Changes after the layout is fixed. The block holds clusters of spare
+  gates and flops (specification, Floorplan; the spare cell table gives
+  each cluster), so a small change of function can be made in the metal
+  layers alone: a spare is taken off its cluster's tie net and wired in. A
+  spare flop's clock pin hangs on the tie net, so a change that uses one
+  also joins it to a leaf of its clock tree and is timed again. No such
+  change has been made or rehearsed on this layout.

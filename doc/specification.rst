@@ -933,9 +933,11 @@ runs record of the trial synthesis gives the table). The VC count moves the
 size little, because each VC costs a 576-bit staging entry while fewer VCs
 need the second eject entry of each VC. Four VCs therefore come nearest the
 aim with no function cut. After the receive pipeline was cut down, synthesis
-gives 70,700 cells (19,900 registers); scan, the clock trees, hold and setup
-repair and the port buffers bring the routed design to about 96,000 cells
-without fill and taps.
+gave 70,700 cells (19,900 registers). With clock gates on the registers
+that share an enable (release 1.3), it gives about 68,200 cells (20,388
+registers behind 115 clock gates); scan, the clock trees, hold and setup
+repair, the port buffers and the spare cells bring the routed design to
+about 87,400 cells without fill and taps.
 
 Floorplan
 ---------
@@ -968,6 +970,26 @@ corner.
 - Every macro is in R0 or MY with its pins facing its logic, with 6 um pin
   channels between facing pairs, blocked to standard cells.
 - Signals use M2 to M7; clock nets use M5 and above for their trunks.
+- Every pin stands where release 1.2 placed it (pin map): the layout places
+  each pin at its released position rather than letting the pin placer
+  choose again.
+- Spare cells, about 1% of standard-cell area, stand in clusters along the
+  data flow, so that a later change of function can be made in the metal
+  layers alone. Each cluster holds four inverters, four buffers, four
+  two-input NANDs, four two-input NORs, two AOI21 and two OAI21 gates, four
+  AO22 gates (with a spare inverter on the select, each is a 2:1
+  multiplexer, which the kit lacks as a cell) and four flops without scan,
+  with all inputs tied low by the cluster's own tie cell and all outputs
+  open. The clusters are made after global placement by a script that
+  finds each region by the names of its placed registers: the packer, the
+  transmit link and the replay buffer's read registers, the PHY transmit
+  and receive edges with their FIFOs, the receive link, the unpacker, the
+  receive buffer, the eject port, the credit pools, the pass-through stages
+  and the register port. A region gets about one cluster for each 500 of
+  its registers, at least one, each in the middle of an equal share of them
+  along the region's longer side. No spare joins a scan chain or a clock
+  tree, and repair leaves the spare gates as they are. The spare cell table
+  gives each cluster's cells and location in the layout of record.
 
 Power grid
 ----------
@@ -993,6 +1015,10 @@ the latency of the registers around them. The planned clock schedule (the
 clock schedule document) then moves the memory groups and the credit-pool
 loop registers by their planned offsets, and the constraints are read again
 against the built tree before setup and hold repair.
+
+The ring clock's tree is built with a bound on skew, since the tree
+builder otherwise spends skew on timing, and the gates that synthesis adds
+widened it past the target.
 
 Targets: insertion delay at most 380 ps and skew at most 60 ps among the
 unscheduled registers of each clock at the slow corner; each scheduled group
