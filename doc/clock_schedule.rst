@@ -48,8 +48,8 @@ the plan:
   of the FIFOs are planned 20 and 30 ps late. Their slack in and out exceeds
   300 ps.
 
-With these offsets the hold buffers take 5.57% of standard-cell area in the
-layout of record (run R17, flow of commit ``9c52994``), against the 7%
+With these offsets the hold buffers take 3.16% of standard-cell area in the
+layout of record (run R18, flow of commit ``e62a876``; 5.57% in R17), against the 7%
 budget, because the kit's hold buffers (``HB1xp67`` to
 ``HB4xp67``) are allowed for hold repair. The credit-pool loop registers time
 against their own banks and against the update path in both directions with
@@ -64,10 +64,11 @@ clock-correlation``) shows that the routed tree follows the tree step's
 estimate to within 6.5 ps (standard deviation), so the skew came from those
 loads, not from routing.
 
-In R17 every group lies within 17.8, 12.3 and 14.2 ps of its plan at the
-slow, typical and fast corners, against 30 ps, and ``clk_ring`` has 45.1 ps
-of skew among its unscheduled registers at the slow corner. The measured
-results give each group at each corner, generated from that run.
+In R18 every group lies within 14.0, 17.8 and 19.7 ps of its plan at the
+slow, typical and fast corners, against 30 ps, and ``clk_ring`` has 51.0 ps
+of skew among its unscheduled registers at the slow corner (R17: 17.8, 12.3,
+14.2 and 45.1 ps). The measured results give each group at each corner,
+generated from that run.
 
 Groups
 ------
