@@ -64,3 +64,9 @@ route-gate-bad: $(FLOW_RESULTS)/6_final.def
 	grep -q '^gate: FAIL drc:' $(CHECK_LOGS)/route_gate_bad.log || { echo "gate: the marker was not found"; exit 1; }; \
 	grep -q '^gate: FAIL setup:' $(CHECK_LOGS)/route_gate_bad.log || { echo "gate: the cut period was not found"; exit 1; }; \
 	echo "gate: the bad case failed as expected"
+	@echo "gate: the cut period with the project's pending list, whose listed endpoints must not pass the others"
+	@$(ROUTE_GATE) MODE=func CORNERS=slow EXTRA_SDC=tests/cases/period_cut.sdc $(OPENROAD) -no_init -exit scripts/route_gate.tcl \
+	  > $(CHECK_LOGS)/route_gate_bad_listed.log 2>&1; status=$$?; grep '^gate: FAIL setup:' $(CHECK_LOGS)/route_gate_bad_listed.log | cut -c1-160; \
+	if [ $$status -eq 0 ]; then echo "gate: the cut period passed with the pending list"; exit 1; fi; \
+	grep -q '^gate: FAIL setup: .*failing endpoints not listed' $(CHECK_LOGS)/route_gate_bad_listed.log || { echo "gate: the unlisted endpoints were not named"; exit 1; }; \
+	echo "gate: the listed endpoints passed no other"

@@ -2,7 +2,8 @@
 #
 # Fails on a router DRC marker, an unrouted signal net or negative slack in
 # the mode and corner given, unless signoff/pending lists the miss under the
-# sign-off check that judges it (routing or slack). Run once a mode and a
+# sign-off check that judges it (routing or slack), or lists each failing
+# endpoint in a row of the project's own (route_gate.LABEL.ENDPOINT). Run once a mode and a
 # corner, since one corner loaded at a time times as the sign-off does.
 #
 # Environment: LAYOUT, SPEF, MODE, CORNERS (one corner), DRC_REPORT, PENDING.
@@ -17,7 +18,7 @@ proc pending_rows {prefix} {
     if {![file readable $::env(PENDING)]} { return $rows }
     set channel [open $::env(PENDING)]
     foreach line [split [read $channel] \n] {
-        if {[string match "${prefix}*" [string trim $line]]} { lappend rows [string trim $line] }
+        if {[string first $prefix [string trim $line]] == 0} { lappend rows [string trim $line] }
     }
     close $channel
     return $rows
@@ -76,7 +77,33 @@ foreach {delay label} {max setup min hold} {
     set slack [get_property [lindex $paths 0] slack]
     set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
     if {$slack < 0} {
-        incr failures [judge $label slack [format "worst %s slack %.1f ps at %s, mode %s, corner %s" $label $slack $endpoint $mode $corner]]
+        set message [format "worst %s slack %.1f ps at %s, mode %s, corner %s" $label $slack $endpoint $mode $corner]
+        if {[llength [pending_rows "sombor_lls:slack"]]} {
+            incr failures [judge $label slack $message]
+            continue
+        }
+        # Ends that the project lists itself
+        # A row route_gate.LABEL.ENDPOINT in signoff/pending lists a miss that
+        # the sign-off's own timing passes but this gate, on the flow's
+        # parasitics, reads as failing. It passes that endpoint alone: every
+        # other failing endpoint still fails the gate.
+        set unlisted {}
+        set listed {}
+        foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack] {
+            set end [get_full_name [get_property $path endpoint]]
+            set rows [pending_rows "route_gate.$label.$end "]
+            if {[llength $rows]} {
+                lappend listed [format "%s %.1f ps" $end [get_property $path slack]]
+            } else {
+                lappend unlisted [format "%s %.1f ps" $end [get_property $path slack]]
+            }
+        }
+        if {[llength $unlisted]} {
+            puts "gate: FAIL $label: $message; [llength $unlisted] failing endpoints not listed, such as [lrange $unlisted 0 2]"
+            incr failures
+        } else {
+            puts "gate: LISTED $label: $message; every failing endpoint is listed in signoff/pending ([join $listed {, }])"
+        }
     } else {
         puts [format "gate: PASS %s: worst slack %.1f ps, mode %s, corner %s" $label $slack $mode $corner]
     }
