@@ -1,5 +1,107 @@
+Releases
+========
+
+Release 1.3
+-----------
+
+Release 1.3 holds the same design as release 1.2, the RTL of commit
+``5f1d183`` with its bench, constraints of both modes, outline, pins,
+memory placement and clock schedule, on a new layout of record, R18, built
+by ``make finish`` from commit ``e62a876``. No RTL changed. The changes are
+in synthesis and layout:
+
+- Synthesis puts a clock gate on registers that share an enable, 8 to 64
+  bits a gate (95 gates for 5,004 bits), in place of their hold
+  multiplexers; the layout joins each gate's test enable to ``scan_en``.
+- Hold repair after the tree and on the routed design pads only the ends
+  that miss its margin, and global route repairs only misses beyond 15 ps,
+  since its clock estimate is later than both the tree step's and the
+  extracted design's (design review K4, traced by ``make hold-trace``).
+- The ring clock's tree is built with a skew bound.
+- Every pin is placed at its release 1.2 position, and the layout's
+  constraints give the register port budgets within the shift mode's bound.
+- 39 clusters of spare gates and flops stand along the data flow (design
+  review K5; specification, Floorplan; ``doc/spare_cells_table.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R17)
+     - Release 1.3 (R18)
+   * - power on the workload (mW), all / standard cells
+     - 175.77 / 93.33
+     - 171.16 / 88.76
+   * - clock network, sequential, combinational (mW)
+     - 14.28, 41.15, 37.91
+     - 16.52, 38.30, 33.94
+   * - internal, switching, leakage (mW, typical corner)
+     - 50.07, 44.61, 0.087
+     - 47.87, 42.21, 0.086
+   * - standard-cell leakage at the slow corner (mW)
+     - 0.610
+     - 0.630
+   * - ``cell_area_um2``, spares included
+     - 14,685.6
+     - 14,056.9 (-4.3%)
+   * - routed standard cells (no fill or taps), planned 80,000 placed
+     - 96,862
+     - 87,412
+   * - hold buffers, share of standard-cell area
+     - 10,011, 5.57%
+     - 5,139, 3.16%
+   * - spare cells
+     - none
+     - 39 clusters, 1,092 cells and 39 tie cells, 133.6 um2
+   * - worst setup / hold slack at sign-off (ps)
+     - +13.2 / +8.5
+     - +15.4 / +5.1
+   * - ``clk_ring`` skew and insertion at the slow corner (ps)
+     - 45.1, 290.0
+     - 51.0, 323.4
+
+What was run
+~~~~~~~~~~~~
+
+- ``signoff run --only power,slack`` on R17 for the baseline (run record).
+- ``make signoff`` with ``--record`` from a clean checkout of ``e62a876``,
+  whose flow built R18 (the same DEF and netlist as trial R18p):
+  SIGNOFF PASS, 27 checks passed (``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable), with bench 19 of 19, gate-level bench 24 of 24, mutants and coverage passing, setup +15.4 ps, hold +5.1 ps, ``clk_ring`` port skew 21.5 ps against 35.45, IR drop 2.63%, 171.16 mW; ``runs/signoff.csv`` was written again. ``signoff run --only lock`` at the same commit passed 3
+  of 3, since the whole run's checkout lay outside the folder that holds
+  the locked copies, where its lock check found nothing to compare.
+- ``make ci`` from a clean clone of ``e62a876`` with an empty home folder,
+  beside the whole sign-off: every step ran in 42.5 minutes and the
+  routed-design gate failed on ``scan_out[5]``, a miss that the sign-off
+  does not see (run record); from one of ``4802a5c``, with the gate's
+  listed endpoint, every step passed in 41 minutes, the early sign-off
+  taking 2,251 s.
+- On R18: ``make hold-trace``, ``make leakage``, ``make spare-table``,
+  ``make pin-map-diff``, ``make handoff``, ``make measured-results``,
+  ``make integration-tables``, ``make check-models`` and ``make picture``;
+  eqcheck proved R18's netlist equal to the RTL in CI.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- ``signoff run --release``, because items stay open.
+- ``make throughput``, ``make fifo-limit`` and the bench again outside the
+  sign-off and CI, since the RTL did not change.
+- A metal-only change using the spare cells.
+- A tree of LVT buffers, which might bring the slow-corner leakage back.
+
+Misses that stand
+~~~~~~~~~~~~~~~~~
+
+- Standard-cell power: 4.9% below release 1.2, against 10%
+  (``power_recovery``).
+- Slow-corner leakage: 0.630 mW against 0.610 (``leakage_slow``).
+- Placement's setup repair still rebuilds synthesis's buffer trees
+  (``placement_setup_repair``).
+- Those of release 1.2 below: throughput at 46% line messages, global
+  routing's reserve (31 edges on R18) and CI time.
+
 Release 1.2
-===========
+-----------
 
 Release 1.2 holds the full design: the RTL of commit ``5f1d183``, unchanged
 since release 1.1, its testbench and protocol models, constraints by mode,
@@ -35,7 +137,7 @@ No run failed on the released RTL, so no ECO was made and the layout is the
 one of release 1.1.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 - ``make signoff`` with ``--record`` from a clean checkout of ``cb44180``
   beside the locked limits, whose flow rebuilt R17 to the same DEF and
@@ -59,7 +161,7 @@ What was run
   ``ac7b091``, with ``make stop-bad``, in 41 minutes alone.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - ``signoff run --release``, because items stay open.
 - An ECO stage, since no run failed.
@@ -71,7 +173,7 @@ What was not run
   counts other than 4 for the check.
 
 Misses that stand
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -242,3 +242,23 @@ the same flow with the earlier scripts named in their records.
      - 45.1 / 290.0
      - 54 / 0
      - the layout of releases 1.1 and 1.2 (``12_fifo_limit.rst``, ``13_release_1_2.rst``); release 1.2 made no new layout run
+   * - R18a to R18n
+     - trials of release 1.3 from RTL ``5f1d183`` (``14_release_1_3.rst``)
+     - 
+     - 
+     - 
+     - 3.0% to 3.9%
+     - 
+     - 
+     - clock gates in synthesis, hold padding only where ends miss, no hold
+       padding at global route, released pins, spare cells, a skew bound
+       on the tree
+   * - R18
+     - routed, RTL ``5f1d183``, flow of ``e62a876`` (trial R18p)
+     - 87,412
+     - +23.1
+     - +8.1
+     - 3.16%
+     - 51.0 / 323.4
+     - 31 / 0
+     - the layout of release 1.3 (``14_release_1_3.rst``)
