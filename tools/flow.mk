@@ -139,7 +139,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yos
 HANDOFF ?= build/handoff
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 ROUTED_SPEF = $(FLOW_RESULTS)/6_final.spef
-LAYPNR_SESSION = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -no_init -threads 4 -exit
+LAYOUT_SESSION = FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -no_init -threads 4 -exit
 
 # A checkout is newer than any layout, so the final database is built only
 # where none exists. make finish rebuilds it on purpose.
@@ -156,12 +156,12 @@ endef
 
 $(HANDOFF)/sombor_lls_%.lib: $(FINAL_ODB) $(ROUTED_SPEF) scripts/timing_view.tcl scripts/load_layout.tcl $(wildcard constraints/*.sdc)
 	$(call laypnr_view,view_$*,view,LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) MODE=model CORNERS=$* LIBRARY=$@ \
-	  $(LAYPNR_SESSION) scripts/timing_view.tcl)
+	  $(LAYOUT_SESSION) scripts/timing_view.tcl)
 
 $(HANDOFF)/sombor_lls.lef $(HANDOFF)/sombor_lls.v $(HANDOFF)/sombor_lls_sim.v &: $(FINAL_ODB) scripts/layout_views.tcl
-	$(call laypnr_view,layout_views,views,LAYOUT=$(FINAL_ODB) VIEWS=$(HANDOFF) $(LAYPNR_SESSION) scripts/layout_views.tcl)
+	$(call laypnr_view,layout_views,views,LAYOUT=$(FINAL_ODB) VIEWS=$(HANDOFF) $(LAYOUT_SESSION) scripts/layout_views.tcl)
 
 $(HANDOFF)/sombor_lls_%.sdc: $(FINAL_ODB) $(ROUTED_SPEF) scripts/handoff_sdc.tcl scripts/load_layout.tcl $(wildcard constraints/*.sdc)
 	$(call laypnr_view,constraints_$*,constraints,LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) MODE=$* \
 	  CORNERS="slow typical fast" OUTPUT=$@ LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
-	  $(LAYPNR_SESSION) scripts/handoff_sdc.tcl)
+	  $(LAYOUT_SESSION) scripts/handoff_sdc.tcl)

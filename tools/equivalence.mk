@@ -26,7 +26,7 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
 	$(EQ_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
 	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(EQ_LIB_DIR)/$(macro).lib)
 
-.PHONY: eqcheck eqcheck-clean
+.PHONY: equivalence equivalence-clean
 
 # Write the reference without the scan outputs
 $(EQ_INPUTS)/reference.v: $(EQ_RTL)
@@ -80,7 +80,7 @@ $(EQ_WORK)/job.yaml: $(EQ_INPUTS)/reference.v $(EQ_INPUTS)/netlist.v $(EQ_INPUTS
 # Prove the netlist equal to the RTL
 # Only exit 0 passes. Exit 2 means no answer within the budget, which can hide
 # a real difference.
-eqcheck: $(EQ_WORK)/job.yaml
+equivalence: $(EQ_WORK)/job.yaml
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL (LLS_NUM_VC=$(LLS_NUM_VC))"
 	@cd $(EQ_WORK) && start=$$(date +%s); \
 	$(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
@@ -94,5 +94,5 @@ eqcheck: $(EQ_WORK)/job.yaml
 	fi; \
 	echo "eqcheck: PASS"
 
-eqcheck-clean:
+equivalence-clean:
 	rm -rf $(EQ_WORK)
