@@ -7,7 +7,7 @@ OUT = build/signoff
 include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/check.mk
 include flow/checks.mk
 include scripts/handoff.mk
@@ -45,7 +45,7 @@ model:
 # Continuous integration
 # After the memory views, four branches run side by side: the simulations
 # and the bench, the early sign-off of the placed design, the routed-design
-# gate with eqcheck and the scan simulation, and the layout target checks.
+# gate with the equivalence check and the scan simulation, and the layout target checks.
 # The early sign-off takes the longest, so it starts as soon as placement
 # ends. Each step writes its own log and its time to build/ci/times. A layout
 # check whose miss is listed in signoff/pending still runs, and fails CI only
@@ -84,7 +84,7 @@ ci-route: ci-place
 ci-gate: ci-route
 	@$(CI_STEP) route-gate
 	@$(CI_STEP) route-gate-bad
-	@$(CI_STEP) eqcheck
+	@$(CI_STEP) equivalence
 	@$(CI_STEP) scan-shift
 	@$(CI_STEP) scan-shift-bad
 

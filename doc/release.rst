@@ -78,7 +78,7 @@ What was run
 - On R18: ``make hold-trace``, ``make leakage``, ``make spare-table``,
   ``make pin-map-diff``, ``make handoff``, ``make measured-results``,
   ``make integration-tables``, ``make check-models`` and ``make picture``;
-  eqcheck proved R18's netlist equal to the RTL in CI.
+  the equivalence check proved R18's netlist equal to the RTL in CI.
 
 What was not run
 ~~~~~~~~~~~~~~~~

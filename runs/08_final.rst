@@ -24,7 +24,7 @@ From ``make route-timing`` and the layout checks, slow corner unless named:
 - Global route: 157 edges over their adjusted capacity after the extra
   passes, each with free tracks; detailed route: 0 markers.
 - The routed-design gate, the scan shift simulation (24 chains, largest 878
-  flops, none left unstitched) and eqcheck (equivalent, 44 macros compared
+  flops, none left unstitched) and the equivalence check (equivalent, 44 macros compared
   at their pins, scan held off) pass.
 
 Sign-off checks

@@ -13,7 +13,7 @@ reason for the change after the RTL freeze: the unpacker now takes such a
 flit in the same cycle as the flit ahead of it, from a third entry of the
 receive flit queue (specification, Receive path; design review D5). The RTL
 of commit ``d5b506e`` synthesizes to 73,312 cells (from 70,842), and
-eqcheck proves the routed netlist equal to it.
+the equivalence check proves the routed netlist equal to it.
 
 .. list-table:: ``make throughput``, tx / rx permille, 10 us windows
    :header-rows: 1

@@ -63,7 +63,7 @@ The transmit FIFO check finds the new RTL above the limit in bursts and
 replays (9 flits at the limit of 8 in a replay, 4 at the limit of 1), which
 the specification now states and ``signoff/pending`` lists as
 ``tx_fifo_limit``. The old RTL also reached 4 flits at the limit of 1.
-eqcheck proves the R13 netlist equal to the new RTL, and the bench, mutants
+The equivalence check proves the R13 netlist equal to the new RTL, and the bench, mutants
 and coverage of the sign-off pass on it (``runs/bench_review.rst``).
 
 Timing models of the register port

@@ -156,7 +156,7 @@ at both corners. R17 has 4,100 more hold buffers than R16, and the cause
 was not traced. (The release 1.2 record corrects this: they come from the
 global-route stage's repair and the repair after detailed routing, not from
 the tree step.) On
-R17 eqcheck proves the netlist equal to the RTL, every layout check
+R17 the equivalence check proves the netlist equal to the RTL, every layout check
 passes (utilization 54.8%, SLVT 5.3%, every schedule group within 17.8 ps
 of plan at the slow corner), and the scan shift simulation and the
 four-state reset check pass. ``signoff --only slack,electrical`` passed

@@ -90,7 +90,7 @@ end before about 34 minutes unless the shift-mode constraints, which this
 release keeps as they are, or the database that the early run judges,
 change. An early run on the database after global placement without its
 IO step (where the chains are already stitched) would start about two and
-a half minutes sooner, but laypnr's database cannot be read by the
+a half minutes sooner, but the layout tool's database cannot be read by the
 sign-off's own OpenROAD (schema 0.139 against 0.129), and the branch would
 still be over 30 minutes. An early run on the synthesized netlist would
 leave out the taps and the stitched chains, which is dropping a check. CI
@@ -118,7 +118,7 @@ Each branch starts after the memory views (1 s), and the last three share
      - 2414
    * - routed-design gate
      - place-def 268, check-floorplan 80, check-floorplan-bad 1, finish
-       459, route-gate 309, route-gate-bad 250, eqcheck 35, scan-shift 19,
+       459, route-gate 309, route-gate-bad 250, equivalence 35, scan-shift 19,
        scan-shift-bad 34
      - 1455
    * - layout checks

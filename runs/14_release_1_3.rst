@@ -313,7 +313,7 @@ passes no other. The early sign-off took 2,334 s of the run.
 From a clean clone of ``4802a5c``, also beside the whole sign-off, every
 step passed in 41 minutes (40.9): the early sign-off 2,251 s, the bench
 724 s, the flow 434 s, placement 201 s, the routed-design gate 262 s and
-its bad cases 475 s, eqcheck 37 s, the scan shift 15 s.
+its bad cases 475 s, the equivalence check 37 s, the scan shift 15 s.
 
 Sign-off of R18
 ---------------

@@ -196,7 +196,7 @@ the same flow with the earlier scripts named in their records.
      - 4.52%
      - 39 / 301
      - 60 / 0
-     - eqcheck and every layout target check pass on the new RTL (``11_release.rst``)
+     - the equivalence check and every layout target check pass on the new RTL (``11_release.rst``)
    * - R14
      - R13 with input buffers over 20 um from their pins moved to them
      - 

@@ -186,7 +186,7 @@ check-models-bad: $(FIGURES)/typical.txt $(HANDOFF)/sombor_lls_typical.lib $(HAN
 # One row for each cluster of the routed layout (flow/spare_cells.tcl).
 .PHONY: spare-table
 spare-table: $(FINAL_ODB)
-	LAYOUT=$(FINAL_ODB) TABLE=doc/spare_cells_table.rst $(LAYOUT_INFO) $(LAYPNR_SESSION) scripts/spare_table.tcl
+	LAYOUT=$(FINAL_ODB) TABLE=doc/spare_cells_table.rst $(LAYOUT_INFO) $(LAYOUT_SESSION) scripts/spare_table.tcl
 
 # Pin map against release 1.2
 # The pin map page of release 1.2 and the one of this layout, compared line
@@ -211,13 +211,13 @@ HOLD_TRACE = $(FLOW_WORK)/hold_trace
 hold-trace: $(FINAL_ODB) $(ROUTED_SPEF)
 	@mkdir -p $(HOLD_TRACE)
 	@for stage in 4_cts 5_1_grt 5_2_route; do \
-	  LAYOUT=$(FLOW_RESULTS)/$$stage.odb OUTPUT=$(HOLD_TRACE)/$$stage.names $(LAYPNR_SESSION) scripts/hold_names.tcl \
+	  LAYOUT=$(FLOW_RESULTS)/$$stage.odb OUTPUT=$(HOLD_TRACE)/$$stage.names $(LAYOUT_SESSION) scripts/hold_names.tcl \
 	    > $(HOLD_TRACE)/names_$$stage.log 2>&1 || { echo "trace: $$stage failed"; exit 1; }; \
 	  grep '^hold names:' $(HOLD_TRACE)/names_$$stage.log; \
 	done
 	@pids=""; for mode in func shift; do \
 	  LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) MODE=$$mode CORNERS=fast NAMES=$(HOLD_TRACE) TRACE=$(HOLD_TRACE)/$$mode.tsv \
-	    $(LAYPNR_SESSION) scripts/hold_trace.tcl > $(HOLD_TRACE)/trace_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	    $(LAYOUT_SESSION) scripts/hold_trace.tcl > $(HOLD_TRACE)/trace_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	grep -h '^trace:' $(HOLD_TRACE)/trace_func.log $(HOLD_TRACE)/trace_shift.log; test $$failed -eq 0
 	python3 scripts/hold_trace_summary.py $(HOLD_TRACE)/func.tsv $(HOLD_TRACE)/shift.tsv > $(HOLD_TRACE)/summary.rst
