@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 CONFIG = signoff/sombor_lls.toml
+CONFIG_1500 = signoff/sombor_lls_1500.toml
 OUT = build/signoff
 
 include tools/flow.mk
@@ -12,7 +13,7 @@ include scripts/check.mk
 include flow/checks.mk
 include scripts/handoff.mk
 
-.PHONY: all ci lock bench early model signoff picture clean macro-views
+.PHONY: all ci lock bench early model signoff picture clean macro-views grade-design
 
 all: finish
 
@@ -26,6 +27,15 @@ macro-views: $(MACRO_VIEWS)
 $(FLOW_WORK)/platform/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_power_view.py $< $@
+
+# Design description of the 1.5 GHz grade
+GRADE_DESIGN = build/grade/design_1500.json
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json 0.666 constraints/sombor_lls_1500_func.sdc $@
 
 # Sign-off groups that need only the sources
 lock:

@@ -1,5 +1,7 @@
 # Scan clock
 
-create_clock -name clk_scan -period 10000 [get_ports clk_scan]
-set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set scan_period 10000
+set scan_setup_uncertainty 300
+create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
+set_clock_uncertainty -setup $scan_setup_uncertainty [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]

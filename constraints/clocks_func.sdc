@@ -1,8 +1,8 @@
 # Functional clocks
 
 # Ring clock
-create_clock -name clk_ring -period 709 [get_ports clk_ring]
-set_clock_uncertainty -setup 21.3 [get_clocks clk_ring]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup $ring_setup_uncertainty [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # PHY transmit clock
@@ -17,6 +17,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk_phy_rx]
 set_clock_uncertainty -hold 8 [get_clocks clk_phy_rx]
 
 # Register clock
-create_clock -name clk_reg -period 10000 [get_ports clk_reg]
-set_clock_uncertainty -setup 300 [get_clocks clk_reg]
+set reg_period 10000
+set reg_setup_uncertainty 300
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup $reg_setup_uncertainty [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]

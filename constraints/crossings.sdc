@@ -9,7 +9,7 @@ foreach {launch capture} {
     clk_ring clk_reg     clk_reg clk_ring
 } {
     # Bound the crossing to one ring period
-    set_max_delay 709 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     # Drop the hold check between unrelated clocks
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

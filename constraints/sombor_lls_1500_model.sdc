@@ -1,0 +1,4 @@
+# Sombor-LLS timing-model constraints, 1.5 GHz grade
+
+source constraints/grade_1500.sdc
+source constraints/mode_model.sdc
