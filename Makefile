@@ -5,6 +5,11 @@ CONFIG = signoff/sombor_lls.toml
 CONFIG_1500 = signoff/sombor_lls_1500.toml
 OUT = build/signoff
 
+# Ring-clock grade of the layout checks and hand-off views: 1500 or 1410
+GRADE ?= 1500
+export GRADE
+HANDOFF ?= build/handoff/$(GRADE)
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/scan.mk
@@ -45,8 +50,10 @@ bench: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(OUT)/bench
 
 # Constraints and taps on the placed design
-early: place-def $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) -j 6 --early $(PLACED_DEF) --out $(OUT)/early
+# The layout is closed at the 1.5 GHz grade, so its early sign-off is that
+# grade's.
+early: place-def $(MACRO_VIEWS) $(GRADE_DESIGN)
+	$(SIGNOFF) run $(CONFIG_1500) -j 6 --early $(PLACED_DEF) --out $(OUT)/early
 
 # Protocol models, outside CI
 model:
@@ -116,13 +123,22 @@ picture: $(FLOW_RESULTS)/6_final.def
 	convert build/picture/layout.png -resize 50% -colors 64 doc/layout.png
 
 # Whole sign-off of a clean build
-# The project's own target checks, the scan shift simulation and the
-# four-state reset check run on the same layout, also when the sign-off
-# fails. Add --record to SIGNOFF_FLAGS to renew runs/signoff.csv.
-SIGNOFF_FLAGS ?= -j 8
+# Both grades are signed off on the same layout, side by side at four
+# threads each, with their logs in build/signoff. The project's own target
+# checks, the scan shift simulation and the four-state reset check run on the
+# same layout afterwards, also when a sign-off fails. Add --record to
+# SIGNOFF_FLAGS to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff: finish place-def $(MACRO_VIEWS)
-	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/full; status=$$?; \
+signoff: finish place-def $(MACRO_VIEWS) $(GRADE_DESIGN)
+	@mkdir -p $(OUT)
+	@echo "signoff: $(CONFIG) and $(CONFIG_1500) side by side"
+	@$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(OUT)/full > $(OUT)/full.log 2>&1 & spec=$$!; \
+	$(SIGNOFF) run $(CONFIG_1500) -j 4 $(SIGNOFF_FLAGS) --out $(OUT)/full_1500 > $(OUT)/full_1500.log 2>&1 & grade=$$!; \
+	wait $$spec; spec_status=$$?; wait $$grade; grade_status=$$?; \
+	echo "signoff: $(CONFIG), exit $$spec_status"; tail -3 $(OUT)/full.log; \
+	echo "signoff: $(CONFIG_1500), exit $$grade_status"; tail -3 $(OUT)/full_1500.log; \
+	status=$$(( spec_status || grade_status )); \
 	$(MAKE) --no-print-directory check-layout scan-shift xcheck || status=1; \
 	exit $$status
 

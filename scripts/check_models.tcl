@@ -51,6 +51,8 @@ link_design sombor_lls_model_top
 # tables carry none, so the derates are set here as a top sets them.
 set here [pwd]
 cd $root
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1500"}]
+source constraints/grade_$grade.sdc
 source constraints/clocks_func.sdc
 source constraints/drivers.sdc
 source constraints/loads.sdc

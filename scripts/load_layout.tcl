@@ -6,6 +6,20 @@ set macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 set layout $::env(LAYOUT)
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1500"}]
+
+# Find the constraints of the grade and mode
+# The layout's own constraints belong to the 1.5 GHz grade alone.
+if {$mode eq "flow"} {
+    set mode_sdc constraints/sombor_lls_flow.sdc
+} elseif {$grade eq "1410"} {
+    set mode_sdc constraints/sombor_lls_$mode.sdc
+} elseif {$grade eq "1500"} {
+    set mode_sdc constraints/sombor_lls_1500_$mode.sdc
+} else {
+    puts "layout: FAIL no grade $grade (1410 or 1500)"
+    exit 1
+}
 
 puts "layout: reading $layout"
 if {![file readable $layout]} {
@@ -57,7 +71,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set ::clock_tree_built [expr {[llength [get_nets -quiet clknet_*]] > 0}]
 set here [pwd]
 cd $root
-source constraints/sombor_lls_$mode.sdc
+puts "layout: constraints from $mode_sdc"
+source $mode_sdc
 cd $here
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {

@@ -115,7 +115,7 @@ set page [list \
     [format "%.3f um wide and %.3f um high. Positions run along the edge from the" $width $height] \
     "block's lower-left corner: x on the north and south edges, y on the west and" \
     "east edges. Each pin is a shape on the edge, and ``make handoff`` writes the" \
-    "position of every pin to ``build/handoff/sombor_lls_pins.csv``. The pin" \
+    "position of every pin to ``sombor_lls_pins.csv`` in the hand-off folder. The pin" \
     "placer orders most buses by the logic behind them, so a bus marked by" \
     "placement is in no bit order and you must take its pins from that table." \
     ""]

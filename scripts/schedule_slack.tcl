@@ -48,9 +48,11 @@ foreach group $groups {
                 -group_path_count $depth -endpoint_path_count 1 -sort_by_slack]
         }
         foreach path $paths {
-            set start_clock [get_name [get_property $path startpoint_clock]]
-            set end_clock [get_name [get_property $path endpoint_clock]]
-            if {$start_clock ne $clock || $end_clock ne $clock} continue
+            # Skip paths from or to unclocked ports, whose bound ignores clock latency
+            set start_clock [get_property $path startpoint_clock]
+            set end_clock [get_property $path endpoint_clock]
+            if {$start_clock eq "NULL" || $end_clock eq "NULL"} continue
+            if {[get_name $start_clock] ne $clock || [get_name $end_clock] ne $clock} continue
             set far [expr {$side eq "in" ? [get_property $path startpoint] : [get_property $path endpoint]}]
             set other [owner_of $far $clock]
             if {$other == $index} continue
