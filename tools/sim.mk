@@ -6,6 +6,13 @@
 
 POPPY ?= poppy
 SIM_WORK ?= build/sim
+
+# Ring clock of the bench runs
+# Set 0.666 for the 1.5 GHz grade, with a SIM_WORK of its own. It reaches
+# throughput, rate-bad, stop-bad and the fifo-limit targets. The xcheck and
+# unit benches set their own clocks and take no period.
+RING_PERIOD_NS ?= 0.709
+
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_RTL = $(filter-out rtl/sombor_lls.sv,$(wildcard rtl/*.sv)) rtl/sombor_lls.sv $(wildcard rtl/models/*.sv)
 SIM_CELLS = $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -68,7 +75,7 @@ throughput:
 	done; \
 	for case in $(THROUGHPUT_CASES); do \
 	  vc=$${case%%:*}; lines=$${case##*:}; log=$(THROUGHPUT_WORK)/vc$${vc}_lines$$lines.log; \
-	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +ring_loop_delay=2 +window_ns=10000 +period_ns=0.709 > $$log 2>&1; \
+	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +ring_loop_delay=2 +window_ns=10000 +period_ns=$(RING_PERIOD_NS) > $$log 2>&1; \
 	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
 	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
 	  fifo=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
@@ -105,7 +112,7 @@ rate-bad:
 	@$(VERILATE) --no-assert --Mdir $(RATE_BAD_WORK)/obj \
 	  $(addprefix $(RATE_BAD_WORK)/,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) -o bench > $(RATE_BAD_WORK)/build.log 2>&1 \
 	  || { echo "rate-bad: build failed"; tail -20 $(RATE_BAD_WORK)/build.log; exit 1; }
-	@$(RATE_BAD_WORK)/obj/bench +test=workload +period_ns=0.709 > $(RATE_BAD_WORK)/workload.log 2>&1; \
+	@$(RATE_BAD_WORK)/obj/bench +test=workload +period_ns=$(RING_PERIOD_NS) > $(RATE_BAD_WORK)/workload.log 2>&1; \
 	grep -E "^FIGURE|slots 1 and 3|^BENCH" $(RATE_BAD_WORK)/workload.log; \
 	if grep -q "^BENCH FAIL workload: workload: with lines only in slots 1 and 3" $(RATE_BAD_WORK)/workload.log; then \
 	  echo "rate-bad: failed as expected"; \
@@ -146,7 +153,7 @@ stop-bad:
 	  || { echo "stop-bad: build failed"; tail -20 $(STOP_BAD_WORK)/reference/build.log; exit 1; }
 	@for run in $(STOP_BAD_RUNS); do \
 	  log=$(STOP_BAD_WORK)/reference/$$run.log; \
-	  $(STOP_BAD_WORK)/reference/obj/bench +test=$$run > $$log 2>&1; status=$$?; \
+	  $(STOP_BAD_WORK)/reference/obj/bench +test=$$run +period_ns=$(RING_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
 	  echo "stop-bad: unpatched RTL, $$run: $${verdict:-no verdict, exit $$status}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || exit 1; \
@@ -169,7 +176,7 @@ stop-bad:
 	    > $$work/build.log 2>&1; then \
 	    echo "stop-bad: $$case: build failed"; tail -20 $$work/build.log; failed=$$((failed+1)); continue; \
 	  fi; \
-	  $$work/obj/bench +test=$$run > $$work/$$run.log 2>&1; status=$$?; \
+	  $$work/obj/bench +test=$$run +period_ns=$(RING_PERIOD_NS) > $$work/$$run.log 2>&1; status=$$?; \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$work/$$run.log | tail -1); \
 	  if echo "$$verdict" | grep -Eq "^BENCH FAIL $$run: $$expected \(at [0-9.]+ ns\)$$"; then \
 	    echo "stop-bad: $$case: $$run failed as expected: $${verdict#BENCH FAIL $$run: }"; \
@@ -221,7 +228,7 @@ FIFO_LIMIT_SEEDS = 1 2 3
 FIFO_LIMIT_SWEEP_RUNS = +test=workload+lines=54 \
 	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=retries+seed=$(seed)) \
 	$(foreach seed,$(FIFO_LIMIT_SEEDS),+test=resets+seed=$(seed)+reset_starts=1)
-FIFO_LIMIT_ARGS = +period_ns=0.709 +max_errors=1000000
+FIFO_LIMIT_ARGS = +period_ns=$(RING_PERIOD_NS) +max_errors=1000000
 FIFO_HOLD = tests/throughput/lls_tx_fifo_limit_hold.sv
 RATE_CHECK = workload: with lines only in slots 1 and 3
 
