@@ -71,6 +71,38 @@ functional clock passes through a clock mux (``lls_clock_mux``) that selects
 Both modes are signed off at the slow corner (SS, 0.63 V, 100 C) and the fast
 corner (FF, 0.77 V, 0 C).
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is sold in two grades of the ring clock on one layout, so that the
+faster part also serves wherever the specification's 1.41 GHz is asked for.
+Only ``clk_ring`` differs between them. The PHY, register and scan clocks
+and every budget at the ports stay as given, in ns, because they belong to
+the neighbours, not to the ring clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_ring`` period
+     - Setup uncertainty
+     - Constraints
+   * - 1.41 GHz (specification)
+     - 0.709 ns
+     - 21.3 ps
+     - ``constraints/sombor_lls_func.sdc``, ``constraints/sombor_lls_shift.sdc``
+   * - 1.5 GHz
+     - 0.666 ns
+     - 20 ps
+     - ``constraints/sombor_lls_1500_func.sdc``, ``constraints/sombor_lls_1500_shift.sdc``
+
+Each mode's constraints take the period from the grade (``grade_1410.sdc``
+or ``grade_1500.sdc``), and every bound that follows from it follows it:
+the crossings and reset inputs, the scan ports in the functional mode and the
+functional ports in the shift mode are each bounded by one ring period. The
+layout is closed at the 1.5 GHz grade, whose bounds are all tighter, and
+signed off at both.
+
 Resets
 ------
 
@@ -335,9 +367,12 @@ Initialization
 
 After ``rst_ring_n`` or while ``CONTROL.link_enable`` is 0 the link is in
 initialization. Once the bit is set again the link stays in initialization,
-sending nothing, for another 142 ring cycles (100 ns, the minimum length of
-``rst_ring_n``), because a clear and set shorter than the link's round trip
-lets flits of the old session reach the new one (see the protocol models). In initialization the transmitter sends only initialization
+sending nothing, for another 142 ring cycles, because a clear and set
+shorter than the link's round trip lets flits of the old session reach the
+new one (see the protocol models). The wait is counted in ring cycles, so it
+is 100 ns at 1.41 GHz, the minimum length of ``rst_ring_n``, and 94.6 ns at
+1.5 GHz. Both outlast the round trip of about 70 ns derived under Resets, so
+the count is the same at both grades. In initialization the transmitter sends only initialization
 flits, each with ``init_seen`` showing whether it has received an
 initialization flit since it entered this state. The receiver reacts to
 good-CRC flits as follows:
