@@ -56,33 +56,105 @@ dict for {domain share} $shares {
     }
 }
 
-# Order each domain in a serpentine of 5 um strips, south to north
-proc serpentine {flops} {
-    set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set strip [expr {$y / [ord::microns_to_dbu 5.0]}]
-        set along [expr {$strip % 2 ? -$x : $x}]
-        lappend keyed [list $strip $along $inst]
-    }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
-
-# Keep the flops of each clock gate together
+# Split a domain into runs
 # A gated branch of the tree ends tens of ps apart from the free one, and
-# every step of a chain between the two needs hold buffers. Each gate's flops
-# are therefore chained as one run, the runs ordered from south to north.
-proc gate_runs {flops} {
+# every step of a chain between the two needs hold buffers. The flops of
+# each clock gate therefore stay together as one run, and every flop on the
+# domain's largest net, the free branch, is a run of its own.
+proc flop_runs {flops} {
     set groups {}
     foreach inst $flops {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
+    set free ""
+    dict for {net members} $groups {
+        if {$free eq "" || [llength $members] > [llength [dict get $groups $free]]} { set free $net }
+    }
     set runs {}
     dict for {net members} $groups {
-        set south [tcl::mathfunc::min {*}[lmap inst $members { lindex [$inst getLocation] 1 }]]
-        lappend runs [list $south [serpentine $members]]
+        if {$net eq $free} {
+            foreach inst $members { lappend runs [list $inst] }
+        } else {
+            lappend runs $members
+        }
     }
-    concat {*}[lmap run [lsort -integer -index 0 $runs] { lindex $run 1 }]
+    return $runs
+}
+
+proc run_centre {run} {
+    set x 0
+    set y 0
+    foreach inst $run {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    list [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+}
+
+# Order a band from west to east
+# The runs go in columns 5 um wide, up and down by turns, and so do the flops
+# within each run.
+proc column_order {items} {
+    set column [ord::microns_to_dbu 5.0]
+    set keyed {}
+    foreach item $items {
+        lassign $item x y
+        set strip [expr {$x / $column}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] [lindex $item 2]]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc order_band {runs} {
+    set items {}
+    foreach run $runs {
+        set flops [column_order [lmap inst $run { list {*}[$inst getLocation] $inst }]]
+        lappend items [list {*}[run_centre $run] $flops]
+    }
+    concat {*}[column_order $items]
+}
+
+# Cut a domain into bands, one a chain
+# The scan inputs are on the west edge and the scan outputs on the east
+# edge, so each chain runs from west to east along a band of its own. The
+# runs are taken from south to north and cut into equal bands, and a run
+# that a cut splits goes on in the next band.
+proc west_to_east_chains {flops share} {
+    set keyed {}
+    foreach run [flop_runs $flops] {
+        lappend keyed [list [lindex [run_centre $run] 1] $run]
+    }
+    set sequence {}
+    set owner {}
+    set index 0
+    foreach entry [lsort -integer -index 0 $keyed] {
+        foreach inst [lindex $entry 1] {
+            lappend sequence $inst
+            lappend owner $index
+        }
+        incr index
+    }
+    set total [llength $sequence]
+    set chains {}
+    for {set part 0} {$part < $share} {incr part} {
+        set first [expr {$part * $total / $share}]
+        set last [expr {($part + 1) * $total / $share - 1}]
+        set runs {}
+        set current {}
+        set previous -1
+        foreach inst [lrange $sequence $first $last] run [lrange $owner $first $last] {
+            if {$run != $previous && [llength $current]} {
+                lappend runs $current
+                set current {}
+            }
+            lappend current $inst
+            set previous $run
+        }
+        if {[llength $current]} { lappend runs $current }
+        lappend chains [order_band $runs]
+    }
+    return $chains
 }
 
 # Move a synchronizer first stage away from the end of a chain
@@ -97,17 +169,31 @@ proc settle_tail {chain} {
 }
 
 # Cut the chains
+# A chain over the limit keeps its first flops, and the rest stay unstitched.
 set chains {}
 dict for {domain flops} $domains {
-    set ordered [gate_runs $flops]
-    set share [dict get $shares $domain]
-    set total [expr {min([llength $ordered], $share * $chain_max)}]
-    for {set part 0} {$part < $share} {incr part} {
-        set first [expr {$part * $total / $share}]
-        set last [expr {($part + 1) * $total / $share - 1}]
-        lappend chains [list $domain [settle_tail [lrange $ordered $first $last]]]
+    foreach chain [west_to_east_chains $flops [dict get $shares $domain]] {
+        set chain [lrange $chain 0 [expr {$chain_max - 1}]]
+        lappend chains [list $domain [settle_tail $chain]]
     }
 }
+if {[llength $chains] != $chain_count} {
+    utl::error FLW 24 "[llength $chains] chains cut for $chain_count scan ports"
+}
+
+# Give each chain the scan port nearest its first flop
+# Chains and scan inputs are both taken from south to north.
+proc first_y {entry} { lindex [[lindex $entry 1 0] getLocation] 1 }
+set chains [lsort -command {apply {{a b} { expr {[first_y $a] - [first_y $b]} }}} $chains]
+set ports {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 23 "scan port $index is missing"
+    }
+    lappend ports [list $index [[$bterm getBBox] yMin]]
+}
+set port_order [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
 
 # Join a chain's output to scan_out, past its port buffer if there is one
 proc drive_port {bterm net} {
@@ -144,8 +230,7 @@ proc drive_port {bterm net} {
 
 # Stitch the chains
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-set index 0
-foreach entry $chains {
+foreach entry $chains index $port_order {
     lassign $entry domain chain
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -172,8 +257,10 @@ foreach entry $chains {
     drive_port $scan_out $net
     puts $report [format "%2d %-10s %4d %s -> %s" $index $domain [llength $chain] \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
-    puts [format "scan: chain %2d %-10s %4d flops" $index $domain [llength $chain]]
-    incr index
+    lassign [[lindex $chain 0] getLocation] first_x first_y
+    lassign [[lindex $chain end] getLocation] last_x last_y
+    puts [format "scan: chain %2d %-10s %4d flops from (%.1f, %.1f) to (%.1f, %.1f) um" $index $domain [llength $chain] \
+        [ord::dbu_to_microns $first_x] [ord::dbu_to_microns $first_y] [ord::dbu_to_microns $last_x] [ord::dbu_to_microns $last_y]]
 }
 puts $report "unstitched $overflow"
 close $report
