@@ -92,47 +92,47 @@ the paths into and out of the group (in / out), before the offset and with it.
      - ``clk_ring``
      - ``u_tx_link.u_replay.u_ram_r*_c*.u_macro``
      - -10
-     - 149 / 266
-     - 139 / 276
+     - 74 / 176
+     - 64 / 186
    * - rx_buffer
      - ``clk_ring``
      - ``u_rx_buffer.u_mem_c*.u_macro``
      - 0
-     - 90 / 294
-     - 90 / 294
+     - 65 / 333
+     - 65 / 333
    * - tx_fifo_write
      - ``clk_ring``
      - ``u_tx_fifo.u_mem_c*.u_macro``
      - 0
-     - 180 / none
-     - 180 / none
+     - 130 / none
+     - 130 / none
    * - tx_fifo_read
      - ``clk_phy_tx``
      - ``u_tx_fifo.u_mem_c*.u_macro``
      - 30
-     - 350 / 684
-     - 380 / 654
+     - 326 / 683
+     - 356 / 653
    * - rx_fifo_write
      - ``clk_phy_rx``
      - ``u_rx_fifo.u_mem_c*.u_macro``
      - 20
-     - 442 / none
-     - 462 / none
+     - 400 / none
+     - 420 / none
    * - rx_fifo_read
      - ``clk_ring``
      - ``u_rx_fifo.u_mem_c*.u_macro``
      - 0
-     - 125 / 330
-     - 125 / 330
+     - 94 / 325
+     - 94 / 325
    * - credit_banks
      - ``clk_ring``
      - ``u_credit_pool.u_bank_*.u_macro``
-     - -30
-     - 75 / 340
-     - 45 / 370
+     - -20
+     - 68 / 303
+     - 48 / 323
    * - credit_loop
      - ``clk_ring``
      - ``u_credit_pool.s1_* u_credit_pool.s2_* u_credit_pool.wr_*``
      - 0
-     - 106 / 75
-     - 106 / 75
+     - 45 / 68
+     - 45 / 68
