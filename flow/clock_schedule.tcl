@@ -5,10 +5,10 @@ source $schedule_root/scripts/schedule_table.tcl
 set schedule_table $schedule_root/doc/clock_schedule.rst
 if {[info exists ::env(CLOCK_SCHEDULE)]} { set schedule_table $::env(CLOCK_SCHEDULE) }
 set schedule_groups [read_clock_schedule $schedule_table]
-set ::delay_cell BUFx4_ASAP7_75t_SL
-set ::branch_cell BUFx24_ASAP7_75t_SL
+set ::delay_cell BUFx4_ASAP7_75t_$::env(CLOCK_BUF_VT)
+set ::branch_cell BUFx24_ASAP7_75t_$::env(CLOCK_BUF_VT)
 set ::branch_heads {}
-set ::memory_leaf_cell BUFx8_ASAP7_75t_SL
+set ::memory_leaf_cell BUFx8_ASAP7_75t_$::env(CLOCK_BUF_VT)
 # Repeaters on a memory branch stand at most this far apart (um).
 set ::branch_step 90.0
 # A register group's leaf net is moved only when its pins miss the target by

@@ -72,7 +72,11 @@ export SCAN_CHAIN_MAX = 1000
 export PRE_CTS_TCL = $(FLOW_ROOT)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Threshold voltage of the tree's buffers and of the memory branches: SL or L
+export CLOCK_BUF_VT ?= SL
+# Threshold voltage of the tree's leaf buffers, swapped after the tree
+export CLOCK_LEAF_VT ?= L
+export CTS_BUF_LIST = $(foreach size,x4 x8 x12f x16f x24,BUF$(size)_ASAP7_75t_$(CLOCK_BUF_VT))
 # From the tree step to the routed design, 99.5% of the hold endpoints lost
 # at most 10 ps of slack and none lost more than it had (make
 # hold-correlation), so repair keeps that much in hand.

@@ -1,5 +1,23 @@
 # Repair after the clock tree
 
+# Swap the leaf buffers to their own threshold voltage
+# The leaf buffers are three quarters of the tree and, in SLVT, most of its
+# leakage at the slow corner. A tree wholly of LVT buffers took clk_ring's
+# insertion to 389.7 ps (run R19c) against 380 ps, so the levels above the
+# leaves keep CLOCK_BUF_VT. The swap comes before the schedule, which pads
+# each group to its plan from the arrivals of the finished tree.
+set leaf_vt $::env(CLOCK_LEAF_VT)
+set leaf_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$leaf_vt" leaf_master
+    if {$leaf_master eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $leaf_master]
+    incr leaf_count
+}
+puts "clock tree: $leaf_count leaf buffers swapped to ${leaf_vt}VT"
+
 # Apply the clock schedule
 source [file join [file dirname [info script]] clock_schedule.tcl]
 
