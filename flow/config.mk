@@ -58,10 +58,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
 
 # Placement
-# At 0.62 the 1.5 GHz grade packed the packer's region with its repair
-# buffers, and global routing ended its first route with 45 edges over the
-# reserve (R19e); 0.58 left 27 but took clk_ring's skew to 66.0 ps (R19f).
-export PLACE_DENSITY = 0.60
+# Lower densities spread the packer's region, which the 1.5 GHz grade fills
+# with repair buffers, and leave fewer global-route edges over the reserve,
+# but 0.60 took the hold buffers to 7,114 (R19g) and 0.58 clk_ring's skew to
+# 66.0 ps (R19f), so the density stays at 0.62.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_post.tcl
