@@ -6,7 +6,8 @@ requirements, by working concrete cases through it: area and pins against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan and the
 requirements added cases D1 to D4, the workload runs near the ring port's
-limit added D5 to D7, and a reading of release 1.1 added K1 to K6. Each row
+limit added D5 to D7, a reading of release 1.1 added K1 to K6, and the plan
+of the 1.5 GHz grade with a reading of release 1.3 added G1 to G9. Each row
 gives the failing case, its
 severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Bench runs are named by their
@@ -287,3 +288,115 @@ R17. None of the new runs fails on the released RTL, so no ECO was made.
      - Open. The budget is the specification's 320 ps, and the layout stays
        as released.
      - whole sign-off ``slack`` (the margin is read there)
+
+Review of the 1.5 GHz grade
+---------------------------
+
+One reading of release 1.3 (layout R18) and of the plan of the 1.5 GHz grade
+(specification, Speed grades), made before the grade's layout runs. The RTL
+stays as released: the grade closes with the layout alone (run R19), so no
+row changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - Scan chain 5 of R18 ends on the west edge, 340 um from
+       ``scan_out[5]`` on the east edge. The routed-design gate reads that
+       path at -14.2 ps against the functional mode's 709 ps bound, and at
+       666 ps it would miss by about 28 ps. The chains were stitched in
+       strips across the whole block without regard to their ports.
+     - Each domain is cut into bands from south to north and each band is
+       chained from west to east, where the scan inputs and outputs lie;
+       each scan input takes the chain whose first flop is nearest
+       (``flow/scan_stitch.tcl``). The chains of ``clk_ring`` now end 12 to
+       178 um from their ports. The register port's and transmit PHY's
+       chains end about 340 um away, since those flops lie at the west edge
+       and along the north-west FIFO row, and the layout's constraints now
+       bound them (G2).
+     - ``make scan-shift`` on R19; the routed-design gate with no listed
+       endpoint; whole sign-off ``slack`` at both grades
+   * - G2
+     - Release 1.3 named the worst setup path an edge path (K6, ``io_in``
+       into pass-through stage 1), while the worst path at sign-off was the
+       scan port's. The functional bound on ``scan_in`` and ``scan_out`` was
+       never in the layout's constraints, and the shift mode's bound on the
+       register port was carried as 8991 ps, a figure worked out from
+       709 ps.
+     - The layout's constraints carry both bounds as budgets worked out from
+       the grade's period (``constraints/mode_flow.sdc``), so placement,
+       the tree step and routing repair them at the grade.
+     - Worst paths by class at placement and routed (run record of release
+       1.4); routed-design gate; whole sign-off ``slack`` at both grades
+   * - G3
+     - A faster grade could be taken to scale every budget with the ring
+       clock. The budgets at the ring ports (285 ps) and pass-through edges
+       (320 ps) belong to the neighbours and their wires, not to the clock,
+       so scaled budgets would let this block take time that the neighbours
+       need.
+     - The specification keeps every port budget in ns at both grades
+       (Speed grades); only ``clk_ring``'s period and uncertainty change,
+       in ``constraints/grade_1500.sdc``.
+     - Whole sign-off at both grades (its port budgets come from each
+       grade's locked limits); ``make check-models`` at both grades
+   * - G4
+     - At 666 ps the credit banks' slack in was expected to fall from about
+       75 to about 33 ps before any offset, under the schedule rule's 40 ps,
+       so the banks could not stay 30 ps early.
+     - The schedule was derived again on the placed design at 666 ps: 68 ps
+       in and 303 ps out. The routed R19a read 31.7 ps into the banks with
+       them 30 ps early, so the plan is now 20 ps early
+       (``doc/clock_schedule.rst``). The credit-pool loop keeps 45 and 68 ps
+       at placement and stays at offset 0.
+     - ``make check-schedule`` on R19 (8 of 8 groups within 30 ps of plan);
+       whole sign-off ``slack`` and ``clocks`` at both grades
+   * - G5
+     - The grade's cost needs a bound of its own. Release 1.3's area target
+       (4% below release 1.2) cannot hold where a faster clock needs larger
+       and faster cells.
+     - ``cell_area_um2`` at most 5% above release 1.3's 14,056.9 um2
+       (14,760 um2), spare cells included, replaces release 1.3's area
+       target for this grade.
+     - Whole sign-off figure ``cell_area_um2``
+   * - G6
+     - Release 1.3 listed slow-corner leakage (``leakage_slow``) without an
+       attempt: the clock tree's SLVT buffers had taken it from 0.610 to
+       0.630 mW.
+     - The tree's leaf buffers are swapped to LVT after the tree is built
+       (``flow/cts_repair.tcl``). A tree wholly of LVT missed the insertion
+       limit (R19c, 389.7 ps). With LVT leaves the tree leaks 0.120 mW
+       against 0.260 in R18. Logic leakage rises with the grade's SLVT
+       cells, so the item stays open.
+     - ``make leakage`` on R19; ``make check-clock-tree``
+   * - G7
+     - The README, release notes, run records 08 and 10 to 14, a Makefile
+       comment, the CI step ``eqcheck``, the include file's name and a
+       variable of the hand-off rules named the project's tools outside
+       ``tools/``.
+     - Reworded and renamed: the CI step and target ``equivalence`` in
+       ``tools/equivalence.mk``, and ``LAYOUT_SESSION``.
+     - ``git grep`` of the four tool names outside ``tools/`` finds nothing;
+       CI runs the step ``equivalence``
+   * - G8
+     - The wait of 142 ring cycles after ``link_enable`` was specified as
+       100 ns, which holds at 709 ps only (94.6 ns at 666 ps).
+     - The specification states the wait in ring cycles with its reason
+       (Initialization): both 100 and 94.6 ns outlast the link's round trip
+       of about 70 ns, so the count stays.
+     - ``link_restart`` at 666 ps in the sign-off's bench of the grade.
+       The bench's window check passes holds of 120 cycles or more and so
+       leaves a shortfall of about 22 cycles unseen (run record of the
+       testbench at 1.5 GHz)
+   * - G9
+     - The bench's own figures at 666 ps: throughput at 46% lines, and the
+       transmit FIFO, which holds up to 8 flits after a write at 666 ps
+       against 7 at 709 ps.
+     - None needed: 8 is the architecture's FIFO depth and every occupancy
+       check passes. The 46% miss stays listed (``throughput_near_limit``).
+     - ``make throughput``, ``make fifo-limit`` and ``make stop-bad`` at both
+       periods (run record of the testbench at 1.5 GHz)

@@ -14,8 +14,15 @@ layout of record, and the items that stay open are those of the README.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database into
-``build/handoff``. None of them is committed.
+The block is sold in two grades of the ring clock, 1.41 GHz and 1.5 GHz, on
+one layout (specification, Speed grades). The layout, abstract, netlists,
+parasitics and pin table are the same for both, and the constraints and
+timing models belong to a grade. ``make handoff`` writes every view from
+the final database into ``build/handoff/1500``, and ``make handoff
+GRADE=1410`` into ``build/handoff/1410``. None of them is committed. Take
+the 1.5 GHz views where your ring clock runs at 666 ps and the 1.41 GHz
+views where it runs at 709 ps. The port budgets are the same at both
+grades, and a 1.5 GHz part meets every 1.41 GHz budget.
 
 .. list-table::
    :header-rows: 1

@@ -803,6 +803,16 @@ no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
 their test enable. The scan ports stand in the RTL with ``scan_out`` tied low
 until the chains are stitched.
 
+The scan inputs lie on the west edge and the scan outputs on the east edge,
+so each clock domain is cut into bands from south to north, one a chain, and
+each band is chained from west to east. The registers behind one clock gate
+stay together in a chain, because each step between a gated and a free
+branch of the tree needs hold buffers. Each scan input takes the chain whose
+first register is nearest to it. A chain ends at its domain's east end, so
+the chains of the register port (at the west edge) and of the transmit PHY
+(along the north-west FIFO row) end far from their ports, and those paths
+are bounded by one ring period in the functional mode.
+
 Memories
 --------
 
@@ -1053,7 +1063,10 @@ against the built tree before setup and hold repair.
 
 The ring clock's tree is built with a bound on skew, since the tree
 builder otherwise spends skew on timing, and the gates that synthesis adds
-widened it past the target.
+widened it past the target. The trees are built of SLVT buffers, and their
+leaf buffers are then swapped to LVT, which halves the trees' leakage at the
+slow corner. A tree wholly of LVT buffers is too slow for the ring clock's
+insertion target.
 
 Targets: insertion delay at most 380 ps and skew at most 60 ps among the
 unscheduled registers of each clock at the slow corner; each scheduled group
