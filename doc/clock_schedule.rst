@@ -23,8 +23,11 @@ of the group's inputs. You can repeat the slack figures with
 The memory inputs need about 50 ps of hold at every corner, and on the 6,200
 memory input pins that hold is the largest use of hold buffers. The wish for
 each memory group is therefore 50 ps early, limited so that at least 40 ps of
-its slack in remains for the tree and the routing (the credit banks, with
-75 ps in, at most 35 ps early).
+its slack in remains for the tree and the routing. The schedule is derived at
+the 1.5 GHz grade, whose paths are all tighter than at 1.41 GHz. There the
+credit banks have 68 ps in at placement, but the routed R19a read 31.7 ps
+into them with the banks 30 ps early, so they are planned 20 ps early (at
+1.41 GHz they had 75 ps and were planned 30 ps early).
 
 Each memory group is clocked by a branch of its own. The memory clock pins are
 taken off the net before the tree is built, and after it a head buffer beside
@@ -48,12 +51,13 @@ the plan:
   of the FIFOs are planned 20 and 30 ps late. Their slack in and out exceeds
   300 ps.
 
-With these offsets the hold buffers take 3.16% of standard-cell area in the
-layout of record (run R18, flow of commit ``e62a876``; 5.57% in R17), against the 7%
-budget, because the kit's hold buffers (``HB1xp67`` to
-``HB4xp67``) are allowed for hold repair. The credit-pool loop registers time
-against their own banks and against the update path in both directions with
-75 to 106 ps on each side, so they stay on the tree as built (offset 0), and
+With these offsets the hold buffers take 3.35% of standard-cell area in the
+layout of record (run R19, flow of commit ``79b0bac``; 3.16% in R18), against
+the 7% budget, because the kit's hold buffers (``HB1xp67`` to ``HB4xp67``)
+are allowed for hold repair. The credit-pool loop registers time against
+their own banks and against the update path in both directions with 45 ps
+in and 68 ps out at placement at 1.5 GHz, so they stay on the tree as built
+(offset 0), and
 a leaf net of theirs is moved only where its pins miss the plan by more than
 20 ps.
 
@@ -64,10 +68,10 @@ clock-correlation``) shows that the routed tree follows the tree step's
 estimate to within 6.5 ps (standard deviation), so the skew came from those
 loads, not from routing.
 
-In R18 every group lies within 14.0, 17.8 and 19.7 ps of its plan at the
-slow, typical and fast corners, against 30 ps, and ``clk_ring`` has 51.0 ps
-of skew among its unscheduled registers at the slow corner (R17: 17.8, 12.3,
-14.2 and 45.1 ps). The measured results give each group at each corner,
+In R19 every group lies within 14.6, 11.3 and 16.1 ps of its plan at the
+slow, typical and fast corners, against 30 ps, and ``clk_ring`` has 50.2 ps
+of skew among its unscheduled registers at the slow corner (R18: 14.0, 17.8,
+19.7 and 51.0 ps). The measured results give each group at each corner,
 generated from that run.
 
 Groups

@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R18
-LAYOUT_COMMIT ?= e62a876
+LAYOUT_RUN ?= R19
+LAYOUT_COMMIT ?= 79b0bac
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures/$(GRADE)
 CORNER_NAMES = slow typical fast
