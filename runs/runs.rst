@@ -9,7 +9,8 @@ the fast corner over all clocks. Tree figures are those of the layout checks
 ``clk_ring``. Hold buffers are a share of standard-cell area. GR overflow is
 the global router's count of edges over their adjusted capacity after its
 extra passes; in every run below each such edge still had free tracks, and
-no edge was short of real tracks.
+no edge was short of real tracks. From R19a on, the setup and hold columns
+are the routed-design gate's at the 1.5 GHz grade.
 
 Runs R2 to R4 were made before the runs of this record's later rows, from
 the same flow with the earlier scripts named in their records.
@@ -262,3 +263,23 @@ the same flow with the earlier scripts named in their records.
      - 51.0 / 323.4
      - 31 / 0
      - the layout of release 1.3 (``14_release_1_3.rst``)
+   * - R19a to R19h
+     - trials of release 1.4 at 1.5 GHz from RTL ``5f1d183`` (``16_release_1_4.rst``)
+     - 
+     - +0.7 to +31.1
+     - +6.1 to +8.2
+     - 3.2% to 4.2%
+     - 44.1 to 66.0 / 331.0 to 389.7
+     - 26 to 82 / 0
+     - constraints by grade, chains from scan input to scan output, credit
+       banks 20 ps early, LVT leaf buffers; an LVT tree and lower placement
+       densities not taken
+   * - R19
+     - routed, RTL ``5f1d183``, flow of ``79b0bac`` (trial R19e)
+     - 88,447
+     - +14.7
+     - +7.9
+     - 3.35%
+     - 50.2 / 337.1
+     - 45 / 0
+     - the layout of release 1.4, signed off at 1.41 and 1.5 GHz (``16_release_1_4.rst``)
