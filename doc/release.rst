@@ -1,6 +1,141 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.5 GHz grade of the ring clock (666 ps, 20 ps of setup
+uncertainty) on the same outline, pins and memory placement, with the RTL of
+commit ``5f1d183``, its bench, the PHY, register and scan clocks and every
+port budget unchanged. One layout of record, R19, built by ``make finish``
+from commit ``79b0bac``, is signed off at both grades, so a 1.5 GHz part
+also serves where 1.41 GHz is asked for. No RTL changed. The changes are in
+the constraints and the layout:
+
+- Each mode's constraints take the ring period from the grade
+  (``constraints/grade_1410.sdc``, ``constraints/grade_1500.sdc``), and
+  every bound that follows from the period follows it. The grade's
+  sign-off configuration is ``signoff/sombor_lls_1500.toml``, and ``make
+  signoff`` runs both.
+- The layout is closed at 1.5 GHz, and its constraints carry the
+  functional bound on the scan ports and the shift mode's bound on the
+  register port as budgets worked out from the period (review G2).
+- The scan chains run from their scan inputs on the west edge to their scan
+  outputs on the east edge, with each clock gate's flops kept together
+  (review G1).
+- The clock schedule is derived again at 666 ps: the credit banks are
+  planned 20 ps early instead of 30 (review G4).
+- The trees' leaf buffers are LVT, the levels above SLVT (review G6).
+- The tool names outside ``tools/`` are gone: the CI step is
+  ``equivalence`` (review G7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (R18), 1.41 GHz
+     - Release 1.4 (R19), 1.41 GHz
+     - Release 1.4 (R19), 1.5 GHz
+   * - worst setup slack at sign-off (ps) and its path
+     - +15.4, ``scan_out[5]`` from chain 5's last flop
+     - +60.6, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+     - +18.9, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+   * - worst hold slack at sign-off (ps) and its path
+     - +5.1, ``u_packer.flit_updates[11]`` to ``u_tx_link.u_replay.u_ram_r1_c4.u_macro``, func, fast
+     - +2.8, ``u_tx_fifo.wr_ptr_q[2]$_DFFE_PP_`` to ``u_tx_fifo.u_mem_c7.u_macro``, func, fast
+     - +2.8, ``u_tx_fifo.wr_ptr_q[2]$_DFFE_PP_`` to ``u_tx_fifo.u_mem_c7.u_macro``, func, fast
+   * - ``clk_ring`` port skew at the slow corner (ps)
+     - 21.5
+     - 18.0
+     - 18.0
+   * - ``clk_ring`` insertion and skew, unscheduled registers, slow (ps)
+     - 323.4, 51.0
+     - 337.1, 50.2
+     - 337.1, 50.2
+   * - schedule groups within plan, slow / typical / fast (ps)
+     - 14.0 / 17.8 / 19.7
+     - 14.6 / 11.3 / 16.1
+     - 14.6 / 11.3 / 16.1
+   * - ``cell_area_um2``, spares included
+     - 14,056.9
+     - 14,144.7
+     - 14,144.7
+   * - routed standard cells (no fill or taps)
+     - 87,412
+     - 88,447
+     - 88,447
+   * - hold buffers, share of standard-cell area
+     - 5,139, 3.16%
+     - 5,634, 3.35%
+     - 5,634, 3.35%
+   * - SLVT cells
+     - 4.3%
+     - 7.4%
+     - 7.4%
+   * - static IR drop, worst rail
+     - 2.63%
+     - 2.00%
+     - 2.16%
+   * - power on the workload (mW), all / standard cells
+     - 171.16 / 88.76
+     - 171.62 / 89.29
+     - 175.65 / 93.33
+   * - clock network, sequential, combinational (mW)
+     - 16.52, 38.30, 33.94
+     - 16.07, 38.97, 34.25
+     - 16.93, 40.72, 35.69
+   * - internal, switching, leakage (mW, typical corner)
+     - 47.87, 42.21, 0.086
+     - 47.51, 43.01, 0.104
+     - 49.74, 44.81, 0.104
+   * - standard-cell leakage at the slow corner (mW): flops, logic, clock
+     - 0.630: 0.152, 0.218, 0.260
+     - 0.710: 0.198, 0.395, 0.120
+     - 0.710: 0.198, 0.395, 0.120
+
+Slow-corner leakage does not depend on the clock, so it is the same at both
+grades. The hold, area, cell and tree figures belong to the layout and are
+the same at both grades.
+
+What was run
+~~~~~~~~~~~~
+
+- ``make signoff`` with ``--record`` from a clean checkout of ``79b0bac``
+  beside the locked limits, whose flow built R19 (the same DEF and netlist
+  as trial R19e): SIGNOFF PASS for ``signoff/sombor_lls.toml`` and for ``signoff/sombor_lls_1500.toml``, 28 checks passed in each (``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults``, ``record`` not applicable), with the lock check passing 3 of 3, bench 19 of 19, gate-level bench, mutants and coverage passing at each grade; setup +60.6 / +18.9 ps, hold +2.8 / +2.8 ps, ``clk_ring`` port skew 18.0 ps against 35.45 / 33.30, IR drop 2.00% / 2.16%, 171.62 / 175.65 mW, in 148 minutes with the build; ``runs/signoff.csv`` holds both runs' figures.
+- The layout checks, the scan shift simulation and the four-state reset
+  check on the same layout, after the sign-off.
+- ``make ci`` from a clean clone of ``0c20dc0`` with an empty home folder,
+  beside the whole sign-off: every step passed in 40 minutes, the early sign-off of the 1.5 GHz configuration taking 2,235 s.
+- The sign-off's bench, mutants and coverage at 1.5 GHz, ``make
+  throughput``, ``make fifo-limit``, ``make fifo-limit-bad``, ``make
+  stop-bad`` and ``make rate-bad`` at both ring periods
+  (``runs/15_grade_bench.rst``).
+- On R19: ``make handoff`` and ``make check-models`` at each grade, ``make
+  measured-results``, ``make integration-tables``, ``make pin-map-diff``,
+  ``make spare-table``, ``make leakage``, ``make hold-trace`` and ``make
+  picture``.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- ``signoff run --release``, because items stay open.
+- The four-state check and the unit tests at 666 ps: they fix their own
+  clocks.
+- Swapping logic back from SLVT to LVT where slack allows, which the
+  slow-corner leakage would need.
+- A metal-only change using the spare cells.
+
+Misses that stand
+~~~~~~~~~~~~~~~~~
+
+- Standard-cell power (``power_recovery``) and slow-corner leakage, 0.710 mW
+  against 0.610 (``leakage_slow``).
+- Global routing, 45 edges over the reserve against R18's 31
+  (``global_route_overflow``).
+- Those of release 1.3 below: throughput at 46% line messages and CI time.
+
+
 Release 1.3
 -----------
 

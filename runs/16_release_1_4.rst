@@ -294,3 +294,142 @@ R19 has 5,634 hold buffers, 3.35% of standard-cell area (R18: 5,139,
 
 The packer's scan inputs, 1,422 ends with 1,426 buffers in R19a, are gone
 from the list since the chains keep each gate's flops together.
+
+Sign-off
+--------
+
+``make signoff`` with ``--record`` ran from a clean checkout of ``79b0bac``
+beside the locked limits. Its flow built R19, the same DEF and netlist as
+trial R19e, and the two configurations then ran side by side at four
+threads each. Both gave SIGNOFF PASS. The single-threaded port audits of
+the timing checks took about two hours of each run. The layout checks, the
+scan shift simulation (24 chains) and the four-state reset check passed on
+the same layout. The runs' verdicts and figures, without their notes:
+
+``signoff/sombor_lls.toml`` (1.41 GHz):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  sdc          26 of 26 items passed
+   PASS  constrained  19 of 19 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_tx_flit_permille=1000 bench_rx_flit_permille=1000
+      synth_cells=67702 die_area_um2=67664 core_area_um2=66502
+      cell_area_um2=14145 wire_length_um=1.2654e+06 power_mw=171.62
+      period_ns=0.709 setup_slack_ns=0.060558 hold_slack_ns=0.002824
+      timed_endpoints=93283 exceptions=16 excepted_endpoints=7726
+      max_delays_ns=0.709
+   SIGNOFF PASS sombor_lls: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+``signoff/sombor_lls_1500.toml`` (1.5 GHz):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  sdc          26 of 26 items passed
+   PASS  constrained  19 of 19 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_tx_flit_permille=1000 bench_rx_flit_permille=1000
+      synth_cells=67702 die_area_um2=67664 core_area_um2=66502
+      cell_area_um2=14145 wire_length_um=1.2654e+06 power_mw=175.65
+      period_ns=0.666 setup_slack_ns=0.018858 hold_slack_ns=0.002824
+      timed_endpoints=93283 exceptions=16 excepted_endpoints=7726
+      max_delays_ns=0.666
+   SIGNOFF PASS sombor_lls_1500: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+
+Worst setup at 1.41 GHz is ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_`` (func, slow corner) (+60.6 ps); at 1.5 GHz
+``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_`` (func, slow corner) (+18.9 ps). Worst hold at both is at the fast corner:
+``u_tx_fifo.wr_ptr_q[2]$_DFFE_PP_`` to ``u_tx_fifo.u_mem_c7.u_macro`` (func, fast corner) (+2.8 ps) and ``u_tx_fifo.wr_ptr_q[2]$_DFFE_PP_`` to ``u_tx_fifo.u_mem_c7.u_macro`` (func, fast corner) (+2.8 ps).
+
+CI
+--
+
+``make ci`` ran from a clean clone of ``0c20dc0`` with an empty home
+folder, beside both whole sign-offs, and every step passed in 40 minutes
+(40.2). The early sign-off, now of the 1.5 GHz configuration, took 2,235 s
+(release 1.3: 2,251 s). The bench took 814 s (724 s), the flow 475 s
+(434 s), the routed-design gate 299 s (262 s) and its bad cases 570 s
+(475 s), the equivalence check 47 s (37 s) and the scan shift 22 s (15 s);
+placement took 178 s (201 s). Release 1.3's CI ran beside one whole
+sign-off of eight threads, this one beside two of four threads each and the
+hand-off views of R19 at both grades, so every step shared the machine
+with more work. The flow at 1.5 GHz also repairs more (its tree step took
+hold buffers for 4,116 ends). No step's longer time was traced further, and
+``ci_time`` stays listed.
+
+What was not run or not checked
+-------------------------------
+
+- ``signoff run --release``, because items stay open.
+- The four-state check and the unit tests at 666 ps, which fix their own
+  clocks.
+- A Vt swap of the logic from SLVT back to LVT where slack allows, the next
+  attempt at ``leakage_slow``.
+- A routed-design gate at 1.41 GHz; the gate runs the 1.5 GHz constraints,
+  whose bounds are all tighter, and the whole sign-off ran both grades.
+- Trial R19h was not judged: its routed-design gate shared a log folder with
+  R19g's and was stopped.
