@@ -9,8 +9,8 @@ SIM_WORK ?= build/sim
 
 # Ring clock of the bench runs
 # Set 0.666 for the 1.5 GHz grade, with a SIM_WORK of its own. It reaches
-# throughput, rate-bad, stop-bad and the fifo-limit targets. The xcheck and
-# unit benches set their own clocks and take no period.
+# throughput, rate-bad, stop-bad and the fifo-limit targets. The unit benches
+# set their own clocks, and xcheck takes the period of GRADE.
 RING_PERIOD_NS ?= 0.709
 
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -414,16 +414,24 @@ fifo-limit-bad:
 	@echo "fifo-limit-bad: failed as expected"
 
 # Require known control outputs after reset, from X, on the RTL
-.PHONY: xcheck xcheck-bad
+# The ring clock runs at the period of GRADE; xcheck-grades runs both.
+XCHECK_PERIOD_NS = $(or $(if $(filter 1410,$(GRADE)),0.709),$(if $(filter 1500,$(GRADE)),0.666),$(error no ring period for grade $(GRADE)))
+XCHECK_LOG = $(SIM_WORK)/xcheck_$(GRADE).log
+
+.PHONY: xcheck xcheck-bad xcheck-grades
 xcheck: $(SIM_WORK)/rtl.f
 	$(POPPY) sim -f $(SIM_WORK)/rtl.f tests/xcheck/xcheck_tb.sv --top xcheck_tb --timescale 1ps/1ps \
-	  > $(SIM_WORK)/xcheck.log 2>&1; status=$$?; tail -3 $(SIM_WORK)/xcheck.log; \
-	test $$status -eq 0 && grep -q "^PASS xcheck_tb" $(SIM_WORK)/xcheck.log
+	  +period_ns=$(XCHECK_PERIOD_NS) > $(XCHECK_LOG) 2>&1; status=$$?; \
+	tail -3 $(XCHECK_LOG); test $$status -eq 0 && grep -q "^PASS xcheck_tb" $(XCHECK_LOG)
+
+xcheck-grades:
+	@$(MAKE) --no-print-directory xcheck GRADE=1410
+	@$(MAKE) --no-print-directory xcheck GRADE=1500
 
 # Show that the check fails when the ring reset stays unknown
 xcheck-bad: $(SIM_WORK)/rtl.f
 	@if $(POPPY) sim -f $(SIM_WORK)/rtl.f tests/xcheck/xcheck_tb.sv --top xcheck_tb --timescale 1ps/1ps \
-	  +unknown_reset > $(SIM_WORK)/xcheck_bad.log 2>&1 && grep -q "^PASS" $(SIM_WORK)/xcheck_bad.log; then \
+	  +period_ns=$(XCHECK_PERIOD_NS) +unknown_reset > $(SIM_WORK)/xcheck_bad.log 2>&1 && grep -q "^PASS" $(SIM_WORK)/xcheck_bad.log; then \
 	  echo "xcheck-bad: the check passed on a bad input"; exit 1; \
 	else \
 	  grep "xcheck:" $(SIM_WORK)/xcheck_bad.log | tail -2; echo "xcheck-bad: failed as expected"; \
