@@ -80,7 +80,7 @@ ci:
 
 ci-simulation:
 	@$(CI_STEP) unit
-	@$(CI_STEP) xcheck
+	@$(CI_STEP) xcheck-grades
 	@$(CI_STEP) xcheck-bad
 	@$(CI_STEP) fifo-limit
 	@$(CI_STEP) fifo-limit-bad
@@ -125,8 +125,8 @@ picture: $(FLOW_RESULTS)/6_final.def
 # Whole sign-off of a clean build
 # Both grades are signed off on the same layout, side by side at four
 # threads each, with their logs in build/signoff. The project's own target
-# checks, the scan shift simulation and the four-state reset check run on the
-# same layout afterwards, also when a sign-off fails. Add --record to
+# checks, the scan shift simulation and the four-state reset check at both
+# grades run on the same layout afterwards, also when a sign-off fails. Add --record to
 # SIGNOFF_FLAGS to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -139,7 +139,7 @@ signoff: finish place-def $(MACRO_VIEWS) $(GRADE_DESIGN)
 	echo "signoff: $(CONFIG), exit $$spec_status"; tail -3 $(OUT)/full.log; \
 	echo "signoff: $(CONFIG_1500), exit $$grade_status"; tail -3 $(OUT)/full_1500.log; \
 	status=$$(( spec_status || grade_status )); \
-	$(MAKE) --no-print-directory check-layout scan-shift xcheck || status=1; \
+	$(MAKE) --no-print-directory check-layout scan-shift xcheck-grades || status=1; \
 	exit $$status
 
 clean:

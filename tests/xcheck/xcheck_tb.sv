@@ -32,7 +32,19 @@ module xcheck_tb;
   logic [31:0]        reg_rdata;
   logic [23:0]        scan_out;
 
-  always #0.3545 clk_ring = !clk_ring;
+  // Take the ring period of the grade
+  real ring_period_ns;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", ring_period_ns)) begin
+      $display("xcheck: FAIL, no +period_ns given for the ring clock");
+      $fatal(1);
+    end
+  end
+
+  initial begin
+    #0.001;
+    forever #(ring_period_ns / 2.0) clk_ring = !clk_ring;
+  end
   always #0.5 clk_phy_tx = !clk_phy_tx;
   always #0.49985 clk_phy_rx = !clk_phy_rx;
   always #5 clk_reg = !clk_reg;
@@ -88,7 +100,7 @@ module xcheck_tb;
   int unknown_cycles = 0;
 
   initial begin
-    $display("xcheck: holding every reset for 200 ns");
+    $display("xcheck: ring clock %0.3f ns, holding every reset for 200 ns", ring_period_ns);
     #200;
     // Leave the ring reset unknown to show that the check can fail
     if ($test$plusargs("unknown_reset")) begin
