@@ -5,7 +5,9 @@ LAYOUT_CHECK = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 FINAL_TIMING = LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF)
-CHECK_LOGS = $(FLOW_WORK)/checks
+# Each flow variant keeps its own logs, so that two variants can be checked
+# at once.
+CHECK_LOGS = $(FLOW_WORK)/checks/$(FLOW_VARIANT)
 
 .PHONY: check-layout check-utilization check-clock-tree check-schedule check-hold-buffers check-slvt
 .PHONY: check-layout-bad

@@ -5,7 +5,7 @@ STA ?= sta
 LAYOUT_RUN ?= R19
 LAYOUT_COMMIT ?= 79b0bac
 HANDOFF ?= build/handoff
-FIGURES = $(FLOW_WORK)/figures/$(GRADE)
+FIGURES = $(FLOW_WORK)/figures/$(FLOW_VARIANT)/$(GRADE)
 CORNER_NAMES = slow typical fast
 FIGURE_FILES = $(foreach corner,$(CORNER_NAMES),$(FIGURES)/$(corner).txt)
 MODEL_FILES = $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sombor_lls_$(corner).lib)
@@ -206,7 +206,7 @@ pin-map-diff: pin-map
 # The hold buffers of the routed layout, by the stage that inserted them and
 # the endpoints whose hold paths they lie on, in both modes at the fast
 # corner (scripts/hold_trace.tcl); the summary goes to the run record.
-HOLD_TRACE = $(FLOW_WORK)/hold_trace
+HOLD_TRACE = $(FLOW_WORK)/hold_trace/$(FLOW_VARIANT)
 .PHONY: hold-trace
 hold-trace: $(FINAL_ODB) $(ROUTED_SPEF)
 	@mkdir -p $(HOLD_TRACE)
@@ -224,8 +224,10 @@ hold-trace: $(FINAL_ODB) $(ROUTED_SPEF)
 	@tail -n 3 $(HOLD_TRACE)/summary.rst
 
 # Standard-cell leakage at the slow corner
+# By kind and threshold voltage, into a folder of the flow variant.
+LEAKAGE_WORK = $(FLOW_WORK)/leakage/$(FLOW_VARIANT)
 .PHONY: leakage
 leakage: $(FLOW_RESULTS)/6_final.def
-	@mkdir -p $(FLOW_WORK)
-	@LAYOUT=$< CORNERS=slow REPORT=$(FLOW_WORK)/leakage_slow.rpt $(OPEN_SESSION) scripts/leakage.tcl \
-	  > $(FLOW_WORK)/leakage.log 2>&1; status=$$?; grep '^leakage:' $(FLOW_WORK)/leakage.log; exit $$status
+	@mkdir -p $(LEAKAGE_WORK)
+	@LAYOUT=$< CORNERS=slow REPORT=$(LEAKAGE_WORK)/slow.rpt $(OPEN_SESSION) scripts/leakage.tcl \
+	  > $(LEAKAGE_WORK)/leakage.log 2>&1; status=$$?; grep '^leakage:' $(LEAKAGE_WORK)/leakage.log; exit $$status
