@@ -122,6 +122,10 @@ place-def: $(PLACED_DEF)
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_def.tcl RUN_LOG_NAME_STEM=3_place_def
 
+# Routed DEF before the leakage recovery, the start of the frozen check
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb
+	DEF_STAGE=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_def.tcl RUN_LOG_NAME_STEM=5_route_def
+
 # Tree-step DEF for the clock correlation
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
 	DEF_STAGE=4_cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/place_def.tcl RUN_LOG_NAME_STEM=4_cts_def
