@@ -130,7 +130,7 @@ picture: $(FLOW_RESULTS)/6_final.def
 # SIGNOFF_FLAGS to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: finish place-def $(MACRO_VIEWS) $(GRADE_DESIGN)
+signoff: finish place-def $(FLOW_RESULTS)/5_route.def $(MACRO_VIEWS) $(GRADE_DESIGN)
 	@mkdir -p $(OUT)
 	@echo "signoff: $(CONFIG) and $(CONFIG_1500) side by side"
 	@$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(OUT)/full > $(OUT)/full.log 2>&1 & spec=$$!; \

@@ -93,6 +93,16 @@ export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(FLOW_ROOT)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_setup.tcl
 
+# Leakage recovery
+# After routing, cells with slack to spare take a threshold voltage of lower
+# leakage, in the density fill step (flow/leakage_recovery.tcl). Every path
+# through a swapped cell keeps these setup slacks in ps at the slow corner,
+# as the specification derives them from the sign-off's figures of R19.
+export POST_DENSITY_FILL_TCL = $(FLOW_ROOT)/leakage_recovery.tcl
+export LEAKAGE_SLACK_1500 ?= 32
+export LEAKAGE_SLACK_1410 ?= 74
+export LEAKAGE_SWAP_FLOPS ?= 1
+
 # Reports
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/final_report_setup.tcl
