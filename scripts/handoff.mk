@@ -231,3 +231,31 @@ leakage: $(FLOW_RESULTS)/6_final.def
 	@mkdir -p $(LEAKAGE_WORK)
 	@LAYOUT=$< CORNERS=slow REPORT=$(LEAKAGE_WORK)/slow.rpt $(OPEN_SESSION) scripts/leakage.tcl \
 	  > $(LEAKAGE_WORK)/leakage.log 2>&1; status=$$?; grep '^leakage:' $(LEAKAGE_WORK)/leakage.log; exit $$status
+
+# Layout timing against the sign-off's, by endpoint
+# Each mode at the slow corner in the layout's own timing, against the
+# endpoint slacks of a whole sign-off run of each grade. The guard band of
+# the leakage recovery (specification) is taken from these figures.
+SIGNOFF_1410 ?= $(OUT)/full
+SIGNOFF_1500 ?= $(OUT)/full_1500
+GAP_WORK = $(FLOW_WORK)/timing_gap/$(FLOW_VARIANT)
+GAP_RUNS = 1500:func:$(SIGNOFF_1500) 1500:shift:$(SIGNOFF_1500) 1410:func:$(SIGNOFF_1410)
+.PHONY: timing-gap timing-gap-bad
+timing-gap: $(FINAL_ODB) $(ROUTED_SPEF)
+	@mkdir -p $(GAP_WORK)
+	@pids=""; for run in $(GAP_RUNS); do \
+	  grade=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; folder=$${rest#*:}; \
+	  LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) GRADE=$$grade MODE=$$mode CORNERS=slow \
+	    SIGNOFF_TABLE=$$folder/timing/$$mode/SS/sta.tsv OUTPUT=$(GAP_WORK)/$${mode}_$$grade.tsv \
+	    $(LAYOUT_SESSION) scripts/timing_gap.tcl > $(GAP_WORK)/$${mode}_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^gap:' $(GAP_WORK)/func_1500.log $(GAP_WORK)/shift_1500.log $(GAP_WORK)/func_1410.log; test $$failed -eq 0
+	@python3 scripts/timing_gap.py $(GAP_WORK)/func_1500.tsv $(GAP_WORK)/shift_1500.tsv $(GAP_WORK)/func_1410.tsv
+
+# The bad case: an endpoint that the layout lacks must fail
+timing-gap-bad: $(FINAL_ODB) $(ROUTED_SPEF)
+	@mkdir -p $(GAP_WORK)
+	@LAYOUT=$(FINAL_ODB) SPEF=$(ROUTED_SPEF) MODE=func CORNERS=slow SIGNOFF_TABLE=tests/cases/timing_gap_bad.tsv \
+	  OUTPUT=$(GAP_WORK)/bad.tsv $(LAYOUT_SESSION) scripts/timing_gap.tcl > $(GAP_WORK)/bad.log 2>&1; status=$$?; \
+	grep '^gap:' $(GAP_WORK)/bad.log; \
+	if [ $$status -eq 0 ]; then echo "gap: the bad case passed"; exit 1; fi; echo "gap: the bad case failed as expected"
