@@ -1074,6 +1074,59 @@ within 150 ps of its clock's mean and achieved within 30 ps of plan;
 hold buffers under 7% of standard-cell area at the fast corner; SLVT cells at
 most 32%.
 
+Leakage recovery
+----------------
+
+After routing and its hold repair, a scripted stage swaps cells to a
+threshold voltage of lower leakage: SLVT to LVT, then LVT to RVT. The kit's
+three flavours of a cell share footprint and pin shapes, so no cell moves
+and no wire changes, and the sign-off's frozen check holds the routed
+layout before the stage against the final one. The stage never swaps a
+clock-network cell of either mode (tree buffers and inverters, clock gates,
+clock muxes and the schedule's delay cells), so the trees keep their
+insertion, skew and schedule. Spare cells are RVT from the start, the
+lowest leakage for cells that carry no signal, and stay so. Flops may be
+swapped where their timing allows.
+
+A cell is swapped only where every path through it keeps a required setup
+slack at the slow corner, in the functional and shift modes of the 1.5 GHz
+grade and in the functional mode of the 1.41 GHz grade, timed on the routed
+parasitics by the layout's own timing. The required slack is the sign-off's
+worst slack of R19 at that grade, less an allowance of 1 ps, plus a guard
+band for the gap between the layout's timing and the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - R19 sign-off setup slack
+     - Allowance
+     - Guard band
+     - Required slack
+   * - 1.5 GHz, both modes
+     - +18.9 ps
+     - 1 ps
+     - 14 ps
+     - 32 ps
+   * - 1.41 GHz, functional
+     - +60.6 ps
+     - 1 ps
+     - 14 ps
+     - 74 ps
+
+The guard band covers the largest amount by which the layout's timing has
+read an endpoint above the sign-off. On R19 at the slow corner of the
+1.5 GHz functional mode, over the 12,582 endpoints whose sign-off slack is
+under 200 ps, the layout reads 7.6 ps below the sign-off at the median and
+at most 13.4 ps above it (a write-data pin of a receive buffer memory; at
+most 3.3 ps among the endpoints under 60 ps). The 1.41 GHz functional mode
+gives the same bound, and the shift mode has no endpoint under 200 ps. On
+R18 the layout's worst path read 7.7 ps above the sign-off's (+23.1 against
++15.4 ps at 1.41 GHz). A swap also must not break a slew, capacitance or
+fanout limit that was met before it, and it adds no cell.
+
+Target: standard-cell leakage at the slow corner at most 0.610 mW.
+
 Verification plan
 -----------------
 
