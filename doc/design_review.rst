@@ -375,9 +375,9 @@ row changes the RTL.
      - ``make leakage`` on R19; ``make check-clock-tree``
    * - G7
      - The README, release notes, run records 08 and 10 to 14, a Makefile
-       comment, the CI step ``eqcheck``, the include file's name and a
-       variable of the hand-off rules named the project's tools outside
-       ``tools/``.
+       comment, the CI step of the equivalence check, the include file's
+       name and a variable of the hand-off rules named the project's tools
+       outside ``tools/``.
      - Reworded and renamed: the CI step and target ``equivalence`` in
        ``tools/equivalence.mk``, and ``LAYOUT_SESSION``.
      - ``git grep`` of the four tool names outside ``tools/`` finds nothing;
