@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R19
-LAYOUT_COMMIT ?= 79b0bac
+LAYOUT_RUN ?= R20
+LAYOUT_COMMIT ?= e8ade03
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures/$(FLOW_VARIANT)/$(GRADE)
 CORNER_NAMES = slow typical fast
