@@ -7,8 +7,9 @@ floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan and the
 requirements added cases D1 to D4, the workload runs near the ring port's
 limit added D5 to D7, a reading of release 1.1 added K1 to K6, and the plan
-of the 1.5 GHz grade with a reading of release 1.3 added G1 to G9. Each row
-gives the failing case, its
+of the 1.5 GHz grade with a reading of release 1.3 added G1 to G9, and a
+reading of release 1.4 with the plan of the leakage recovery added L1 to
+L6. Each row gives the failing case, its
 severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -400,3 +401,78 @@ row changes the RTL.
        check passes. The 46% miss stays listed (``throughput_near_limit``).
      - ``make throughput``, ``make fifo-limit`` and ``make stop-bad`` at both
        periods (run record of the testbench at 1.5 GHz)
+
+Release 1.5
+-----------
+
+A reading of release 1.4 (layout R19) and of the plan of the leakage
+recovery (specification, Leakage recovery). The RTL and the flow up to
+routing stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - A swap judged by the layout's own timing alone can leave a path that
+       the sign-off reads lower: on R19 the layout reads memory write-data
+       pins up to 13.4 ps above the sign-off, and R18's worst path 7.7 ps
+       above it. A required slack of zero would let the sign-off's worst
+       slack fall below R19's.
+     - Every path through a swapped cell keeps R19's sign-off slack less
+       1 ps plus a guard band of 14 ps: 32 ps in both modes at 1.5 GHz,
+       74 ps in the functional mode at 1.41 GHz.
+     - ``make timing-gap`` on R19 against release 1.4's sign-off (and
+       ``make timing-gap-bad``); whole sign-off of R20 at both grades (run
+       record of release 1.5)
+   * - L2
+     - One session times the three modes of the stage. Scenes defined after
+       the parasitics were read were timed without wires, so a first version
+       read a shift-mode hold slack of -46 ps where the routed-design gate
+       reads +7.8 ps. A version that found the clock-network cells in the
+       functional mode alone swapped the buffers that carry ``clk_scan`` and
+       took the shift mode's hold to -12.7 ps.
+     - The stage defines every scene first, then reads the parasitics, then
+       each mode's constraints, and keeps the clock-network cells of either
+       mode.
+     - The stage's start figures on R19 (+12.2 ps at 1.5 GHz and 53.9 ps at
+       1.41 GHz) equal the single-mode layout timing of ``make
+       timing-gap``; its end figures (hold +8.0 ps func, +7.7 ps shift at the
+       fast corner) lie within 0.3 ps of the routed-design gate's on R20a
+       (+7.9 and +8.0 ps)
+   * - L3
+     - Review G7's row named the former CI step by the equivalence tool's
+       name, so its claim that no file outside ``tools/`` names the tools
+       was untrue.
+     - The row names the step by its check.
+     - ``git grep`` of the four tool names outside ``tools/`` finds nothing
+       at the release commit
+   * - L4
+     - The four-state reset check ran its ring clock at 709 ps only.
+     - The bench takes its period from ``+period_ns`` (and fails without
+       one); ``make xcheck`` takes it from ``GRADE``, and CI and ``make
+       signoff`` run ``xcheck-grades``.
+     - ``make xcheck-grades`` passes at 709 and 666 ps; ``make xcheck-bad``
+       fails on the unknown reset
+   * - L5
+     - The layout checks and the routed-design gate wrote one log folder for
+       every flow variant, so two variants checked at once overwrote each
+       other's logs (trial R19h was stopped unjudged).
+     - Checks, figures, hold trace, leakage and timing gap write a folder of
+       the variant (``build/flow/checks/VARIANT`` and so on).
+     - Trial R20a's gate and checks beside those of the base build
+   * - L6
+     - The early sign-off's shift-mode port audit takes 28 to 35 minutes in
+       one thread against about 5 for the functional mode, and holds CI
+       above its 30 minutes.
+     - None in the project's files: the audit searches the design once for
+       each input that it does not group, in two passes, and in the shift
+       mode it groups no functional input, whose bound is an exception
+       alone (constraints of the shift mode, Functional ports). The row
+       ``ci_time`` gives the measurement with a reason starting 'tool:'.
+     - The early run's own audit script run alone, timed by step (run
+       record of release 1.5)

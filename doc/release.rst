@@ -1,6 +1,217 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 recovers leakage on the routed layout. After the routed hold
+repair and the fill cells, a new stage swaps SLVT cells to LVT and LVT cells
+to RVT wherever every path through them keeps a required setup slack at the
+slow corner, in both modes at 1.5 GHz and in the functional mode at
+1.41 GHz (specification, Leakage recovery). The RTL of ``5f1d183``, the
+outline, pins, memories, trees, schedule, scan chains, spare cells and every
+wire of R19 stay: the flow up to routing is that of ``79b0bac``, and the
+layout of record, R20, built by ``make finish`` from commit ``e8ade03``, is
+R19 with the new stage. Both sign-off configurations hold it against the
+routed layout before the stage with a frozen check. R19 stays buildable:
+``make finish`` at ``79b0bac`` builds it.
+
+- The stage (``flow/leakage_recovery.tcl``) never swaps a clock-network
+  cell of either mode, a spare cell (RVT by the spare plan) or a fill, decap
+  or tap cell. Flops are swapped where their timing allows, since the
+  frozen check does not count a flop's swap as a change of the tree.
+- The required slack is R19's sign-off slack less 1 ps plus a guard band of
+  14 ps, the largest amount by which the layout's timing read an endpoint of
+  R19 above the sign-off (``make timing-gap``): 32 ps at 1.5 GHz, 74 ps at
+  1.41 GHz (review L1).
+- ``make leakage`` gives leakage by kind and threshold voltage.
+- The four-state reset check runs at both grades' ring periods (review L4),
+  and every flow variant keeps its own check logs (review L5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19, 1.41 GHz
+     - R20, 1.41 GHz
+     - R19, 1.5 GHz
+     - R20, 1.5 GHz
+   * - worst setup slack at sign-off (ps) and its path
+     - +60.6, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+     - +60.5, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+     - +18.9, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+     - +18.8, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+   * - worst hold slack at sign-off (ps) and its path
+     - +2.8, ``u_tx_fifo.wr_ptr_q[2]$_DFFE_PP_`` to ``u_tx_fifo.u_mem_c7.u_macro``, func, fast
+     - +6.0, ``u_rx_link.flit1_q[72]$_DFF_P_`` to ``u_rx_link.pool_updates[30]$_DFF_P_``, func, fast
+     - +2.8, ``u_tx_fifo.wr_ptr_q[2]$_DFFE_PP_`` to ``u_tx_fifo.u_mem_c7.u_macro``, func, fast
+     - +6.0, ``u_rx_link.flit1_q[72]$_DFF_P_`` to ``u_rx_link.pool_updates[30]$_DFF_P_``, func, fast
+   * - standard-cell leakage at the slow corner (mW), by kind
+     - 0.713 (sequential 0.198, combinational 0.395, clock 0.120)
+     - 0.425 (sequential 0.130, combinational 0.175, clock 0.120)
+     - 0.713 (sequential 0.198, combinational 0.395, clock 0.120)
+     - 0.425 (sequential 0.130, combinational 0.175, clock 0.120)
+   * - the same by threshold voltage, SLVT / LVT / RVT (mW)
+     - 0.454 / 0.137 / 0.122
+     - 0.181 / 0.113 / 0.132
+     - 0.454 / 0.137 / 0.122
+     - 0.181 / 0.113 / 0.132
+   * - SLVT share of standard cells
+     - 7.4% (6,568 of 88,447)
+     - 1.9% (1,705 of 88,447)
+     - 7.4% (6,568 of 88,447)
+     - 1.9% (1,705 of 88,447)
+   * - power on the workload (mW), all / standard cells
+     - 171.62 / 89.29
+     - 170.65 / 88.33
+     - 175.65 / 93.33
+     - 174.64 / 92.32
+   * - clock network / sequential / combinational (mW)
+     - 16.07 / 38.97 / 34.25
+     - 16.06 / 38.76 / 33.50
+     - 16.93 / 40.72 / 35.69
+     - 16.92 / 40.50 / 34.90
+   * - internal / switching / leakage at the typical corner (mW)
+     - 47.51 / 43.01 / 0.104
+     - 46.68 / 42.92 / 0.052
+     - 49.74 / 44.81 / 0.104
+     - 48.87 / 44.72 / 0.052
+   * - static IR drop, worst rail
+     - 2.00%
+     - 1.99%
+     - 2.16%
+     - 2.13%
+   * - hold buffers, share of standard-cell area
+     - 5,634, 3.35%
+     - 5,634, 3.35%
+     - 5,634, 3.35%
+     - 5,634, 3.35%
+   * - ``cell_area_um2``, spares included
+     - 14,144.7
+     - 14,144.7
+     - 14,144.7
+     - 14,144.7
+   * - ``clk_ring`` insertion and skew, unscheduled registers, slow (ps)
+     - 337.1, 50.2
+     - 337.1, 50.2
+     - 337.1, 50.2
+     - 337.1, 50.2
+   * - ``clk_ring`` port skew at the slow corner (ps)
+     - 18.0
+     - 18.0
+     - 18.0
+     - 18.0
+   * - frozen against the routed layout before the stage
+     - not frozen
+     - 0 added, 0 removed, 0 moved, 0 rerouted, 12664 resized
+     - not frozen
+     - 0 added, 0 removed, 0 moved, 0 rerouted, 12664 resized
+
+Swaps by unit and threshold voltage (R20; a gate at the top level goes to
+the unit whose register or memory its outputs reach first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SLVT to LVT
+     - SLVT to RVT
+     - LVT to RVT
+     - Cells
+   * - ``u_packer``
+     - 1,077
+     - 746
+     - 1,236
+     - 3,059
+   * - ``u_tx_link``
+     - 654
+     - 429
+     - 1,450
+     - 2,533
+   * - ``u_credit_pool``
+     - 358
+     - 269
+     - 963
+     - 1,590
+   * - ``u_rx_link``
+     - 322
+     - 244
+     - 908
+     - 1,474
+   * - ``u_rx_buffer``
+     - 116
+     - 84
+     - 915
+     - 1,115
+   * - ``u_tx_fifo``
+     - 21
+     - 34
+     - 665
+     - 720
+   * - ``u_rx_fifo``
+     - 9
+     - 20
+     - 667
+     - 696
+   * - top level
+     - 13
+     - 66
+     - 432
+     - 511
+   * - ``u_passthru``
+     - 6
+     - 100
+     - 361
+     - 467
+   * - ``u_csr``
+     - 94
+     - 60
+     - 95
+     - 249
+   * - ``u_unpacker``
+     - 84
+     - 45
+     - 96
+     - 225
+   * - ``u_reg_port``
+     - 7
+     - 0
+     - 5
+     - 12
+   * - ``u_eject``
+     - 2
+     - 0
+     - 4
+     - 6
+   * - ``u_phy_rx``
+     - 0
+     - 1
+     - 2
+     - 3
+   * - ``u_phy_tx``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``u_rst_phy_tx_sync``
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``u_rst_reg_sync``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - all
+     - 2,763
+     - 2,100
+     - 7,800
+     - 12,663
+
+Open items (``signoff/pending``): ``power_recovery``, ``global_route_overflow``,
+``throughput_near_limit`` and ``ci_time``. ``leakage_slow`` is closed.
+
 Release 1.4
 -----------
 

@@ -283,3 +283,21 @@ the same flow with the earlier scripts named in their records.
      - 50.2 / 337.1
      - 45 / 0
      - the layout of release 1.4, signed off at 1.41 and 1.5 GHz (``16_release_1_4.rst``)
+   * - R20a
+     - R19's routed database with the leakage recovery (``17_release_1_5.rst``)
+     - 88,447
+     - +14.7
+     - +7.9
+     - 3.35%
+     - 50.2 / 337.1
+     - 45 / 0
+     - taken: 12,663 cells swapped, slow-corner leakage 0.713 to 0.425 mW
+   * - R20
+     - routed, RTL ``5f1d183``, flow of ``e8ade03`` (the same DEF and netlist as R20a)
+     - 88,447
+     - +14.7
+     - +7.9
+     - 3.35%
+     - 50.2 / 337.1
+     - 45 / 0
+     - the layout of release 1.5, signed off at 1.41 and 1.5 GHz (``17_release_1_5.rst``)

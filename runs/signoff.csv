@@ -6,11 +6,11 @@ sombor_lls,core_area_um2,66502.3
 sombor_lls,die_area_um2,67664
 sombor_lls,excepted_endpoints,7726
 sombor_lls,exceptions,16
-sombor_lls,hold_slack_ns,0.002824
+sombor_lls,hold_slack_ns,0.005994
 sombor_lls,max_delays_ns,0.709
 sombor_lls,period_ns,0.709
-sombor_lls,power_mw,171.616
-sombor_lls,setup_slack_ns,0.060558
+sombor_lls,power_mw,170.653
+sombor_lls,setup_slack_ns,0.060531
 sombor_lls,synth_cells,67702
 sombor_lls,timed_endpoints,93283
 sombor_lls,wire_length_um,1.26537e+06
@@ -21,11 +21,11 @@ sombor_lls_1500,core_area_um2,66502.3
 sombor_lls_1500,die_area_um2,67664
 sombor_lls_1500,excepted_endpoints,7726
 sombor_lls_1500,exceptions,16
-sombor_lls_1500,hold_slack_ns,0.002824
+sombor_lls_1500,hold_slack_ns,0.005994
 sombor_lls_1500,max_delays_ns,0.666
 sombor_lls_1500,period_ns,0.666
-sombor_lls_1500,power_mw,175.655
-sombor_lls_1500,setup_slack_ns,0.018858
+sombor_lls_1500,power_mw,174.641
+sombor_lls_1500,setup_slack_ns,0.018831
 sombor_lls_1500,synth_cells,67702
 sombor_lls_1500,timed_endpoints,93283
 sombor_lls_1500,wire_length_um,1.26537e+06
