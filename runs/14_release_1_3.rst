@@ -319,13 +319,15 @@ Sign-off of R18
 ---------------
 
 ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` from a clean checkout of ``e62a876``
-(build included, 152 minutes to the verdict, beside CI), excerpt of its output:
+(build included, 152 minutes to the verdict, beside CI), excerpt of its output
+(the lock line shortened: that checkout had no locked copy beside it, so the
+lock check compared nothing):
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked copy, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 79 s
    PASS  placement    4 of 4 items passed, 105 s
