@@ -17,6 +17,7 @@ include tools/equivalence.mk
 include scripts/check.mk
 include flow/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .PHONY: all ci lock bench early model signoff picture clean macro-views grade-design
 
