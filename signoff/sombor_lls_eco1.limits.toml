@@ -1,0 +1,1 @@
+include = "signoff/sombor_lls.limits.toml"

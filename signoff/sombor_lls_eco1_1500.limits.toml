@@ -1,0 +1,1 @@
+include = "signoff/sombor_lls_1500.limits.toml"
