@@ -19,3 +19,11 @@ $(ECO_RTL)/patched: $(wildcard rtl/*.sv rtl/models/*.sv) eco/rtl.patch
 	@cp -r rtl/. $(ECO_RTL)/
 	patch -p1 -s -d $(ECO_RTL) < eco/rtl.patch
 	@touch $@
+
+# Copy the bench and add the error count run
+$(ECO_TB)/patched: $(wildcard tb/*.sv) eco/tb.patch
+	@rm -rf $(ECO_TB)
+	@mkdir -p $(ECO_TB)
+	@cp -r tb/. $(ECO_TB)/
+	patch -p1 -s -d $(ECO_TB) < eco/tb.patch
+	@touch $@
