@@ -29,7 +29,9 @@ close $channel
 
 # Index the cells by their input and output nets
 # Only the cells that a chain passes through matter: scan flops, buffers and
-# inverters. Every other cell ends a path.
+# inverters, and plain flops whose D an AO22 drives, which a metal-only
+# change puts into a chain with the AO22 as its scan multiplexer (B1 the
+# chain, B2 scan_en). Every other cell ends a path.
 set instances 0
 set flops {}
 foreach statement [split $text ";"] {
@@ -49,6 +51,10 @@ foreach statement [split $text ";"] {
         set kind buffer
     } elseif {[regexp {^(INV|CKINV)} $cell]} {
         set kind inverter
+    } elseif {[regexp {^AO22} $cell]} {
+        set kind multiplexer
+    } elseif {[regexp {^DFFHQN} $cell]} {
+        set kind plain
     } else {
         continue
     }
@@ -57,18 +63,30 @@ foreach statement [split $text ";"] {
         if {$net eq ""} continue
         if {$pin in {QN Y}} {
             set output($name) $net
-        } elseif {$pin in {SI A}} {
+        } elseif {$pin in {SI A} || ($kind eq "multiplexer" && $pin eq "B1")} {
             lappend loads($net) [list $kind $name $pin]
+        } elseif {$kind eq "plain" && $pin eq "D"} {
+            set plain_flop($net) $name
         }
     }
 }
 unset text
+
+# Count the plain flops behind a multiplexer as scan flops
+foreach {net entries} [array get loads] {
+    foreach entry $entries {
+        lassign $entry kind name pin
+        if {$kind eq "multiplexer" && [info exists output($name)] && [info exists plain_flop($output($name))]} {
+            lappend flops $plain_flop($output($name))
+        }
+    }
+}
 puts "scan_trace: [llength $flops] scan flops among $instances cells"
 
 # Follow a net through buffers and inverters to the scan inputs and ports
 # Returns a list of {kind name inversions}.
 proc scan_targets {net} {
-    global loads output
+    global loads output plain_flop
     set found {}
     set frontier [list [list $net 0]]
     while {[llength $frontier]} {
@@ -93,6 +111,11 @@ proc scan_targets {net} {
                     }
                     inverter {
                         if {[info exists output($name)]} { lappend next [list $output($name) [expr {$inversions + 1}]] }
+                    }
+                    multiplexer {
+                        if {[info exists output($name)] && [info exists plain_flop($output($name))]} {
+                            lappend found [list flop $plain_flop($output($name)) $inversions]
+                        }
                     }
                 }
             }
