@@ -3,6 +3,8 @@
 SIGNOFF ?= signoff
 CONFIG = signoff/sombor_lls.toml
 CONFIG_1500 = signoff/sombor_lls_1500.toml
+CONFIG_ECO = signoff/sombor_lls_eco1.toml
+CONFIG_ECO_1500 = signoff/sombor_lls_eco1_1500.toml
 OUT = build/signoff
 
 # Ring-clock grade of the layout checks and hand-off views: 1500 or 1410
@@ -18,6 +20,7 @@ include scripts/check.mk
 include flow/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: all ci lock bench early model signoff picture clean macro-views grade-design
 
@@ -70,12 +73,12 @@ model:
 # where the list lacks it.
 CI_STEP = scripts/ci_step.sh
 
-.PHONY: ci ci-simulation ci-place ci-early ci-route ci-gate ci-checks
+.PHONY: ci ci-simulation ci-place ci-early ci-route ci-gate ci-checks ci-eco ci-eco-bench
 
 ci:
 	@rm -rf build/ci
 	@$(CI_STEP) macro-views
-	@$(MAKE) --no-print-directory -j 4 ci-simulation ci-early ci-gate ci-checks
+	@$(MAKE) --no-print-directory -j 6 ci-simulation ci-early ci-gate ci-checks ci-eco ci-eco-bench
 	@sort -k3 -n -r build/ci/times | awk '{printf "ci: %-20s exit %s, %5d s\n", $$1, $$2, $$3}'
 	@echo "ci: all steps passed"
 
@@ -106,6 +109,21 @@ ci-gate: ci-route
 	@$(CI_STEP) scan-shift
 	@$(CI_STEP) scan-shift-bad
 
+# ECO 1: the stage on the released layout, its routed-design gate, the proof
+# of its netlist against the patched RTL, the scan chains and the new bench
+# run on the netlist. The patched bench runs on its own branch.
+ci-eco: ci-route
+	@$(CI_STEP) eco-layout
+	@$(CI_STEP) eco-route-gate
+	@$(CI_STEP) eco-equivalence
+	@$(CI_STEP) eco-scan-shift
+	@$(CI_STEP) eco-test-routed
+
+ci-eco-bench:
+	@$(CI_STEP) eco-test
+	@$(CI_STEP) eco-test-released
+	@$(CI_STEP) eco-bench
+
 ci-checks: ci-route
 	@$(CI_STEP) check-utilization utilization
 	@$(CI_STEP) check-clock-tree clock_tree
@@ -113,6 +131,36 @@ ci-checks: ci-route
 	@$(CI_STEP) check-hold-buffers hold_buffers
 	@$(CI_STEP) check-slvt slvt
 	@$(CI_STEP) check-layout-bad
+
+# ECO 1 targets on the ECO's layout and the patched sources
+ECO_VARIANT_RESULTS = $(FLOW_WORK)/results/asap7/sombor_lls/eco1
+ECO_RTL_FILES = $(filter-out $(ECO_RTL)/sombor_lls.sv,$(wildcard $(ECO_RTL)/*.sv)) $(ECO_RTL)/sombor_lls.sv $(wildcard $(ECO_RTL)/models/*.sv)
+
+.PHONY: eco-route-gate eco-equivalence eco-scan-shift eco-test-routed eco-bench eco-check-layout eco-xcheck-grades
+
+eco-route-gate: eco-layout
+	@$(MAKE) --no-print-directory route-gate FLOW_VARIANT=eco1
+
+eco-equivalence: eco-layout eco-synth
+	@$(MAKE) --no-print-directory equivalence EQ_WORK=build/eqcheck/eco1 EQ_NETLIST=$(ECO_VARIANT_RESULTS)/6_final.v \
+	  "EQ_RTL=$(filter-out $(ECO_RTL)/models/%,$(wildcard $(ECO_RTL)/*.sv))" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_SYNTH_NETLIST=$(ECO_SYNTH)
+
+eco-scan-shift: eco-layout
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_VARIANT_RESULTS)/6_final.v SCAN_WORK=build/scan/eco1
+
+eco-test-routed: eco-layout
+	@$(MAKE) --no-print-directory eco-test-gates NETLIST=$(ECO_VARIANT_RESULTS)/6_final.v EXPECT=pass
+
+eco-bench: $(MACRO_VIEWS) eco-rtl eco-tb $(ECO_DESIGN)
+	$(SIGNOFF) run $(CONFIG_ECO) -j 4 --only lock,design,bench,mutants,coverage --out $(OUT)/bench_eco
+
+# The placement is the released one, so its utilization is read there.
+eco-check-layout: eco-layout
+	@$(MAKE) --no-print-directory check-utilization
+	@$(MAKE) --no-print-directory check-clock-tree check-schedule check-hold-buffers check-slvt FLOW_VARIANT=eco1
+
+eco-xcheck-grades: eco-rtl
+	@$(MAKE) --no-print-directory xcheck-grades "SIM_RTL=$(ECO_RTL_FILES)" SIM_WORK=build/sim/eco
 
 # Layout picture for the README
 # Drawn at 0.2 um a pixel so that the rows show, then halved and reduced to
@@ -124,23 +172,29 @@ picture: $(FLOW_RESULTS)/6_final.def
 	convert build/picture/layout.png -resize 50% -colors 64 doc/layout.png
 
 # Whole sign-off of a clean build
-# Both grades are signed off on the same layout, side by side at four
-# threads each, with their logs in build/signoff. The project's own target
-# checks, the scan shift simulation and the four-state reset check at both
-# grades run on the same layout afterwards, also when a sign-off fails. Add --record to
-# SIGNOFF_FLAGS to renew runs/signoff.csv.
+# R20, the released layout, and R21, its ECO, are each signed off at both
+# grades, all four side by side at three threads each. The project's own
+# target checks, the scan shift simulation and the four-state reset check at
+# both grades then run on R21 and the patched RTL, also when a sign-off
+# fails. Add --record to SIGNOFF_FLAGS to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS = full:$(CONFIG) full_1500:$(CONFIG_1500) eco1:$(CONFIG_ECO) eco1_1500:$(CONFIG_ECO_1500)
 
-signoff: finish place-def $(FLOW_RESULTS)/5_route.def $(MACRO_VIEWS) $(GRADE_DESIGN)
+signoff: finish place-def $(FLOW_RESULTS)/5_route.def $(MACRO_VIEWS) $(GRADE_DESIGN) eco-layout eco-synth eco-rtl eco-tb $(ECO_DESIGN) $(ECO_DESIGN_1500)
 	@mkdir -p $(OUT)
-	@echo "signoff: $(CONFIG) and $(CONFIG_1500) side by side"
-	@$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(OUT)/full > $(OUT)/full.log 2>&1 & spec=$$!; \
-	$(SIGNOFF) run $(CONFIG_1500) -j 4 $(SIGNOFF_FLAGS) --out $(OUT)/full_1500 > $(OUT)/full_1500.log 2>&1 & grade=$$!; \
-	wait $$spec; spec_status=$$?; wait $$grade; grade_status=$$?; \
-	echo "signoff: $(CONFIG), exit $$spec_status"; tail -3 $(OUT)/full.log; \
-	echo "signoff: $(CONFIG_1500), exit $$grade_status"; tail -3 $(OUT)/full_1500.log; \
-	status=$$(( spec_status || grade_status )); \
-	$(MAKE) --no-print-directory check-layout scan-shift xcheck-grades || status=1; \
+	@echo "signoff: $(SIGNOFF_RUNS) side by side"
+	@pids=""; \
+	for run in $(SIGNOFF_RUNS); do \
+	  name=$${run%%:*}; config=$${run#*:}; \
+	  $(SIGNOFF) run $$config -j 3 $(SIGNOFF_FLAGS) --out $(OUT)/$$name > $(OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(SIGNOFF_RUNS); \
+	for pid in $$pids; do \
+	  wait $$pid; run_status=$$?; name=$${1%%:*}; shift; \
+	  echo "signoff: $$name, exit $$run_status"; tail -3 $(OUT)/$$name.log; \
+	  [ $$run_status -eq 0 ] || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-check-layout eco-scan-shift eco-xcheck-grades || status=1; \
 	exit $$status
 
 clean:

@@ -559,7 +559,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 # Route the changed nets
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 check_antennas
 
 # Record the spares in use
