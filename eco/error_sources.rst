@@ -9,9 +9,11 @@ sender broke the protocol. Each count runs in the ring clock domain.
 Protocol error sources
 ----------------------
 
-Six units flag protocol errors, each from a register of its own. The eject
-port and the packer have two causes each, and each of the other units has one
-error at most in a ring cycle. In the table, s is the ring edge at which the
+Six units flag protocol errors. The eject port and the packer register each
+of their two causes in a register of its own (``protocol_error`` for the
+eject, ``protocol_error_update`` for the pool update), and each of the other
+units flags one error at most in a ring cycle from one register. The top
+collects the eight error bits. In the table, s is the ring edge at which the
 eject port takes the ring port's inputs, and r is the edge at which the
 receive FIFO's read register takes a flit.
 
@@ -85,20 +87,60 @@ registered at r + 5.
 Count rule
 ----------
 
-The protocol count adds the number of protocol errors flagged in a ring
-cycle, and saturates at 255. The number is registered for one cycle before it
-is added, so the errors registered at edge e reach the count at e + 2, one
-edge later than in the released design. That edge is far shorter than a
-register access, which takes about ten ``clk_reg`` cycles.
+The protocol count adds the number of protocol errors flagged in a ring cycle,
+and saturates at 255. The error bits come from units far apart and far from
+the register block, so the sum is pipelined. An error that its unit registers
+at ring edge e passes these stages:
 
-A write of ``STATUS_ERRORS`` clears all four counts. The ring domain takes
-the request at the third ring edge after the ``clk_reg`` edge that registers
-it, decodes the write at the fourth and clears the counts at the fifth. The
-clear wins over the count that lands at that fifth edge, which is the count of
-the errors registered at the third edge. Errors registered at the fourth edge
-and later are counted after the clear. The released design adds its count
-one edge earlier, so there the clear wins over the errors registered at the
-fourth edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - e
+     - the unit's error register
+   * - e + 1
+     - two sums of three bits (eject port, packer, receive link and receive
+       buffer) and a sum of the replay's and the unpacker's bits, each near
+       its units
+   * - e + 2
+     - copies of the three sums beside the running total
+   * - e + 3
+     - the sum of the cycle
+   * - e + 4
+     - the running total's low nibble, and the carry out of it
+   * - e + 5
+     - the high nibble with the carry, and the total saturated at 255
+   * - e + 6
+     - ``STATUS_ERRORS`` bits 15:8
+
+So the count shows an error six ring cycles after its unit flags it, 4.3 ns
+at 1.41 GHz and 4.0 ns at 1.5 GHz. That is less than half a ``clk_reg``
+cycle, and a register access takes 7 to 8.
+
+A write of ``STATUS_ERRORS`` clears all four counts. Counted from the
+``clk_reg`` edge that registers the request, the ring domain takes the
+request at the third ring edge, registers the write decode at the fourth and
+clears the running total and its carry and saturation flag at the fifth. The
+stages ahead of the total are not cleared. The errors registered at the
+first ring edge reach the total at the fifth, so the clear wins over them
+and over every earlier error. The errors registered at the second edge are
+still in the pipeline and join the cleared total at the sixth. The register
+reads 0 from the seventh edge, two cycles after the total is cleared.
+
+In short, a write of ``STATUS_ERRORS`` wins over every protocol error
+registered up to the first ring edge after the ``clk_reg`` edge that
+registers the request, and errors registered from the second ring edge on
+are counted after the clear.
+
+The released design counts an error at the edge after it is registered and
+clears the count itself at the fifth edge, so there the clear wins over the
+errors registered up to the fourth edge.
+
+The stages ahead of the total and the two copies after it have no reset.
+The units' error registers and the total are cleared by the ring reset, so
+every stage holds zero within four ring cycles of the reset, far less than
+its minimum length.
 
 The other counts
 ----------------

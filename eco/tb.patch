@@ -234,7 +234,7 @@
      nak_pending = 1'b0;
 --- a/sombor_lls_tb.sv
 +++ b/sombor_lls_tb.sv
-@@ -1913,6 +1913,283 @@
+@@ -1913,6 +1913,290 @@
      drain(5000);
    endtask
  
@@ -378,13 +378,15 @@
 +                         (protocol_count + errors > 255) ? 255 : protocol_count + errors);
 +  endtask
 +
-+  // A write of STATUS_ERRORS with the four ring port errors at an edge after it
-+  // The ring domain takes the request at the third edge after clk_reg raises it
-+  // and registers the write decode at the fourth, whose next edge clears the
-+  // counts. That clear meets the count of the errors registered at the fourth
-+  // edge in the released design, and of those at the third in the ECO's, whose
-+  // count takes a registered stage more.
-+  task automatic clear_case(int after, int expected, string what);
++  // A write of STATUS_ERRORS with the four ring port errors at an edge near it
++  // Ring edge 1 is the first after the clk_reg edge that registers the request.
++  // The ring domain takes the request at edge 3 and decodes the write at edge 4,
++  // and the running total is cleared at edge 5. That clear wins over the errors
++  // registered at edge 1 and before, which would reach the total at edge 5, and
++  // the errors registered at edge 2 are still in the pipeline and are counted
++  // after it. The released design counts an error at the edge after it is
++  // registered, so there the clear also wins over the errors of edges 2 to 4.
++  task automatic clear_case(int edge_number, int expected, string what);
 +    real request_time;
 +    longint first_edge;
 +
@@ -395,18 +397,23 @@
 +      wait_ns(reg_period);
 +      request_time = ($floor($realtime / reg_period) + 1.5) * reg_period;
 +    end
++    first_edge = next_ring_edge(request_time);
++
++    // Drive the strays from ahead of the request, since edge 1 needs them two edges early
 +    fork
 +      reg_write_value(ADDRESS_STATUS_ERRORS, 0);
++      place_ring_errors(RING_SOURCES, first_edge + edge_number - 1);
 +      begin
 +        wait (reg_req === 1'b1);
 +        @(posedge clk_reg);
-+        first_edge = next_ring_edge($realtime);
-+        place_ring_errors(RING_SOURCES, first_edge + after);
++        if ($realtime < request_time - 0.001 || $realtime > request_time + 0.001)
++          fail($sformatf("error_count: clear: the request was registered at %0.3f ns, not at %0.3f ns as planned",
++                         $realtime, request_time));
 +      end
 +    join
 +    wait_ns(20);
 +    check_protocol_count($sformatf("clear, four errors at ring edge %0d, %0d after the request (%s)",
-+                                   first_edge + after, after + 1, what), 0, expected);
++                                   first_edge + edge_number - 1, edge_number, what), 0, expected);
 +  endtask
 +
 +  // Wait until the remote has used every credit of the VC
@@ -492,8 +499,8 @@
 +    error_case(RING_SOURCES);
 +
 +    progress("error_count: a write of STATUS_ERRORS in a cycle with four errors");
-+    clear_case(2, 0, "the clear wins");
-+    clear_case(3, 4, "counted after the clear");
++    clear_case(2, 4, "counted after the clear");
++    clear_case(1, 0, "the clear wins");
 +
 +    figure("error_count_meeting_cases", meeting_cases);
 +    figure("error_count_meeting_cases_missed", meeting_cases_missed);
@@ -518,7 +525,7 @@
    // Run selection
    initial begin
      string test = "workload";
-@@ -1956,6 +2233,7 @@
+@@ -1956,6 +2240,7 @@
        "link_restart":  test_link_restart();
        "tx_stop":       test_tx_stop();
        "rx_stop":       test_rx_stop();
