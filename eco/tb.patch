@@ -234,7 +234,17 @@
      nak_pending = 1'b0;
 --- a/sombor_lls_tb.sv
 +++ b/sombor_lls_tb.sv
-@@ -1913,6 +1913,290 @@
+@@ -1274,6 +1274,9 @@
+       fail($sformatf("registers: STATUS_ERRORS is %08h after a burst beyond the start rate, expected only overflows",
+                      data));
+     drain(3000);
++
++    // Count protocol errors that meet in one cycle, as the error_count run does
++    test_error_count();
+   endtask
+ 
+   // Credit pools: the update and return race, saturation, one bank
+@@ -1913,6 +1916,290 @@
      drain(5000);
    endtask
  
@@ -525,7 +535,7 @@
    // Run selection
    initial begin
      string test = "workload";
-@@ -1956,6 +2240,7 @@
+@@ -1956,6 +2243,7 @@
        "link_restart":  test_link_restart();
        "tx_stop":       test_tx_stop();
        "rx_stop":       test_rx_stop();
