@@ -786,6 +786,113 @@ at 1.41 GHz could lose counts, and the Gray count is exact up to three
 overflows between samples. It is cleared by the ring reset only, because a
 clear by ``rst_phy_rx_n`` would look like new overflows to the ring side.
 
+Error counts
+------------
+
+``STATUS_ERRORS`` holds four saturating 8-bit counts, all in the ring domain:
+CRC errors (bits 7:0), protocol errors (bits 15:8), receive FIFO overflows
+(bits 23:16) and replays started (bits 31:24). A protocol error is a
+message, pool update, acknowledgment or flit that the block drops or ignores
+because its sender broke the protocol.
+
+Six units flag protocol errors from eight error registers. The eject port
+and the packer have a register for each of their two causes, and each of the
+other units flags one error at most in a ring cycle. In the table, s is the
+ring edge at which the eject port registers the ring port's inputs, and r is
+the edge at which the receive FIFO's read register takes a flit. An error
+is counted from the edge at which its unit registers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cause
+     - Registered at
+   * - eject port
+     - eject on a VC at or above ``NUM_VC``
+     - s
+   * - eject port
+     - pool update whose VC has bit 3 set
+     - s
+   * - packer
+     - eject to a VC whose staging entries are full
+     - s + 1
+   * - packer
+     - pool update while the update queue is full
+     - s + 1
+   * - replay
+     - ``ack`` outside the range from the oldest unacknowledged to the next
+       sequence number
+     - r + 4
+   * - receive link
+     - reserved type, or reserved slot code in a sequenced flit
+     - r + 2
+   * - receive link
+     - second update in the bank of the first, in an accepted flit
+     - r + 2
+   * - unpacker
+     - slot rules broken
+     - one edge after the unpacker takes the flit (r + 3 when its queue is
+       empty)
+   * - receive buffer
+     - message for a full region, or for a VC at or above ``NUM_VC``
+     - two edges after the unpacker writes the message (r + 4 for a flit's
+       first message when its queue is empty)
+
+The receive link's two causes never meet, because both belong to the one
+flit in its second check stage, and a flit with a reserved type or slot code
+is discarded before the bank check. Every other pair of causes can meet in
+one ring cycle. The ring port's errors can fall in any cycle, and receive
+errors of different flits meet when the read register takes the flits as
+many ring cycles apart as their edges in the table differ.
+
+At most eight protocol errors are flagged in one ring cycle: both causes of
+the eject port and of the packer, and one each from the replay, the receive
+link, the unpacker and the receive buffer. The four receive errors then come
+from three flits, and they meet at both grades when the read register takes
+the flits at r, r + 1 and r + 3.
+
+Each protocol error adds 1 to the count, and the count saturates at 255.
+The errors of a cycle are added in a pipeline, so the count shows an error
+six ring cycles after its unit registers it (4.3 ns at 1.41 GHz and 4.0 ns
+at 1.5 GHz), less than half a ``clk_reg`` cycle.
+
+A write of ``STATUS_ERRORS`` clears all four counts, whatever its data.
+Counted from the ``clk_reg`` edge that registers the request, the ring
+domain takes the request at the third ring edge, decodes the write at the
+fourth and clears the counts at the fifth. The clear wins over every
+protocol error registered up to the first ring edge after that ``clk_reg``
+edge, and errors registered from the second ring edge on are counted after
+the clear. The count reads 0 from the seventh ring edge until those later
+errors show.
+
+None of the other three counts can see two events in one ring cycle, so
+each counts every event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Events in one ring cycle
+   * - CRC errors
+     - one at most, because the receive link checks one flit a cycle
+   * - receive FIFO overflows
+     - one at most. The ring side adds the steps of the synchronized Gray
+       count since its last sample, and the receive PHY clock is slower than
+       the ring clock.
+   * - replays started
+     - one at most. A NAK and a timeout in one cycle start one replay, from
+       the NAK's ``ack``.
+
+Each of them is cleared at the fifth edge itself, so the clear wins over an
+event that reaches its count at that edge and not over a later one.
+
+Layouts from R21 on count protocol errors as described here. R20 and earlier
+count ring cycles in which at least one protocol error is flagged, so errors
+that meet in one cycle count once. Their count shows an error one ring cycle
+after it is registered, and a clear there wins over the errors registered up
+to the fourth ring edge.
+
 Pass-through
 ------------
 
@@ -1144,6 +1251,9 @@ interface description, runs twelve runs under a watchdog each:
   reset over each cycle of a transfer between clocks.
 - ``registers``: every register, and a remote that ignores the message
   start rate until the receive FIFO overflows, seen in the error counts.
+  From R21 on it ends with the protocol error cases of Error counts: each
+  cause alone, every pair that can meet, the eight at once, saturation, and
+  a clear with errors at the first and the second ring edge.
 - ``pools``: a credit-pool update and a return of one agent racing at each
   offset, saturation, many agents of every bank pending over many groups of
   eight words while the return credits are held, and one bank serving every
