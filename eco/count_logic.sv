@@ -62,7 +62,14 @@ module eco_new_sum (
   input  logic [1:0] far_n,
   output logic [3:0] sum
 );
-  assign sum = 4'(~edge_n[1:0]) + 4'(~edge_n[3:2]) + 4'(~far_n);
+  logic [1:0] low_group;
+  logic [1:0] high_group;
+  logic [1:0] far;
+
+  assign low_group = ~edge_n[1:0];
+  assign high_group = ~edge_n[3:2];
+  assign far = ~far_n;
+  assign sum = 4'(low_group) + 4'(high_group) + 4'(far);
 endmodule
 
 module eco_drive4 (
