@@ -7,6 +7,8 @@
 
 ECO_VARIANT = eco1
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/sombor_lls/$(ECO_VARIANT)
+ECO_BASE_VARIANT = base
+ECO_BASE_RESULTS = $(FLOW_WORK)/results/asap7/sombor_lls/$(ECO_BASE_VARIANT)
 ECO_LOGIC = $(ECO_WORK)/logic
 ECO_SYNTH_DIR = $(ECO_WORK)/synth
 ECO_SYNTH = $(ECO_SYNTH_DIR)/sombor_lls.v
@@ -39,9 +41,9 @@ $(ECO_SYNTH): $(ECO_RTL)/patched $(wildcard constraints/*.sdc) tools/synth.tcl
 # The stage writes the variant's 6_1_fill.odb; the stock final report then
 # writes its DEF, netlist and parasitics, and the GDS merge its GDS. The
 # final report's setup is the ECO's own, which swaps no cell.
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_ODB) eco/layout.tcl $(ECO_LOGIC_NETLISTS)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb eco/layout.tcl $(ECO_LOGIC_NETLISTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START=../$(FLOW_VARIANT)/6_final ECO_LOGIC=$(abspath $(ECO_LOGIC)) > /dev/null
+	  ECO_START=../$(ECO_BASE_VARIANT)/6_final ECO_LOGIC=$(abspath $(ECO_LOGIC)) > /dev/null
 	@grep -E '^eco: (eco_|register|keep|.* from |[0-9]+ spare)' $(FLOW_WORK)/logs/asap7/sombor_lls/$(ECO_VARIANT)/6_0_eco.log | head -80
 
 $(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb eco/final_report_setup.tcl
@@ -51,4 +53,4 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb eco/final_report_setup.tcl
 eco-timing: $(ECO_RESULTS)/6_1_fill.odb eco/timing.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_TIMING_STAGE=6_1_fill > /dev/null
-	@grep '^eco_timing: [a-z_]* *\(setup\|hold\)\|new logic' $(FLOW_WORK)/logs/asap7/sombor_lls/$(ECO_VARIANT)/6_0_eco_timing.log
+	@grep '^eco_timing: [a-z_0-9]* *\(setup\|hold\)\|new logic' $(FLOW_WORK)/logs/asap7/sombor_lls/$(ECO_VARIANT)/6_0_eco_timing.log
