@@ -33,7 +33,8 @@ puts $out ""
 puts $out "Each cluster lies where its cells were legalized; x and y give the middle"
 puts $out "of their placements and spread the largest distance of a cell from it."
 puts $out "Inputs tied counts the spare inputs on the cluster's tie net, against all"
-puts $out "spare inputs of the cluster."
+puts $out "spare inputs of the cluster. A cell in use has an input off the tie net or"
+puts $out "a connected output."
 puts $out ""
 puts $out ".. list-table::"
 puts $out "   :header-rows: 1"
@@ -44,10 +45,12 @@ puts $out "     - Area (um2)"
 puts $out "     - x, y (um)"
 puts $out "     - Spread (um)"
 puts $out "     - Inputs tied"
+puts $out "     - In use"
 set total_cells 0
 set total_area 0.0
 set total_inputs 0
 set total_tied 0
+set total_used 0
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set insts [dict get $clusters $cluster]
     set kinds {}
@@ -73,14 +76,21 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set spread 0.0
     set inputs 0
     set tied 0
+    set used {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
         set spread [expr {max($spread, abs($x - $cx) + abs($y - $cy))}]
         if {[string match *_tie [$inst getName]]} continue
+        set in_use 0
         foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set in_use 1 }
             if {![$iterm isInputSignal]} continue
             incr inputs
-            if {$tie_net ne "" && $tie_net ne "NULL" && [$iterm getNet] eq $tie_net} { incr tied }
+            if {$tie_net ne "" && $tie_net ne "NULL" && [$iterm getNet] eq $tie_net} { incr tied } else { set in_use 1 }
+        }
+        if {$in_use} {
+            dict incr used [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}]
+            incr total_used
         }
     }
     set cells [join [lmap {kind count} $kinds { expr {"$count $kind"} }] ", "]
@@ -90,14 +100,15 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     puts $out [format "     - %.1f, %.1f" [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]]
     puts $out [format "     - %.1f" [ord::dbu_to_microns [expr {round($spread)}]]]
     puts $out "     - $tied of $inputs"
+    puts $out "     - [expr {[dict size $used] ? [join [lmap {kind count} $used { expr {"$count $kind"} }] ", "] : "none"}]"
     incr total_cells [expr {[llength $insts] - 1}]
     set total_area [expr {$total_area + $area}]
     incr total_inputs $inputs
     incr total_tied $tied
 }
 puts $out ""
-puts $out [format "%d clusters, %d spare cells and %d tie cells, %.1f um2; %d of %d spare inputs tied." \
-    [dict size $clusters] $total_cells [dict size $clusters] $total_area $total_tied $total_inputs]
+puts $out [format "%d clusters, %d spare cells and %d tie cells, %.1f um2; %d of %d spare inputs tied, %d spare cells in use." \
+    [dict size $clusters] $total_cells [dict size $clusters] $total_area $total_tied $total_inputs $total_used]
 close $out
-puts [format "spare table: %d clusters, %d spare cells, %.1f um2, %d of %d inputs tied, written to %s" \
-    [dict size $clusters] $total_cells $total_area $total_tied $total_inputs $::env(TABLE)]
+puts [format "spare table: %d clusters, %d spare cells, %.1f um2, %d of %d inputs tied, %d in use, written to %s" \
+    [dict size $clusters] $total_cells $total_area $total_tied $total_inputs $total_used $::env(TABLE)]
