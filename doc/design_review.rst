@@ -9,7 +9,8 @@ requirements added cases D1 to D4, the workload runs near the ring port's
 limit added D5 to D7, a reading of release 1.1 added K1 to K6, and the plan
 of the 1.5 GHz grade with a reading of release 1.3 added G1 to G9, and a
 reading of release 1.4 with the plan of the leakage recovery added L1 to
-L6. Each row gives the failing case, its
+L6, and a reading of release 1.5 against the interface added Q1 and Q2.
+Each row gives the failing case, its
 severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
@@ -469,10 +470,37 @@ routing stay as released.
      - The early sign-off's shift-mode port audit takes 28 to 35 minutes in
        one thread against about 5 for the functional mode, and holds CI
        above its 30 minutes.
-     - None in the project's files: the audit searches the design once for
-       each input that it does not group, in two passes, and in the shift
-       mode it groups no functional input, whose bound is an exception
-       alone (constraints of the shift mode, Functional ports). The row
-       ``ci_time`` gives the measurement with a reason starting 'tool:'.
-     - The early run's own audit script run alone, timed by step (run
-       record of release 1.5)
+     - None in release 1.5. Review Q2 gives the cause in the project's own
+       constraints.
+     - Whole early sign-offs in CI (run records of releases 1.4 and 1.5)
+   * - Q1
+     - ``STATUS_ERRORS`` bits 15:8 count ring cycles with a protocol error,
+       not errors: the top ORs the units' error pulses, and the eject port
+       and the packer each OR two causes. At ``NUM_VC`` = 4 an eject on
+       ``ring_ej_vc`` = 5 in the cycle in which the receive link accepts a
+       flit whose two pool updates name one bank adds 1 where the interface
+       (Meeting requests) counts 2. Wrong register value; no message or
+       credit is affected.
+     - A metal-only change of R20 with the spare cells (R21, release 1.6):
+       the eject port's and the packer's error registers keep one cause each
+       and two spare registers take the update causes, and the count adds
+       the number of errors in a cycle, up to 8, with saturation and the
+       clear's priority (specification, Error counts).
+     - ``+test=error_count`` in the patched bench, folded into its
+       ``registers`` run: fails on the released RTL and R20's netlist,
+       passes on the patched RTL and R21's netlist; the ECO's sign-offs at
+       both grades
+   * - Q2
+     - The ``ci_time`` row's reason started with 'tool:', but the cost
+       follows the shift mode's unclocked one-ring-period ``set_max_delay``
+       on every functional port, which the early sign-off's port audit
+       cannot group, so it traces 1,855 inputs one by one in each of two
+       passes. The row also cited timings of an edited copy of the
+       command's audit script.
+     - The row loses 'tool:' and the copy's figures, and names the customary
+       form that was not tried: each edge's external delay against
+       ``clk_scan``, since the neighbours launch on their scan clocks while
+       shifting. That form changes the layout's merged constraints (the
+       register port's one-ring-period budget, N4) and so the layout of
+       record, so it waits for the next release that builds a new layout.
+     - CI time of that release on a clean clone

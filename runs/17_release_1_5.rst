@@ -465,39 +465,12 @@ bad cases 556 s (570 s), the equivalence check 49 s (47 s) and the scan
 shift 18 s (22 s). The early sign-off shared the machine with the two whole
 sign-offs and the sign-off's own flow, which is what lengthens it.
 
-The early sign-off's shift-mode port audit was read and timed in its own
-folder. Its port census runs twice, before and after the exceptions are
-replayed, and searches the whole design once for each input key of the
-command's own list of grouped ports (``find_timing_paths -from``, 0.4 to
-0.5 s each); outputs cost almost nothing. Run alone, one thread, on a copy
-of a CI run's folder:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Input keys
-     - First pass
-     - Second pass
-   * - shift
-     - 1,856 (only ``scan_in`` grouped)
-     - 1,855 searches, 13.1 min
-     - 1,855 searches, 17.1 min
-   * - func
-     - 53 (every functional bus one key)
-     - 49 searches, 77 s
-     - 49 searches, 73 s
-
-In the shift mode the functional ports carry a bound by exception alone
-(the tester ignores them), and the command groups none of them. A copy of
-the script with the grouping edited to match the functional mode's took
-19.4 minutes instead of 32, but its second pass still traced every port
-alone, because the replayed bound changes each port's paths. That copy is
-a what-if, not the command's output. Giving those ports a clocked input
-delay would change their bound, and a rewrite of the exceptions that names
-no port (``-through`` the port nets) was not tried, since only a whole
-early run (37 minutes) shows the command's grouping. ``ci_time`` stays
-listed with a reason that starts 'tool:'.
+The early sign-off's shift-mode port audit traces each functional input
+alone, in each of its two passes, because the shift mode bounds those ports
+by an unclocked one-ring-period ``set_max_delay`` that the audit cannot
+group (review Q2). ``ci_time`` stays listed; the customary form of the
+bound, each edge's external delay against ``clk_scan``, waits for a release
+that builds a new layout.
 
 Other changes
 -------------
@@ -515,8 +488,8 @@ What was not run or not checked
 
 - ``signoff run --release``, because items stay open.
 - The unit tests at 666 ps, which fix their own clocks.
-- A rewrite of the shift mode's exceptions that might let the sign-off
-  group the functional inputs in its first audit pass.
+- The shift mode's functional-port bound in its customary form, each edge's
+  external delay against ``clk_scan`` (review Q2).
 - Power recovery (``power_recovery``); the leakage recovery does not
   address it.
 - The stage's hold rule guards each swapped cell's own pins; hold elsewhere
