@@ -141,9 +141,21 @@ ECO_RTL_FILES = $(filter-out $(ECO_RTL)/sombor_lls.sv,$(wildcard $(ECO_RTL)/*.sv
 eco-route-gate: eco-layout
 	@$(MAKE) --no-print-directory route-gate FLOW_VARIANT=eco1
 
-eco-equivalence: eco-layout eco-synth
+# The hints of the ECO's proof are synthesis's stages with each register's
+# instance in R21 named: the spare flops and the count registers, which keep
+# the names that synthesis gave them in R20. Without them the search found no
+# relation between the registers in 30 minutes.
+ECO_HINTS = $(ECO_WORK)/hints
+
+$(ECO_HINTS)/ladder.txt: $(ECO_SYNTH) $(ECO_VARIANT_RESULTS)/6_final.v scripts/eco_hints.py
+	@rm -rf $(ECO_HINTS)
+	@cp -r $(ECO_SYNTH_DIR)/stages $(ECO_HINTS)
+	python3 scripts/eco_hints.py $(ECO_SYNTH_DIR)/stages/ladder.txt $(ECO_VARIANT_RESULTS)/eco_cells.txt \
+	  $(ECO_VARIANT_RESULTS)/6_final.v $@
+
+eco-equivalence: eco-layout eco-synth $(ECO_HINTS)/ladder.txt
 	@$(MAKE) --no-print-directory equivalence EQ_WORK=build/eqcheck/eco1 EQ_NETLIST=$(ECO_VARIANT_RESULTS)/6_final.v \
-	  "EQ_RTL=$(filter-out $(ECO_RTL)/models/%,$(wildcard $(ECO_RTL)/*.sv))" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_SYNTH_NETLIST=$(ECO_SYNTH)
+	  "EQ_RTL=$(filter-out $(ECO_RTL)/models/%,$(wildcard $(ECO_RTL)/*.sv))" EQ_STAGES=$(ECO_HINTS) EQ_SYNTH_NETLIST=$(ECO_SYNTH)
 
 eco-scan-shift: eco-layout
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_VARIANT_RESULTS)/6_final.v SCAN_WORK=build/scan/eco1
