@@ -184,27 +184,35 @@ picture: $(FLOW_RESULTS)/6_final.def
 	convert build/picture/layout.png -resize 50% -colors 64 doc/layout.png
 
 # Whole sign-off of a clean build
-# R20, the released layout, and R21, its ECO, are each signed off at both
-# grades, all four side by side at three threads each. The project's own
-# target checks, the scan shift simulation and the four-state reset check at
-# both grades then run on R21 and the patched RTL, also when a sign-off
-# fails. Add --record to SIGNOFF_FLAGS to renew runs/signoff.csv.
+# R21, the ECO, and R20, the released layout, are each signed off at both
+# grades: two waves of two runs side by side at six threads each. Four runs
+# at once ran out of memory on a machine of 47 GB, where each run's own
+# process grows to 8 to 10 GB and the OOM killer stopped three of the four.
+# The project's own target checks, the scan shift simulation and the
+# four-state reset check at both grades then run on R21 and the patched RTL,
+# also when a sign-off fails. Add --record to SIGNOFF_FLAGS to renew
+# runs/signoff.csv; an empty wave is skipped.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS = full:$(CONFIG) full_1500:$(CONFIG_1500) eco1:$(CONFIG_ECO) eco1_1500:$(CONFIG_ECO_1500)
+SIGNOFF_WAVE_1 ?= eco1:$(CONFIG_ECO) eco1_1500:$(CONFIG_ECO_1500)
+SIGNOFF_WAVE_2 ?= full:$(CONFIG) full_1500:$(CONFIG_1500)
 
 signoff: finish place-def $(FLOW_RESULTS)/5_route.def $(MACRO_VIEWS) $(GRADE_DESIGN) eco-layout eco-synth eco-rtl eco-tb $(ECO_DESIGN) $(ECO_DESIGN_1500)
 	@mkdir -p $(OUT)
-	@echo "signoff: $(SIGNOFF_RUNS) side by side"
-	@pids=""; \
-	for run in $(SIGNOFF_RUNS); do \
-	  name=$${run%%:*}; config=$${run#*:}; \
-	  $(SIGNOFF) run $$config -j 3 $(SIGNOFF_FLAGS) --out $(OUT)/$$name > $(OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; set -- $(SIGNOFF_RUNS); \
-	for pid in $$pids; do \
-	  wait $$pid; run_status=$$?; name=$${1%%:*}; shift; \
-	  echo "signoff: $$name, exit $$run_status"; tail -3 $(OUT)/$$name.log; \
-	  [ $$run_status -eq 0 ] || status=1; \
+	@status=0; \
+	for wave in "$(SIGNOFF_WAVE_1)" "$(SIGNOFF_WAVE_2)"; do \
+	  [ -n "$$wave" ] || continue; \
+	  echo "signoff: $$wave side by side"; \
+	  pids=""; \
+	  for run in $$wave; do \
+	    name=$${run%%:*}; config=$${run#*:}; \
+	    $(SIGNOFF) run $$config -j 6 $(SIGNOFF_FLAGS) --out $(OUT)/$$name > $(OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  set -- $$wave; \
+	  for pid in $$pids; do \
+	    wait $$pid; run_status=$$?; name=$${1%%:*}; shift; \
+	    echo "signoff: $$name, exit $$run_status"; tail -3 $(OUT)/$$name.log; \
+	    [ $$run_status -eq 0 ] || status=1; \
+	  done; \
 	done; \
 	$(MAKE) --no-print-directory eco-check-layout eco-scan-shift eco-xcheck-grades || status=1; \
 	exit $$status

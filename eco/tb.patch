@@ -1,6 +1,8 @@
+diff --git a/lls_bench.sv b/lls_bench.sv
+index a75c1f9..4f09bed 100644
 --- a/lls_bench.sv
 +++ b/lls_bench.sv
-@@ -162,6 +162,47 @@
+@@ -162,6 +162,47 @@ package lls_bench;
    int ring_eject_credits [8];
    int ring_update_credits = 0;
  
@@ -48,7 +50,7 @@
    // Throughput window and the stalls seen at the ports in it
    bit measuring = 1'b0;
    longint stall_ring_cycles = 0;
-@@ -204,6 +245,10 @@
+@@ -204,6 +245,10 @@ package lls_bench;
        remote_same_bank_next[side] = 0;
        remote_line_slots[side] = 0;
        remote_directed_updates[side].delete();
@@ -59,7 +61,7 @@
        remote_in_run[side] = 1'b0;
        remote_sessions[side] = 0;
        remote_naks_sent[side] = 0;
-@@ -236,6 +281,8 @@
+@@ -236,6 +281,8 @@ package lls_bench;
      ring_eject_vc_mask = (1 << vcs) - 1;
      ring_eject_budget = -1;
      ring_invalid_ejects = 0;
@@ -68,39 +70,11 @@
      ring_inject_initial = 4;
      ring_inject_hold_mask = 0;
      ring_crd_initial = 4;
---- a/lls_ring_model.sv
-+++ b/lls_ring_model.sv
-@@ -180,7 +180,11 @@
-     ring_ej_valid <= 1'b0;
-     ring_ej_vc <= '0;
-     ring_ej_msg <= random_message();
--    if (ring_invalid_ejects > 0) begin
-+    if (ring_stray_eject_vc >= 0) begin
-+      ring_ej_valid <= 1'b1;
-+      ring_ej_vc <= 4'(ring_stray_eject_vc);
-+      ring_stray_eject_vc = -1;
-+    end else if (ring_invalid_ejects > 0) begin
-       ring_invalid_ejects--;
-       ring_ej_valid <= 1'b1;
-       ring_ej_vc <= 4'(NUM_VC + random_below(16 - NUM_VC));
-@@ -206,7 +210,13 @@
- 
-     // Pool updates for the remote socket
-     ring_upd_valid <= 1'b0;
--    if (ring_update_enable && ring_update_credits > 0 && chance(ring_update_permille)) begin
-+    if (ring_stray_update_vc >= 0) begin
-+      ring_upd_valid <= 1'b1;
-+      ring_upd_agent <= 9'(random_below(512));
-+      ring_upd_vc <= 4'(ring_stray_update_vc);
-+      ring_upd_count <= 8'(1 + random_below(ring_update_count_max));
-+      ring_stray_update_vc = -1;
-+    end else if (ring_update_enable && ring_update_credits > 0 && chance(ring_update_permille)) begin
-       pool_update_t update;
-       update.agent = 9'(random_below(512));
-       update.vc = 3'(random_below(8));
+diff --git a/lls_remote_model.sv b/lls_remote_model.sv
+index 4c67553..040ed17 100644
 --- a/lls_remote_model.sv
 +++ b/lls_remote_model.sv
-@@ -265,11 +265,101 @@
+@@ -265,11 +265,101 @@ module lls_remote_model
      return 1'b1;
    endfunction
  
@@ -202,7 +176,7 @@
  
      if (!in_run) begin
        header = '0;
-@@ -289,7 +379,19 @@
+@@ -289,7 +379,19 @@ module lls_remote_model
        end
      end
  
@@ -223,7 +197,7 @@
        flit = replay_store[replay_seq];
        flit[1:0] = KIND_SEQUENCED;
        replay_seq++;
-@@ -305,7 +407,7 @@
+@@ -305,7 +407,7 @@ module lls_remote_model
  
      // Fill the cumulative fields at transmission
      header = header_of(flit);
@@ -232,9 +206,43 @@
      header.nak = nak_pending;
      if (nak_pending) remote_naks_sent[SIDE]++;
      nak_pending = 1'b0;
+diff --git a/lls_ring_model.sv b/lls_ring_model.sv
+index 932f2ab..6294913 100644
+--- a/lls_ring_model.sv
++++ b/lls_ring_model.sv
+@@ -180,7 +180,11 @@ module lls_ring_model
+     ring_ej_valid <= 1'b0;
+     ring_ej_vc <= '0;
+     ring_ej_msg <= random_message();
+-    if (ring_invalid_ejects > 0) begin
++    if (ring_stray_eject_vc >= 0) begin
++      ring_ej_valid <= 1'b1;
++      ring_ej_vc <= 4'(ring_stray_eject_vc);
++      ring_stray_eject_vc = -1;
++    end else if (ring_invalid_ejects > 0) begin
+       ring_invalid_ejects--;
+       ring_ej_valid <= 1'b1;
+       ring_ej_vc <= 4'(NUM_VC + random_below(16 - NUM_VC));
+@@ -206,7 +210,13 @@ module lls_ring_model
+ 
+     // Pool updates for the remote socket
+     ring_upd_valid <= 1'b0;
+-    if (ring_update_enable && ring_update_credits > 0 && chance(ring_update_permille)) begin
++    if (ring_stray_update_vc >= 0) begin
++      ring_upd_valid <= 1'b1;
++      ring_upd_agent <= 9'(random_below(512));
++      ring_upd_vc <= 4'(ring_stray_update_vc);
++      ring_upd_count <= 8'(1 + random_below(ring_update_count_max));
++      ring_stray_update_vc = -1;
++    end else if (ring_update_enable && ring_update_credits > 0 && chance(ring_update_permille)) begin
+       pool_update_t update;
+       update.agent = 9'(random_below(512));
+       update.vc = 3'(random_below(8));
+diff --git a/sombor_lls_tb.sv b/sombor_lls_tb.sv
+index e0f37c7..34e95b7 100644
 --- a/sombor_lls_tb.sv
 +++ b/sombor_lls_tb.sv
-@@ -1274,6 +1274,9 @@
+@@ -1274,6 +1274,9 @@ module sombor_lls_tb;
        fail($sformatf("registers: STATUS_ERRORS is %08h after a burst beyond the start rate, expected only overflows",
                       data));
      drain(3000);
@@ -244,7 +252,7 @@
    endtask
  
    // Credit pools: the update and return race, saturation, one bank
-@@ -1913,6 +1916,290 @@
+@@ -1913,6 +1916,295 @@ module sombor_lls_tb;
      drain(5000);
    endtask
  
@@ -401,11 +409,16 @@
 +    longint first_edge;
 +
 +    // Let the last access's acknowledge fall, and keep clk_reg's edge clear of clk_ring's
++    // The access drives the request at the first falling clk_reg edge after its call. The
++    // call is made a quarter period after a rising edge, clear of both edges, because a
++    // call made at a falling edge sees that edge in one simulator and the next in another.
 +    wait_ns(60);
-+    request_time = ($floor($realtime / reg_period) + 1.5) * reg_period;
++    @(posedge clk_reg);
++    wait_ns(reg_period / 4.0);
++    request_time = $realtime + 0.75 * reg_period;
 +    while (near_ring_edge(request_time)) begin
 +      wait_ns(reg_period);
-+      request_time = ($floor($realtime / reg_period) + 1.5) * reg_period;
++      request_time = $realtime + 0.75 * reg_period;
 +    end
 +    first_edge = next_ring_edge(request_time);
 +
@@ -535,7 +548,7 @@
    // Run selection
    initial begin
      string test = "workload";
-@@ -1956,6 +2243,7 @@
+@@ -1956,6 +2248,7 @@ module sombor_lls_tb;
        "link_restart":  test_link_restart();
        "tx_stop":       test_tx_stop();
        "rx_stop":       test_rx_stop();
