@@ -430,8 +430,12 @@ Meeting requests
    * - register access during ``rst_reg_n``
      - ``reg_ack`` stays 0; a request that had reached the ring domain may
        or may not take effect, and the order is free
+   * - several protocol errors in one ring cycle
+     - each is counted, up to 8 in a cycle, with saturation at 255
+       (specification, Error counts); layouts up to R20 count the cycle once
    * - register write of ``STATUS_ERRORS`` in the cycle of a count
-     - the clear wins
+     - the clear wins, as the specification's Error counts section gives
+       for the protocol count
    * - access in the first cycle after a reset ends (as the specification,
        Resets, defines the end for each port)
      - served normally; an eject or update needs a credit that the block
