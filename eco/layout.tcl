@@ -48,7 +48,8 @@ proc inverted_output {name} { pin_net [register $name] QN }
 
 # Find an input port's net
 # The ring ports' input buffers are the layout's weakest hold buffers, so the
-# new logic loads the port itself, which the ring's buffer drives.
+# new logic takes the port itself, which the ring's buffer drives, through a
+# spare buffer of its own: a port may meet buffers alone.
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "eco: no port $name" }
@@ -418,8 +419,8 @@ foreach bit {1 2 3} {
     puts "eco: [$eject_gate getName]/$update_group$bit from [$old getName] to [[$iterm getNet] getName]"
 }
 set eject_update [build_logic eco_eject_update $edge_home [dict create \
-    ring_upd_valid [port_net ring_upd_valid] \
-    ring_upd_vc_3 [port_net {ring_upd_vc[3]}] \
+    ring_upd_valid [build_buffer ring_upd_valid $edge_home [port_net ring_upd_valid]] \
+    ring_upd_vc_3 [build_buffer ring_upd_vc_3 $edge_home [port_net {ring_upd_vc[3]}]] \
     not_reset [not_reset_net $edge_home]] \
     [dict create error eco_eject_update]]
 set eject_update_n [build_register eject_update $edge_home [build_buffer eject_update_hold $edge_home [dict get $eject_update error]]]
