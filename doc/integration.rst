@@ -341,5 +341,5 @@ What the chip and package owners must still check
   layers alone: a spare is taken off its cluster's tie net and wired in. A
   spare flop's clock pin hangs on the tie net, so a change that uses one
   also joins it to a leaf of its clock tree and is timed again. R21 is such
-  a change of R20 (the protocol-error count): 222 spare cells in 16
+  a change of R20 (the protocol-error count): 224 spare cells in 16
   clusters, 36 of them flops, with the remaining spares tied.

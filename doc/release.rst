@@ -1,6 +1,118 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 fixes the protocol-error count of ``STATUS_ERRORS`` (review Q1)
+with a metal-only change of R20, the layout of release 1.5, built from the
+spare cells: the layout of record is R21. Bits 15:8 now add the number of
+protocol errors in a ring cycle, up to 8, saturate at 255, and lose to a
+clear as the specification's Error counts section gives; R20 and earlier
+count ring cycles with an error (integration notes). Every cell of R20 keeps
+its master and its place, fill included, and the outline, pins and every
+wire outside the changed nets stay where the router allowed.
+
+- The released RTL (``5f1d183``) and the locked bench stay as they are. The
+  fix is ``eco/rtl.patch`` on a copy of ``rtl/``, pipelined over six ring
+  cycles for 666 ps, and the test is ``+test=error_count`` in
+  ``eco/tb.patch`` on a copy of the bench, also run at the end of the
+  patched bench's ``registers`` run. It fails on the released RTL (39 of 39
+  cases in which errors meet counted short) and on R20's netlist, and passes
+  on the patched RTL and on R21's netlist.
+- ``eco/layout.tcl`` builds R21 on R20's final database: 224 of the 1,092
+  spare cells in 16 of the 39 clusters, among them 36 spare flops that
+  join the scan chains through spare AO22s and ring-clock leaves. The eject
+  port's and the packer's error registers are split by rejoining their
+  gates' inputs in metal. R20 still builds with ``make finish`` and its two
+  configurations.
+- ``signoff/sombor_lls_eco1.toml`` (1.41 GHz) and
+  ``signoff/sombor_lls_eco1_1500.toml`` (1.5 GHz) sign R21 off against the
+  patched sources, with a frozen check against R20's final DEF and goals of
+  0 cells added, removed, moved and resized.
+- ``ci_time`` loses 'tool:': its cost follows the shift mode's unclocked
+  bound on the functional ports, whose customary form waits for a release
+  that builds a new layout (review Q2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R20, 1.41 GHz
+     - R21, 1.41 GHz
+     - R20, 1.5 GHz
+     - R21, 1.5 GHz
+   * - sign-off verdict
+     - SIGNOFF PASS sombor_lls, 29 checks passed
+     - SIGNOFF PASS sombor_lls_eco1, 29 checks passed
+     - SIGNOFF PASS sombor_lls_1500, 29 checks passed
+     - SIGNOFF PASS sombor_lls_eco1_1500, 29 checks passed
+   * - worst setup slack at sign-off (ps) and its path
+     - +60.5, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+     - +52.7, ``u_rst_ring_sync.u_sync.sync_stage_q[2]$_DFF_P_`` to ``u_csr.replay_count_q[6]$_DFFE_PP_``, func, slow
+     - +18.8, ``u_credit_pool.last_group_q[0][14]$_DFFE_PP_`` to ``u_credit_pool.cand_word_q[0][0]$_DFF_P_``, func, slow
+     - +11.0, ``u_rst_ring_sync.u_sync.sync_stage_q[2]$_DFF_P_`` to ``u_csr.replay_count_q[6]$_DFFE_PP_``, func, slow
+   * - worst hold slack at sign-off (ps) and its path
+     - +6.0, ``u_rx_link.flit1_q[72]$_DFF_P_`` to ``u_rx_link.pool_updates[30]$_DFF_P_``, func, fast
+     - +5.8, ``u_rx_link.flit1_q[72]$_DFF_P_`` to ``u_rx_link.pool_updates[30]$_DFF_P_``, func, fast
+     - +6.0, ``u_rx_link.flit1_q[72]$_DFF_P_`` to ``u_rx_link.pool_updates[30]$_DFF_P_``, func, fast
+     - +5.8, ``u_rx_link.flit1_q[72]$_DFF_P_`` to ``u_rx_link.pool_updates[30]$_DFF_P_``, func, fast
+   * - power on the workload (mW), standard cells in parentheses
+     - 170.65 (88.33)
+     - 170.75 (88.42)
+     - 174.64 (92.32)
+     - 174.74 (92.42)
+   * - static IR drop (%)
+     - 1.99
+     - 1.99
+     - 2.13
+     - 2.13
+   * - ``clk_ring`` port skew at the slow corner (ps)
+     - 18.0
+     - 17.9
+     - 18.0
+     - 17.9
+   * - standard-cell area (um2)
+     - 14,144.7
+     - 14,144.7
+     - 14,144.7
+     - 14,144.7
+   * - frozen check (R20 against its routed layout before the leakage stage, R21 against R20): items; cells added, removed, moved, resized; nets rerouted
+     - 24 of 24; 0, 0, 0, 12,664; 0
+     - 6 of 6; 0, 0, 0, 0; 508
+     - 24 of 24; 0, 0, 0, 12,664; 0
+     - 6 of 6; 0, 0, 0, 0; 508
+   * - bench items; mutants caught
+     - 19 of 19; 30 of 30; 20 of 20
+     - 19 of 19; 30 of 30; 20 of 20
+     - 19 of 19; 30 of 30; 20 of 20
+     - 19 of 19; 30 of 30; 20 of 20
+   * - standard cells routed; spare cells in use (of 1,092)
+     - 88,447; 0
+     - 88,447; 224 in 16 clusters
+     - 88,447; 0
+     - 88,447; 224 in 16 clusters
+   * - ``clk_ring`` registers, insertion and skew at the slow corner among unscheduled registers (ps)
+     - 18,034; 337.1; 50.2
+     - 18,070; 337.1; 50.2
+     - 18,034; 337.1; 50.2
+     - 18,070; 337.1; 50.2
+   * - ``clk_scan`` in shift: insertion and skew (ps)
+     - 330.0; 40.0
+     - 330.1; 39.9
+     - 330.0; 40.0
+     - 330.1; 39.9
+   * - standard-cell leakage at the slow corner (mW)
+     - 0.425
+     - 0.425
+     - 0.425
+     - 0.425
+   * - scan chains: count, longest, flops
+     - 24, 903, 20,388
+     - 24, 914, 20,424
+     - 24, 903, 20,388
+     - 24, 914, 20,424
+
 Release 1.5
 -----------
 

@@ -301,3 +301,21 @@ the same flow with the earlier scripts named in their records.
      - 50.2 / 337.1
      - 45 / 0
      - the layout of release 1.5, signed off at 1.41 and 1.5 GHz (``17_release_1_5.rst``)
+   * - R21a to R21d
+     - R20's final database with trial mappings of the ECO of release 1.6 (``18_release_1_6.rst``), timed by ``make eco-timing``
+     - 88,447
+     - -2,286 to -5.4
+     - -5.8 to +8.0
+     - 3.35%
+     - not measured
+     - none stored / 0
+     - a pipelined count in the packer's clusters; the ring ports loaded in place of their input buffers; no load on the packer's clock-gate enables
+   * - R21
+     - R20's final database with the ECO of release 1.6, flow of ``72100ff``
+     - 88,447
+     - +11.5
+     - +7.0
+     - 3.35%
+     - 50.2 / 337.1
+     - none stored / 0
+     - the layout of release 1.6, signed off at 1.41 and 1.5 GHz (``18_release_1_6.rst``)
