@@ -130,6 +130,12 @@ functional mode at 1.41 GHz (R20 there: setup +12.0 ps at 1.5 GHz and
        update-error gate reads reach it through spare buffers
      - +12.0 (design), +39.2 (new logic)
      - taken
+   * - R21e
+     - R21 with the total's six keep inputs moved to a spare BUFx2 beside it
+       (after the sign-off, below)
+     - -16.6 (new logic)
+     - the buffer's 110 ps on the keep term, which starts the carry
+       register's path
 
 In R21 the worst setup at each grade in the layout's timing is
 ``u_csr.replay_count_q[6]``, at +12.0 ps and +53.7 ps, beside R20's
@@ -262,10 +268,17 @@ driver, sees the slower edge. No other net of the path gained a load, and
 the launch and capture leaves of ``clk_ring`` kept their fanouts (read from
 both final netlists). The layout's timing read the endpoint at +12.0 ps
 (above, R20: not among its four worst, above +12.3), 1.0 ps above the
-sign-off, where it read R20's credit-pool path 6.8 ps below it. A spare
-buffer on the keep tap, as the ring ports have, would take most of the six
-inputs off the net; it was not built in this release, whose sign-off had
-passed, and the slack is met at both grades. The worst hold path is R20's
+sign-off, where it read R20's credit-pool path 6.8 ps below it.
+
+R21e, built after this sign-off, moved the six inputs to a spare BUFx2
+beside the total (``spare_packer_8_5``), which left one input on the net.
+In the layout's timing the replay count left the four worst ends (above
++14.4 ps at 1.5 GHz), but the buffer took 109.7 ps at the net's 89 ps edge,
+since the keep term also starts the running total's longest path: the carry
+register fell from +39.2 to -16.6 ps at 1.5 GHz (+25.1 at 1.41 GHz), and the
+net's own edge stayed at 89 ps, its 110 um wire being most of its load. R21e
+was not taken, and R21 was rebuilt after it equal to the signed-off DEF and
+netlist. The slack is met at both grades. The worst hold path is R20's
 at both grades, +5.8 ps against +6.0.
 
 What was not run or not checked

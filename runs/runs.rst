@@ -319,3 +319,12 @@ the same flow with the earlier scripts named in their records.
      - 50.2 / 337.1
      - none stored / 0
      - the layout of release 1.6, signed off at 1.41 and 1.5 GHz (``18_release_1_6.rst``)
+   * - R21e
+     - R21 with the running total's keep inputs on a spare buffer (``18_release_1_6.rst``), timed by ``make eco-timing``
+     - 88,447
+     - -16.6
+     - +8.0
+     - 3.35%
+     - not measured
+     - none stored / 0
+     - not taken: the buffer delays the carry register's path by 110 ps
