@@ -281,6 +281,14 @@ was not taken, and R21 was rebuilt after it equal to the signed-off DEF and
 netlist. The slack is met at both grades. The worst hold path is R20's
 at both grades, +5.8 ps against +6.0.
 
+CI
+--
+
+``make ci`` passed on a clean clone of ``57692f0`` with an empty home
+folder, alone on the machine, in 31 minutes (the early sign-off 1,624 s, the
+flow 851 s, the patched bench 554 s, R21's routed-design gate 172 s), and on
+a clean clone of ``72100ff`` beside both ECO sign-offs in 42 minutes.
+
 What was not run or not checked
 -------------------------------
 
