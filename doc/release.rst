@@ -26,6 +26,12 @@ wire outside the changed nets stay where the router allowed.
   port's and the packer's error registers are split by rejoining their
   gates' inputs in metal. R20 still builds with ``make finish`` and its two
   configurations.
+- Spare cells in use in R21 by cluster (``doc/spare_cells_table.rst``):
+  ``credit_pool_0`` 22, ``credit_pool_1`` 8, ``credit_pool_2`` 4,
+  ``rx_buffer_0`` 8, ``tx_link_2`` 9, ``eject_0`` 6, ``packer_0`` 5,
+  ``packer_1`` 8, ``packer_2`` 14, ``packer_3`` 22, ``packer_4`` 18,
+  ``packer_5`` 21, ``packer_6`` 16, ``packer_7`` 23, ``packer_8`` 24,
+  ``packer_9`` 16; R20 uses none.
 - ``signoff/sombor_lls_eco1.toml`` (1.41 GHz) and
   ``signoff/sombor_lls_eco1_1500.toml`` (1.5 GHz) sign R21 off against the
   patched sources, with a frozen check against R20's final DEF and goals of
