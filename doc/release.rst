@@ -40,6 +40,10 @@ wire outside the changed nets stay where the router allowed.
   bound on the functional ports, whose customary form waits for a release
   that builds a new layout (review Q2).
 
+All four configurations gave SIGNOFF PASS from one checkout at ``72100ff``
+(``runs/18_release_1_6.rst``); R20's figures below are this release's
+sign-off's and equal release 1.5's.
+
 .. list-table::
    :header-rows: 1
 

@@ -187,15 +187,19 @@ it proves R21 equal to the patched RTL in 35 s.
 Sign-off
 --------
 
-The release's sign-off ran ``make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_WAVE_2=`` in a checkout cloned clean at ``f9ff718``, which built R20
-and R21 there, and pulled to ``72100ff``, which rebuilt R21 with the port
-buffers and the patched bench copy; R20 was not rebuilt, since none of its
-inputs changed. The empty second wave leaves R20's pair out (see the status
-in the README). The first ``make signoff`` at ``f9ff718`` ran all four
-configurations at once beside CI, and the machine's memory ran out: the
-OOM killer stopped three of the four runs, each of whose own process held
-8 to 10 GB. ``make signoff`` now runs two waves of two.
+The release's sign-off ran ``make signoff SIGNOFF_FLAGS=--record`` as its
+two waves one after the other in one checkout, cloned clean at
+``f9ff718``, which built R20 and R21 there, and pulled to ``72100ff``,
+which rebuilt R21 with the port buffers and the patched bench copy; R20 was
+not rebuilt, since none of its inputs changed. ``SIGNOFF_WAVE_2=`` ran the
+ECO pair and R21's checks after it (18:15 to 20:28), then
+``SIGNOFF_WAVE_1=`` ran R20's pair and the same checks again (21:15 to
+23:07, 112 minutes; only R20's GDS was streamed anew, and its DEF and
+netlist are release 1.5's byte for byte). The first ``make signoff`` at
+``f9ff718`` ran all four configurations at once beside CI, and the
+machine's memory ran out: the OOM killer stopped three of the four runs,
+each of whose own process held 8 to 10 GB. ``make signoff`` now runs two
+waves of two.
 
 ``eco1`` (1.41 GHz):
 
@@ -253,7 +257,56 @@ OOM killer stopped three of the four runs, each of whose own process held
    frozen outline: 0 changes
    frozen listed: 0 frozen.except names that match no change
 
-runs/signoff.csv holds both runs' figures (``--record``).
+``full`` (R20, 1.41 GHz):
+
+.. code-block:: text
+
+   PASS  frozen       24 of 24 items passed, 448 s
+   PASS  electrical   13 of 13 items passed, 637 s
+   PASS  slack        36 of 36 items passed, 652 s
+   PASS  lvs          7 of 7 items passed, 722 s
+   PASS  equiv        6 of 6 items passed, 1195 s
+   PASS  bench        19 of 19 items passed, 1275 s
+   PASS  power        6 of 6 items passed, 1650 s
+   PASS  rtl          7 of 7 items passed, 1800 s
+   PASS  ir           2 of 2 items passed, 2142 s
+   PASS  gatesim      24 of 24 items passed, 2586 s
+   PASS  drc          3 of 3 items passed, 3800 s
+   PASS  mutants      2 of 2 items passed, 3849 s
+   PASS  clocks       19 of 19 items passed, 6245 s
+   PASS  sdc          26 of 26 items passed, 6256 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sombor_lls: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``full_1500`` (R20, 1.5 GHz):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 424 s
+   PASS  frozen       24 of 24 items passed, 450 s
+   PASS  lvs          7 of 7 items passed, 709 s
+   PASS  electrical   13 of 13 items passed, 916 s
+   PASS  slack        36 of 36 items passed, 928 s
+   PASS  rtl          7 of 7 items passed, 1268 s
+   PASS  power        6 of 6 items passed, 1781 s
+   PASS  ir           2 of 2 items passed, 2351 s
+   PASS  bench        19 of 19 items passed, 2560 s
+   PASS  gatesim      24 of 24 items passed, 2836 s
+   PASS  drc          3 of 3 items passed, 3889 s
+   PASS  mutants      2 of 2 items passed, 3935 s
+   PASS  clocks       19 of 19 items passed, 6069 s
+   PASS  sdc          26 of 26 items passed, 6085 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sombor_lls_1500: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+R20's two reports were compared item by item with release 1.5's (a script
+over both runs' report.json, not committed): every item's text is the same
+but the lock's file count (10 locked files, 8 at release 1.5, since the
+ECO's two limits files are locked) and the folder names in three paths,
+and every figure is the same but the simulation time. runs/signoff.csv holds
+the four runs' figures (``--record``); R20's rows did not change.
 
 The sign-off's worst setup path moved at both grades, from R20's
 credit-pool path (+60.5 and +18.8 ps) to the ring reset synchronizer's
@@ -292,9 +345,6 @@ a clean clone of ``72100ff`` beside both ECO sign-offs in 42 minutes.
 What was not run or not checked
 -------------------------------
 
-- R20's two configurations in this release: their SIGNOFF PASS is release
-  1.5's, from a clean checkout of ``e8ade03``, and R20 rebuilt from a clean
-  checkout of ``d314f36`` has the same DEF and netlist byte for byte.
 - ``signoff run --release``, because items stay open.
 - The error_count run with the routed wires' delays: the sign-off's
   gate-level bench ran it on R21's final netlist at 0.709 and at 0.666 ns
