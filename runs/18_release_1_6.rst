@@ -345,11 +345,11 @@ a clean clone of ``72100ff`` beside both ECO sign-offs in 42 minutes.
 A CI run of ``1a11bc2`` on this machine stopped after 28 minutes with no
 space left on the device (``cp`` of R20's routed database in the flow, and
 the mutant run of the patched bench), since the disk held the build folders
-of earlier runs and sign-offs. With those removed (75 GB free), ``make ci``
+of earlier runs and sign-offs. With those removed (75 GiB free), ``make ci``
 passed on a clean clone of ``7ac5dc8`` with an empty home folder, alone, in
 28 minutes (the early sign-off 1,518 s, the flow 726 s, the patched bench
-478 s, R21's routed-design gate 171 s). The disk's use, 57 GB before the
-run, peaked at 63.7 GB (sampled every 30 s from the run's tenth minute).
+478 s, R21's routed-design gate 171 s). The disk's use, 57 GiB before the
+run, peaked at 62.2 GiB (sampled every 30 s from the run's tenth minute).
 
 What was not run or not checked
 -------------------------------
