@@ -18,7 +18,7 @@ module lls_csr #(
   input  logic                replay_active,
   input  logic                rx_empty,
   input  logic                crc_error,
-  input  logic                protocol_error,
+  input  logic [7:0]          protocol_errors,
   input  logic                replay_start,
   input  logic [1:0]          rx_overflow_gray
 );
@@ -67,6 +67,18 @@ module lls_csr #(
   logic [7:0]              protocol_count_q;
   logic [7:0]              overflow_count_q;
   logic [7:0]              replay_count_q;
+  logic [3:0]              protocol_edge_q;
+  logic [1:0]              protocol_far_q;
+  logic [3:0]              protocol_edge_late_q;
+  logic [1:0]              protocol_far_late_q;
+  logic [3:0]              protocol_new_q;
+  logic [3:0]              protocol_low_q;
+  logic [3:0]              protocol_high_q;
+  logic                    protocol_carry_q;
+  logic                    protocol_full_q;
+  logic [4:0]              protocol_low_sum;
+  logic [4:0]              protocol_high_sum;
+  logic [7:0]              protocol_shown_q;
   logic [1:0]              overflow_gray_sync;
   logic [1:0]              overflow_gray_prev_q;
   logic [1:0]              overflow_new;
@@ -216,19 +228,57 @@ module lls_csr #(
   assign overflow_new = {overflow_gray_sync[1], ^overflow_gray_sync} - {overflow_gray_prev_q[1], ^overflow_gray_prev_q};
   assign overflow_sum = {1'b0, overflow_count_q} + {7'd0, overflow_new};
 
+  // Add up the protocol errors of a cycle
+  // The sources lie far apart and far from this block, so the sum is
+  // pipelined. The edge units' six bits are added in two groups of three
+  // near them, the other two bits near their units, and the three partial
+  // sums are copied beside the running total and added there.
+  always_ff @(posedge clk) begin
+    protocol_edge_q[1:0] <= 2'(protocol_errors[2]) + 2'(protocol_errors[3]) + 2'(protocol_errors[4]);
+    protocol_edge_q[3:2] <= 2'(protocol_errors[5]) + 2'(protocol_errors[6]) + 2'(protocol_errors[7]);
+    protocol_far_q <= 2'(protocol_errors[0]) + 2'(protocol_errors[1]);
+    protocol_edge_late_q <= protocol_edge_q;
+    protocol_far_late_q <= protocol_far_q;
+    protocol_new_q <= 4'(protocol_edge_late_q[1:0]) + 4'(protocol_edge_late_q[3:2]) + 4'(protocol_far_late_q);
+  end
+
+  // Keep the running total as two nibbles with a carry between them
+  // The total is 16 * (high + carry) + low, so each nibble adds in a cycle
+  // of its own. It is full from the first carry out of the high nibble.
+  assign protocol_low_sum = {1'b0, protocol_low_q} + {1'b0, protocol_new_q};
+  assign protocol_high_sum = {1'b0, protocol_high_q} + {4'd0, protocol_carry_q};
+
+  always_ff @(posedge clk) begin
+    if (rst || write_errors_q) begin
+      protocol_low_q <= '0;
+      protocol_high_q <= '0;
+      protocol_carry_q <= 1'b0;
+      protocol_full_q <= 1'b0;
+    end else begin
+      protocol_low_q <= protocol_low_sum[3:0];
+      protocol_high_q <= protocol_high_sum[3:0];
+      protocol_carry_q <= protocol_low_sum[4];
+      protocol_full_q <= protocol_full_q || protocol_high_sum[4];
+    end
+  end
+
+  // Saturate the total at 255, and copy it into the register
+  // A clear wins over the errors that reach the total in the cycle of the
+  // write, and the register shows it two cycles later.
+  always_ff @(posedge clk) begin
+    protocol_shown_q <= (protocol_full_q || protocol_high_sum[4]) ? 8'hFF : {protocol_high_sum[3:0], protocol_low_q};
+    protocol_count_q <= protocol_shown_q;
+  end
+
   // Count errors with saturation, where a clear wins over a count
   always_ff @(posedge clk) begin
     if (rst || write_errors_q) begin
       crc_count_q <= '0;
-      protocol_count_q <= '0;
       overflow_count_q <= '0;
       replay_count_q <= '0;
     end else begin
       if (crc_error && crc_count_q != 8'hFF) begin
         crc_count_q <= crc_count_q + 8'd1;
-      end
-      if (protocol_error && protocol_count_q != 8'hFF) begin
-        protocol_count_q <= protocol_count_q + 8'd1;
       end
       if (replay_start && replay_count_q != 8'hFF) begin
         replay_count_q <= replay_count_q + 8'd1;

@@ -23,7 +23,8 @@ module lls_ring_eject #(
   output logic [7:0]        upd_count,
   input  logic [NUM_VC-1:0] ej_credit_return,
   input  logic              upd_credit_return,
-  output logic              protocol_error
+  output logic              protocol_error,
+  output logic              protocol_error_update
 );
 
   logic ej_vc_legal;
@@ -40,12 +41,14 @@ module lls_ring_eject #(
       ring_ej_credit <= '0;
       ring_upd_credit <= 1'b0;
       protocol_error <= 1'b0;
+      protocol_error_update <= 1'b0;
     end else begin
       ej_valid <= ring_ej_valid && ej_vc_legal;
       upd_valid <= ring_upd_valid && upd_vc_legal;
       ring_ej_credit <= ej_credit_return;
       ring_upd_credit <= upd_credit_return;
-      protocol_error <= (ring_ej_valid && !ej_vc_legal) || (ring_upd_valid && !upd_vc_legal);
+      protocol_error <= ring_ej_valid && !ej_vc_legal;
+      protocol_error_update <= ring_upd_valid && !upd_vc_legal;
     end
   end
 

@@ -25,7 +25,8 @@ module lls_tx_packer #(
   output logic [511:0]      flit_slots,
   output logic [41:0]       flit_updates,
   input  logic              flit_ready,
-  output logic              protocol_error
+  output logic              protocol_error,
+  output logic              protocol_error_update
 );
 
   localparam int DEPTH = (NUM_VC < 4) ? 2 : 1;
@@ -511,12 +512,15 @@ module lls_tx_packer #(
     end
   end
 
-  // Flag protocol errors
+  // Flag protocol errors, one register for each cause
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       protocol_error <= 1'b0;
-    else
-      protocol_error <= (ej_valid && ej_full) || (upd_valid && upd_full);
+      protocol_error_update <= 1'b0;
+    end else begin
+      protocol_error <= ej_valid && ej_full;
+      protocol_error_update <= upd_valid && upd_full;
+    end
   end
 
   // Check invariants

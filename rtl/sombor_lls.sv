@@ -157,9 +157,15 @@ module sombor_lls #(
   logic                  rx_link_error;
   logic                  unpacker_error;
   logic                  rx_buffer_error;
-  logic                  protocol_error;
+  logic                  eject_update_error;
+  logic                  packer_update_error;
+  logic [7:0]            protocol_errors;
 
-  assign protocol_error = eject_error | packer_error | tx_link_error | rx_link_error | unpacker_error | rx_buffer_error;
+  // Collect one bit for each protocol error of a cycle
+  // The eject port and the packer flag their two causes apart. Bits 7:2 come
+  // from the units near the ring edge, bits 1:0 from the replay buffer and
+  // the unpacker.
+  assign protocol_errors = {eject_error, eject_update_error, packer_error, packer_update_error, rx_link_error, rx_buffer_error, tx_link_error, unpacker_error};
 
   // Ring eject and pool-update port
   logic                  ej_valid;
@@ -193,7 +199,8 @@ module sombor_lls #(
     .upd_count         (upd_count),
     .ej_credit_return  (ej_credit_return),
     .upd_credit_return (upd_credit_return),
-    .protocol_error    (eject_error)
+    .protocol_error    (eject_error),
+    .protocol_error_update (eject_update_error)
   );
 
   // Transmit packer
@@ -226,7 +233,8 @@ module sombor_lls #(
     .flit_slots        (flit_slots),
     .flit_updates      (flit_updates),
     .flit_ready        (flit_ready),
-    .protocol_error    (packer_error)
+    .protocol_error    (packer_error),
+    .protocol_error_update (packer_update_error)
   );
 
   // Transmit link, replay and CRC
@@ -477,7 +485,7 @@ module sombor_lls #(
     .replay_active      (replay_active),
     .rx_empty           (rx_empty),
     .crc_error          (crc_error),
-    .protocol_error     (protocol_error),
+    .protocol_errors    (protocol_errors),
     .replay_start       (replay_start),
     .rx_overflow_gray   (rx_overflow_gray)
   );

@@ -162,6 +162,47 @@ package lls_bench;
   int ring_eject_credits [8];
   int ring_update_credits = 0;
 
+  // Protocol errors on request
+  // A stray eject or pool update goes out in the next ring cycle whatever the
+  // credits, and neither the scoreboard nor the credit counts see it. The
+  // remote sends its error flits as one group in consecutive PHY cycles, and
+  // reports the ring edge at which their errors are registered.
+  localparam int ERROR_FLIT_CONTROL = 0;
+  localparam int ERROR_FLIT_FULL_REGION = 1;
+  localparam int ERROR_FLIT_TWO_MESSAGES = 2;
+  localparam int ERROR_FLIT_MALFORMED = 3;
+  localparam int ERROR_FLIT_RESERVED_TYPE = 4;
+  localparam int ERROR_FLIT_SAME_BANK = 5;
+
+  typedef struct {
+    int content;
+    bit bad_ack;
+    int lag;
+  } error_flit_t;
+
+  int ring_stray_eject_vc = -1;
+  int ring_stray_update_vc = -1;
+  error_flit_t remote_error_flits [2][$];
+  int remote_full_vc [2];
+  int remote_error_groups [2];
+  longint remote_error_edge [2];
+  real ring_period_ns = 0.709;
+  real phy_rx_period_ns = 0.9997;
+
+  // Ring edge numbers, counted from the first rising edge of clk_ring as 0
+  function automatic longint last_ring_edge(real time_ns);
+    return longint'($floor((time_ns + 0.005) / ring_period_ns - 0.5));
+  endfunction
+
+  function automatic longint next_ring_edge(real time_ns);
+    return longint'($floor(time_ns / ring_period_ns - 0.5)) + 1;
+  endfunction
+
+  function automatic bit near_ring_edge(real time_ns);
+    real phase = time_ns / ring_period_ns - 0.5;
+    return (phase - $floor(phase)) * ring_period_ns < 0.01 || ($ceil(phase) - phase) * ring_period_ns < 0.01;
+  endfunction
+
   // Throughput window and the stalls seen at the ports in it
   bit measuring = 1'b0;
   longint stall_ring_cycles = 0;
@@ -204,6 +245,10 @@ package lls_bench;
       remote_same_bank_next[side] = 0;
       remote_line_slots[side] = 0;
       remote_directed_updates[side].delete();
+      remote_error_flits[side].delete();
+      remote_full_vc[side] = 0;
+      remote_error_groups[side] = 0;
+      remote_error_edge[side] = -1;
       remote_in_run[side] = 1'b0;
       remote_sessions[side] = 0;
       remote_naks_sent[side] = 0;
@@ -236,6 +281,8 @@ package lls_bench;
     ring_eject_vc_mask = (1 << vcs) - 1;
     ring_eject_budget = -1;
     ring_invalid_ejects = 0;
+    ring_stray_eject_vc = -1;
+    ring_stray_update_vc = -1;
     ring_inject_initial = 4;
     ring_inject_hold_mask = 0;
     ring_crd_initial = 4;

@@ -265,11 +265,101 @@ module lls_remote_model
     return 1'b1;
   endfunction
 
+  // Error flits
+  // A flit built now reaches the write side of the block's receive FIFO 21.5
+  // PHY cycles later: 20 cycles of channel, half a cycle to the port register
+  // and one to the write. The FIFO read register takes it at the fourth ring
+  // edge after that write, and each flit's lag counts the ring edges from there
+  // to its error. A group starts only where every flit's error falls on one
+  // edge and no write lies within 10 ps of a ring edge.
+  error_flit_t error_group [$];
+  int error_next = 0;
+
+  function automatic bit plan_error_group(output longint error_edge);
+    error_edge = -1;
+    foreach (remote_error_flits[SIDE][i]) begin
+      real write_time = $realtime + (21.5 + i) * phy_rx_period_ns;
+      longint at = next_ring_edge(write_time) + 3 + remote_error_flits[SIDE][i].lag;
+      if (near_ring_edge(write_time)) return 1'b0;
+      if (error_edge >= 0 && at != error_edge) return 1'b0;
+      error_edge = at;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic flit_t error_flit(error_flit_t plan);
+    header_t header = '0;
+    flit_t flit = '0;
+    header.kind = KIND_SEQUENCED;
+    case (plan.content)
+      ERROR_FLIT_CONTROL: begin
+        header.kind = KIND_CONTROL;
+      end
+      ERROR_FLIT_RESERVED_TYPE: begin
+        header.kind = KIND_RESERVED;
+      end
+
+      // A header message beyond the credits of a full region
+      ERROR_FLIT_FULL_REGION: begin
+        message_t message = lls_scoreboard::make_message(1 - SIDE, remote_full_vc[SIDE], 1'b0);
+        flit[96 +: 128] = header_slot(message, remote_full_vc[SIDE]);
+        header.slot_map[1:0] = SLOT_HEADER;
+      end
+
+      // A message on vc 0, then one beyond the full region a cycle later
+      ERROR_FLIT_TWO_MESSAGES: begin
+        message_t message = lls_scoreboard::make_message(1 - SIDE, 0, 1'b0);
+        message_t beyond = lls_scoreboard::make_message(1 - SIDE, remote_full_vc[SIDE], 1'b0);
+        if (!credit_available(0)) fail($sformatf("remote %0d: no credit on vc 0 for an error flit's message", SIDE));
+        flit[96 +: 128] = header_slot(message, 0);
+        flit[224 +: 128] = header_slot(beyond, remote_full_vc[SIDE]);
+        header.slot_map[3:0] = {SLOT_HEADER, SLOT_HEADER};
+        started[0]++;
+        note_start(0, message);
+      end
+
+      // Line data in slot 0 with no line open
+      ERROR_FLIT_MALFORMED: begin
+        flit[96 +: 128] = {random64(), random64()};
+        header.slot_map[1:0] = SLOT_DATA;
+      end
+
+      // A real update, and a second one in its bank that the block drops
+      ERROR_FLIT_SAME_BANK: begin
+        pool_update_t update;
+        update.agent = 9'(random_below(512));
+        update.vc = 3'(random_below(8));
+        update.count = 8'(1 + random_below(3));
+        header.update0_valid = 1'b1;
+        header.update0_agent = update.agent;
+        header.update0_vc = update.vc;
+        header.update0_count = update.count;
+        header.update1_valid = 1'b1;
+        header.update1_agent = update.agent ^ 9'h004;
+        header.update1_vc = update.vc;
+        header.update1_count = 8'd1;
+        note_update_sent(update);
+      end
+      default: ;
+    endcase
+    header.seq = next_seq;
+    flit[95:0] = header;
+    if (header.kind == KIND_SEQUENCED) begin
+      replay_store[next_seq] = sequenced_part(flit);
+      next_seq++;
+      flit_number++;
+      remote_new_flits[SIDE]++;
+    end
+    return flit;
+  endfunction
+
   function automatic flit_t build_flit();
     header_t header;
     flit_t flit = '0;
     int vc;
     int unsigned limit;
+    bit bad_ack = 1'b0;
+    longint error_edge;
 
     if (!in_run) begin
       header = '0;
@@ -289,7 +379,19 @@ module lls_remote_model
       end
     end
 
-    if (replaying) begin
+    if (error_next < error_group.size()) begin
+      flit = error_flit(error_group[error_next]);
+      bad_ack = error_group[error_next].bad_ack;
+      error_next++;
+    end else if (!replaying && !tx_partial && remote_error_flits[SIDE].size() > 0 && plan_error_group(error_edge)) begin
+      error_group = remote_error_flits[SIDE];
+      remote_error_flits[SIDE].delete();
+      remote_error_edge[SIDE] = error_edge;
+      remote_error_groups[SIDE]++;
+      flit = error_flit(error_group[0]);
+      bad_ack = error_group[0].bad_ack;
+      error_next = 1;
+    end else if (replaying) begin
       flit = replay_store[replay_seq];
       flit[1:0] = KIND_SEQUENCED;
       replay_seq++;
@@ -305,7 +407,7 @@ module lls_remote_model
 
     // Fill the cumulative fields at transmission
     header = header_of(flit);
-    header.ack = expected;
+    header.ack = bad_ack ? expected + 10'd512 : expected;
     header.nak = nak_pending;
     if (nak_pending) remote_naks_sent[SIDE]++;
     nak_pending = 1'b0;

@@ -180,7 +180,11 @@ module lls_ring_model
     ring_ej_valid <= 1'b0;
     ring_ej_vc <= '0;
     ring_ej_msg <= random_message();
-    if (ring_invalid_ejects > 0) begin
+    if (ring_stray_eject_vc >= 0) begin
+      ring_ej_valid <= 1'b1;
+      ring_ej_vc <= 4'(ring_stray_eject_vc);
+      ring_stray_eject_vc = -1;
+    end else if (ring_invalid_ejects > 0) begin
       ring_invalid_ejects--;
       ring_ej_valid <= 1'b1;
       ring_ej_vc <= 4'(NUM_VC + random_below(16 - NUM_VC));
@@ -206,7 +210,13 @@ module lls_ring_model
 
     // Pool updates for the remote socket
     ring_upd_valid <= 1'b0;
-    if (ring_update_enable && ring_update_credits > 0 && chance(ring_update_permille)) begin
+    if (ring_stray_update_vc >= 0) begin
+      ring_upd_valid <= 1'b1;
+      ring_upd_agent <= 9'(random_below(512));
+      ring_upd_vc <= 4'(ring_stray_update_vc);
+      ring_upd_count <= 8'(1 + random_below(ring_update_count_max));
+      ring_stray_update_vc = -1;
+    end else if (ring_update_enable && ring_update_credits > 0 && chance(ring_update_permille)) begin
       pool_update_t update;
       update.agent = 9'(random_below(512));
       update.vc = 3'(random_below(8));

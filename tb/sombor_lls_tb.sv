@@ -1274,6 +1274,9 @@ module sombor_lls_tb;
       fail($sformatf("registers: STATUS_ERRORS is %08h after a burst beyond the start rate, expected only overflows",
                      data));
     drain(3000);
+
+    // Count protocol errors that meet in one cycle, as the error_count run does
+    test_error_count();
   endtask
 
   // Credit pools: the update and return race, saturation, one bank
@@ -1913,6 +1916,295 @@ module sombor_lls_tb;
     drain(5000);
   endtask
 
+  // Protocol errors that meet in one ring cycle
+  // Each source of a protocol error is a bit of a case. The ring port's strays
+  // are registered at the eject port in the cycle after they are driven, and a
+  // cycle later in the packer. The count must advance by the number of errors
+  // in every case, and a case in which two or more meet counts as missed when
+  // it does not. The receive region of the last VC is filled first and
+  // clk_phy_tx stays stopped, so that every staging entry and the pool-update
+  // queue stay full.
+  localparam int SOURCE_EJECT_VC = 0;
+  localparam int SOURCE_UPDATE_VC = 1;
+  localparam int SOURCE_EJECT_FULL = 2;
+  localparam int SOURCE_UPDATE_FULL = 3;
+  localparam int SOURCE_ACK = 4;
+  localparam int SOURCE_RESERVED = 5;
+  localparam int SOURCE_SAME_BANK = 6;
+  localparam int SOURCE_SLOTS = 7;
+  localparam int SOURCE_REGION = 8;
+  localparam int SOURCES = 9;
+  localparam int RING_SOURCES = 'hF;
+
+  string source_names [SOURCES] = '{"eject on a VC at or above NUM_VC", "update with VC bit 3 set",
+                                    "eject to a full VC", "update to a full queue", "ack outside the window",
+                                    "reserved flit type", "two updates in one bank", "data slot where none is due",
+                                    "message beyond a full region"};
+  int protocol_count = 0;
+  int meeting_cases = 0;
+  int meeting_cases_missed = 0;
+
+  function automatic string case_name(int mask);
+    string name = "";
+    for (int source = 0; source < SOURCES; source++)
+      if (mask[source]) name = (name == "") ? source_names[source] : {name, ", ", source_names[source]};
+    return name;
+  endfunction
+
+  // Wait until just after the given rising edge of clk_ring
+  task automatic wait_ring_edge(longint number, string what);
+    if (last_ring_edge($realtime) >= number) begin
+      fail($sformatf("error_count: %s: ring edge %0d had passed when the case was placed", what, number));
+      return;
+    end
+    do @(posedge clk_ring); while (last_ring_edge($realtime) < number);
+    #0.01;
+  endtask
+
+  // Send the remote's error flits, the flit with the latest error first
+  // The read register takes a flit at its pop edge. A reserved type or a second
+  // update in one bank is registered two edges later, data where none is due
+  // three, and an ack outside the window or a message beyond a full region four.
+  // Flits of three consecutive PHY cycles pop in three consecutive ring cycles
+  // only while two PHY cycles last less than three ring cycles, which the
+  // 1.5 GHz grade misses. The receive errors of the largest case therefore
+  // come from flits that pop at edges p, p+1 and p+3: a flit whose second
+  // message is the one beyond the region, which holds the unpacker a cycle
+  // longer, then data where none is due with the ack outside the window, then
+  // the third flit's error.
+  task automatic add_error_flit(int content, bit bad_ack, int lag);
+    error_flit_t flit;
+    flit.content = content;
+    flit.bad_ack = bad_ack;
+    flit.lag = lag;
+    remote_error_flits[0].push_back(flit);
+  endtask
+
+  task automatic place_receive_errors(int mask, output longint error_edge);
+    int groups = remote_error_groups[0];
+    real deadline = $realtime + 300.0;
+    int third = mask[SOURCE_RESERVED] ? ERROR_FLIT_RESERVED_TYPE : ERROR_FLIT_SAME_BANK;
+    error_edge = -1;
+    remote_error_flits[0].delete();
+    if (mask[SOURCE_SLOTS] && (mask[SOURCE_RESERVED] || mask[SOURCE_SAME_BANK])
+        && (mask[SOURCE_ACK] || mask[SOURCE_REGION])) begin
+      if (!mask[SOURCE_ACK] || !mask[SOURCE_REGION]) begin
+        fail($sformatf("error_count: %s: no flits are laid out for this case", case_name(mask)));
+        return;
+      end
+      add_error_flit(ERROR_FLIT_TWO_MESSAGES, 1'b0, 5);
+      add_error_flit(ERROR_FLIT_MALFORMED, 1'b1, 4);
+      add_error_flit(third, 1'b0, 2);
+    end else begin
+      if (mask[SOURCE_ACK] || mask[SOURCE_REGION])
+        add_error_flit(mask[SOURCE_REGION] ? ERROR_FLIT_FULL_REGION : ERROR_FLIT_CONTROL, mask[SOURCE_ACK], 4);
+      if (mask[SOURCE_SLOTS]) add_error_flit(ERROR_FLIT_MALFORMED, 1'b0, 3);
+      if (mask[SOURCE_RESERVED] || mask[SOURCE_SAME_BANK]) add_error_flit(third, 1'b0, 2);
+    end
+    if (remote_error_flits[0].size() == 0) return;
+    while (remote_error_groups[0] == groups && $realtime < deadline) @(posedge clk_ring);
+    if (remote_error_groups[0] == groups) begin
+      fail($sformatf("error_count: %s: the remote found no cycle to send its error flits in within 300 ns",
+                     case_name(mask)));
+      remote_error_flits[0].delete();
+      return;
+    end
+    error_edge = remote_error_edge[0];
+  endtask
+
+  // Drive the ring port's strays so that their errors are registered at edge error_edge
+  task automatic place_ring_errors(int mask, longint error_edge);
+    if (mask[SOURCE_EJECT_FULL] || mask[SOURCE_UPDATE_FULL]) begin
+      wait_ring_edge(error_edge - 2, case_name(mask));
+      if (mask[SOURCE_EJECT_FULL]) ring_stray_eject_vc = random_below(NUM_VC);
+      if (mask[SOURCE_UPDATE_FULL]) ring_stray_update_vc = random_below(8);
+    end
+    if (mask[SOURCE_EJECT_VC] || mask[SOURCE_UPDATE_VC]) begin
+      wait_ring_edge(error_edge - 1, case_name(mask));
+      if (mask[SOURCE_EJECT_VC]) ring_stray_eject_vc = NUM_VC + random_below(16 - NUM_VC);
+      if (mask[SOURCE_UPDATE_VC]) ring_stray_update_vc = 8 + random_below(8);
+    end
+  endtask
+
+  // Read the count and compare it with the count before and the errors added
+  task automatic check_protocol_count(string what, int errors, int expected);
+    logic [31:0] data;
+    reg_read(ADDRESS_STATUS_ERRORS, data);
+    progress($sformatf("error_count: %s: protocol count %0d, was %0d, expected %0d", what, data[15:8], protocol_count,
+                       expected));
+    if (data[7:0] != 0 || data[23:16] != 0)
+      fail($sformatf("error_count: %s: STATUS_ERRORS counts %0d CRC errors and %0d receive FIFO overflows, expected none",
+                     what, data[7:0], data[23:16]));
+    if (int'(data[15:8]) != expected) begin
+      fail($sformatf("error_count: %s: the protocol error count went from %0d to %0d, expected %0d",
+                     what, protocol_count, data[15:8], expected));
+      if (errors >= 2) meeting_cases_missed++;
+    end
+    if (errors >= 2) meeting_cases++;
+    protocol_count = data[15:8];
+  endtask
+
+  // One case: every source of the mask in one ring cycle
+  task automatic error_case(int mask);
+    longint error_edge;
+    int errors = $countones(mask);
+    place_receive_errors(mask, error_edge);
+    if (error_edge < 0) error_edge = last_ring_edge($realtime) + 4;
+    place_ring_errors(mask, error_edge);
+    wait_ring_edge(error_edge + 10, case_name(mask));
+    check_protocol_count($sformatf("%0d at ring edge %0d (%s)", errors, error_edge, case_name(mask)), errors,
+                         (protocol_count + errors > 255) ? 255 : protocol_count + errors);
+  endtask
+
+  // A write of STATUS_ERRORS with the four ring port errors at an edge near it
+  // Ring edge 1 is the first after the clk_reg edge that registers the request.
+  // The ring domain takes the request at edge 3 and decodes the write at edge 4,
+  // and the running total is cleared at edge 5. That clear wins over the errors
+  // registered at edge 1 and before, which would reach the total at edge 5, and
+  // the errors registered at edge 2 are still in the pipeline and are counted
+  // after it. The released design counts an error at the edge after it is
+  // registered, so there the clear also wins over the errors of edges 2 to 4.
+  task automatic clear_case(int edge_number, int expected, string what);
+    real request_time;
+    longint first_edge;
+
+    // Let the last access's acknowledge fall, and keep clk_reg's edge clear of clk_ring's
+    // The access drives the request at the first falling clk_reg edge after its call. The
+    // call is made a quarter period after a rising edge, clear of both edges, because a
+    // call made at a falling edge sees that edge in one simulator and the next in another.
+    wait_ns(60);
+    @(posedge clk_reg);
+    wait_ns(reg_period / 4.0);
+    request_time = $realtime + 0.75 * reg_period;
+    while (near_ring_edge(request_time)) begin
+      wait_ns(reg_period);
+      request_time = $realtime + 0.75 * reg_period;
+    end
+    first_edge = next_ring_edge(request_time);
+
+    // Drive the strays from ahead of the request, since edge 1 needs them two edges early
+    fork
+      reg_write_value(ADDRESS_STATUS_ERRORS, 0);
+      place_ring_errors(RING_SOURCES, first_edge + edge_number - 1);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk_reg);
+        if ($realtime < request_time - 0.001 || $realtime > request_time + 0.001)
+          fail($sformatf("error_count: clear: the request was registered at %0.3f ns, not at %0.3f ns as planned",
+                         $realtime, request_time));
+      end
+    join
+    wait_ns(20);
+    check_protocol_count($sformatf("clear, four errors at ring edge %0d, %0d after the request (%s)",
+                                   first_edge + edge_number - 1, edge_number, what), 0, expected);
+  endtask
+
+  // Wait until the remote has used every credit of the VC
+  task automatic fill_region(int vc);
+    int started = -1;
+    real deadline = $realtime + 4000.0;
+    while ($realtime < deadline) begin
+      wait_ns(300);
+      if (remote.started[vc] == remote.limit_in[vc] && int'(remote.started[vc]) == started) return;
+      started = remote.started[vc];
+    end
+    fail($sformatf("error_count: the remote still had credits for vc %0d after 4000 ns", vc));
+  endtask
+
+  // Wait until the ring has held no eject or update credit for 200 ring cycles
+  task automatic fill_packer();
+    int quiet = 0;
+    real deadline = $realtime + 4000.0;
+    while ($realtime < deadline && quiet < 20) begin
+      ring_cycles(10);
+      quiet++;
+      for (int vc = 0; vc < NUM_VC; vc++) if (ring_eject_credits[vc] != 0) quiet = 0;
+      if (ring_update_credits != 0) quiet = 0;
+    end
+    if (quiet < 20) fail("error_count: the staging entries and the update queue did not fill within 4000 ns");
+  endtask
+
+  task automatic test_error_count();
+    int full_vc = NUM_VC - 1;
+    int left_out [2] = '{SOURCE_RESERVED, SOURCE_SAME_BANK};
+    longint single_edge;
+    ring_period_ns = ring_period;
+    phy_rx_period_ns = phy_rx_period;
+
+    progress("error_count: REPLAY_TIMEOUT 65535 and no remote timeout, so that no replay runs");
+    reg_write_value(ADDRESS_REPLAY_TIMEOUT, 32'hFFFF);
+    remote_timeout[0] = 1000000;
+
+    progress($sformatf("error_count: the remote fills the receive region of vc %0d, whose inject credits are held",
+                       full_vc));
+    ring_inject_hold_mask = 1 << full_vc;
+    remote_vc_mask[0] = 1 << full_vc;
+    remote_line_percent[0] = 0;
+    remote_generate[0] = 1'b1;
+    fill_region(full_vc);
+    remote_generate[0] = 1'b0;
+    remote_full_vc[0] = full_vc;
+
+    progress("error_count: clk_phy_tx stops, and the ring fills every staging entry and the update queue");
+    @(negedge clk_phy_tx);
+    phy_tx_stopped = 1'b1;
+    ring_eject_line_percent = 0;
+    ring_eject_enable = 1'b1;
+    ring_update_enable = 1'b1;
+    ring_update_permille = 1000;
+    fill_packer();
+    ring_eject_enable = 1'b0;
+    ring_update_enable = 1'b0;
+    reg_write_value(ADDRESS_STATUS_ERRORS, 0);
+    check_protocol_count("after a clear", 0, 0);
+
+    progress("error_count: each source alone");
+    for (int source = 0; source < SOURCES; source++) error_case(1 << source);
+
+    progress("error_count: each pair of sources in one ring cycle");
+    for (int first = 0; first < SOURCES; first++)
+      for (int second = first + 1; second < SOURCES; second++)
+        if (first != SOURCE_RESERVED || second != SOURCE_SAME_BANK) error_case((1 << first) | (1 << second));
+
+    progress("error_count: eight errors in one ring cycle, the most that can meet");
+    foreach (left_out[i]) error_case(((1 << SOURCES) - 1) & ~(1 << left_out[i]));
+
+    progress("error_count: single errors in consecutive ring cycles up to 251, then eight in one cycle");
+    single_edge = last_ring_edge($realtime) + 2;
+    for (int count = protocol_count; count < 251; count++) begin
+      wait_ring_edge(single_edge, "single errors");
+      ring_stray_eject_vc = NUM_VC + random_below(16 - NUM_VC);
+      single_edge++;
+    end
+    wait_ring_edge(single_edge + 10, "single errors");
+    check_protocol_count("single errors up to 251", 1, 251);
+    error_case(((1 << SOURCES) - 1) & ~(1 << SOURCE_RESERVED));
+    error_case(RING_SOURCES);
+
+    progress("error_count: a write of STATUS_ERRORS in a cycle with four errors");
+    clear_case(2, 4, "counted after the clear");
+    clear_case(1, 0, "the clear wins");
+
+    figure("error_count_meeting_cases", meeting_cases);
+    figure("error_count_meeting_cases_missed", meeting_cases_missed);
+    progress($sformatf("error_count: %0d of %0d cases in which errors meet were counted short", meeting_cases_missed,
+                       meeting_cases));
+
+    progress("error_count: clk_phy_tx runs again, and the held messages drain");
+    phy_tx_stopped = 1'b0;
+    ring_inject_hold_mask = 0;
+    remote_vc_mask[0] = (1 << NUM_VC) - 1;
+    remote_line_percent[0] = 75;
+    ring_eject_line_percent = 75;
+    ring_update_permille = 100;
+    wait_ns(500);
+    remote_timeout[0] = 400;
+    reg_write_value(ADDRESS_REPLAY_TIMEOUT, 32'h400);
+    reg_write_value(ADDRESS_STATUS_ERRORS, 0);
+    drain(5000);
+    check_errors_register(0, 0, 0, 0, "error_count");
+  endtask
+
   // Run selection
   initial begin
     string test = "workload";
@@ -1956,6 +2248,7 @@ module sombor_lls_tb;
       "link_restart":  test_link_restart();
       "tx_stop":       test_tx_stop();
       "rx_stop":       test_rx_stop();
+      "error_count":   test_error_count();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     progress($sformatf("%s finished", test));
