@@ -42,7 +42,7 @@ module reg_port_tb #(
   logic                replay_active = 1'b0;
   logic                rx_empty = 1'b1;
   logic                crc_error = 1'b0;
-  logic                protocol_error = 1'b0;
+  logic [7:0]          protocol_errors = '0;
   logic                replay_start = 1'b0;
   logic [1:0]          rx_overflow_gray = 2'b00;
 
@@ -51,6 +51,7 @@ module reg_port_tb #(
   int  access_cycles = 0;
   int  crc_expected = 0;
   int  protocol_expected = 0;
+  int  protocol_pipe [3] = '{0, 0, 0};
   int  replay_expected = 0;
   int  overflow_expected = 0;
   int  error_percent = 0;
@@ -75,7 +76,7 @@ module reg_port_tb #(
   lls_csr #(.NUM_VC(NUM_VC)) u_csr (
     .clk(ring_clk), .rst(ring_rst), .req_valid, .req_write, .req_addr, .req_wdata, .rsp_rdata,
     .link_enable, .tx_fifo_limit, .replay_timeout, .region_size,
-    .link_run, .replay_active, .rx_empty, .crc_error, .protocol_error, .replay_start, .rx_overflow_gray
+    .link_run, .replay_active, .rx_empty, .crc_error, .protocol_errors, .replay_start, .rx_overflow_gray
   );
 
   // Run the clocks
@@ -99,18 +100,34 @@ module reg_port_tb #(
   endfunction
 
   // Drive error pulses and model the counters, where a clear wins
+  // The protocol errors of a cycle reach the count three ring edges later
+  // than the other events, so they pass a three-stage model pipe first. At
+  // 100% one error a cycle walks through the eight sources, so that the
+  // count after a clear does not saturate.
   always @(posedge ring_clk) begin
+    int protocol_arriving;
+
+    protocol_arriving = protocol_pipe[2];
+    protocol_pipe[2] = protocol_pipe[1];
+    protocol_pipe[1] = protocol_pipe[0];
+    protocol_pipe[0] = $countones(protocol_errors);
     if (ring_rst || u_csr.write_errors_q) begin
       crc_expected = 0;
       protocol_expected = 0;
       replay_expected = 0;
     end else begin
       crc_expected = saturate(crc_expected + int'(crc_error));
-      protocol_expected = saturate(protocol_expected + int'(protocol_error));
+      protocol_expected = saturate(protocol_expected + protocol_arriving);
       replay_expected = saturate(replay_expected + int'(replay_start));
     end
+    if (ring_rst)
+      protocol_pipe = '{0, 0, 0};
     crc_error <= ($urandom_range(99) < error_percent);
-    protocol_error <= ($urandom_range(99) < error_percent);
+    if (error_percent == 100)
+      protocol_errors <= (protocol_errors == '0) ? 8'd1 : {protocol_errors[6:0], protocol_errors[7]};
+    else
+      for (int i = 0; i < 8; i++)
+        protocol_errors[i] <= ($urandom_range(99) < error_percent);
     replay_start <= ($urandom_range(99) < error_percent);
   end
 
