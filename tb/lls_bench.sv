@@ -111,6 +111,8 @@ package lls_bench;
   bit remote_ignore_tokens [2];
   int remote_same_bank_next [2];
   int remote_line_slots [2];
+  bit remote_credit_at_once [2];
+  real remote_credit_delay_ns [2];
   pool_update_t remote_directed_updates [2][$];
 
   bit remote_in_run [2];
@@ -131,6 +133,18 @@ package lls_bench;
   int unsigned remote_oldest_number [2];
   int remote_duplicates_compared [2];
   int remote_duplicates_with_slots [2][2];
+
+  // Link-credit return of the remote
+  // The remote stands for a second Sombor-LLS, so an accepted message frees its
+  // entry only after that block's receive pipe, its region and inject port, and
+  // its transmit pipe and FIFO carry the new limit to its pins. The
+  // specification's round trip is about 40 ns of channel and 60 ns of pipeline
+  // and FIFO on the two sides, which leaves 30 ns to the far side. The remote
+  // drains one message a ring cycle, returns each credit no sooner than 30 ns
+  // after accepting its message, and then sends the limit at its VC's next
+  // turn, 0 to NUM_VC - 1 PHY cycles later. +remote_credit_at_once returns each
+  // credit at the next turn instead, for runs that need link credit never short.
+  localparam real REMOTE_CREDIT_DELAY_NS = 30.0;
 
   // Block as seen by the remote
   int block_region [8];
@@ -244,6 +258,8 @@ package lls_bench;
       remote_ignore_tokens[side] = 1'b0;
       remote_same_bank_next[side] = 0;
       remote_line_slots[side] = 0;
+      remote_credit_at_once[side] = 1'b0;
+      remote_credit_delay_ns[side] = REMOTE_CREDIT_DELAY_NS;
       remote_directed_updates[side].delete();
       remote_error_flits[side].delete();
       remote_full_vc[side] = 0;

@@ -59,6 +59,7 @@ module lls_remote_model
   logic [9:0]  expected = '0;
   bit          nak_wait = 1'b0;
   int unsigned accepted [8];
+  int unsigned released [8];
   int unsigned drained [8];
   int unsigned limit_sent [8];
   int unsigned far_started [8];
@@ -70,6 +71,15 @@ module lls_remote_model
   int          rx_partial_next = 0;
   flit_t       seen_store [1024];
   bit          seen_valid [1024];
+
+  // Credits of accepted messages on their way back through the far side
+  typedef struct {
+    int  vc;
+    real due;
+  } credit_return_t;
+
+  credit_return_t credit_queue [$];
+  real last_credit_due = 0.0;
 
   channel_entry_t out_channel [$];
   channel_entry_t in_channel [$];
@@ -84,6 +94,7 @@ module lls_remote_model
       limit_in[vc] = '0;
       started[vc] = '0;
       accepted[vc] = 0;
+      released[vc] = 0;
       drained[vc] = 0;
       limit_sent[vc] = 0;
       far_started[vc] = 0;
@@ -112,10 +123,13 @@ module lls_remote_model
     tx_partial = 1'b0;
     rx_partial = 1'b0;
     credit_vc_next = 0;
+    credit_queue.delete();
+    last_credit_due = 0.0;
     for (int vc = 0; vc < 8; vc++) begin
       limit_in[vc] = '0;
       started[vc] = '0;
       accepted[vc] = 0;
+      released[vc] = 0;
       drained[vc] = 0;
       limit_sent[vc] = 0;
       far_started[vc] = 0;
@@ -353,6 +367,23 @@ module lls_remote_model
     return flit;
   endfunction
 
+  // Queue an accepted message's credit, one drained a ring cycle
+  function automatic void queue_credit(int vc);
+    credit_return_t entry;
+    entry.vc = vc;
+    entry.due = $realtime + remote_credit_delay_ns[SIDE];
+    if (entry.due < last_credit_due + ring_period_ns) entry.due = last_credit_due + ring_period_ns;
+    last_credit_due = entry.due;
+    credit_queue.push_back(entry);
+  endfunction
+
+  function automatic void release_credits();
+    while (credit_queue.size() > 0 && credit_queue[0].due <= $realtime) begin
+      credit_return_t entry = credit_queue.pop_front();
+      released[entry.vc]++;
+    end
+  endfunction
+
   function automatic flit_t build_flit();
     header_t header;
     flit_t flit = '0;
@@ -413,7 +444,11 @@ module lls_remote_model
     nak_pending = 1'b0;
     vc = credit_vc_next;
     credit_vc_next = (credit_vc_next + 1) % NUM_VC;
-    if (remote_hold_vc[SIDE] != vc) drained[vc] = accepted[vc];
+    release_credits();
+    if (remote_hold_vc[SIDE] != vc) begin
+      int unsigned freed = remote_credit_at_once[SIDE] ? accepted[vc] : released[vc];
+      if (freed > drained[vc]) drained[vc] = freed;
+    end
     limit = drained[vc] + remote_region[SIDE][vc];
     if (limit > limit_sent[vc]) limit_sent[vc] = limit;
     header.credit_vc = 3'(vc);
@@ -643,6 +678,7 @@ module lls_remote_model
             starts++;
             far_started[vc]++;
             accepted[vc]++;
+            queue_credit(vc);
             if (far_started[vc] > limit_sent[vc])
               fail($sformatf("remote %0d: message %0d on vc %0d started beyond the credit limit %0d",
                              SIDE, far_started[vc], vc, limit_sent[vc]));

@@ -1263,6 +1263,15 @@ module sombor_lls_tb;
     remote_line_percent[0] = 0;
     remote_generate[0] = 1'b1;
     wait_ns(2000);
+
+    // Keep the burst on until an overflow is counted
+    // At 666 ps the unpacker drains faster, and the first overflow can come
+    // after 2000 ns, so the register is read every 500 ns for up to 6000 ns more.
+    for (int i = 0; i < 12; i++) begin
+      reg_read(ADDRESS_STATUS_ERRORS, data);
+      if (data[23:16] != 0) break;
+      wait_ns(500);
+    end
     remote_ignore_tokens[0] = 1'b0;
     remote_generate[0] = 1'b0;
     remote_line_percent[0] = 75;
@@ -1569,6 +1578,108 @@ module sombor_lls_tb;
                        remote_replayed_flits[0], remote_timeouts[0]));
     drain(5000);
     check_errors_register(0, 0, 0, 0, "header replay");
+
+    // Header-only rates, as the header_rate run measures them
+    header_rate_phases();
+  endtask
+
+  // Header-only messages at the packer's bounds
+  // The ring offers a header-only message in every ring cycle in which it holds
+  // an eject credit of an offered VC, and the remote returns link credit at its
+  // VC's next turn, so that only the eject port, the eject credit loop and the
+  // start limit bound the rate. The bound is the least of one message a ring
+  // cycle, the VCs' entries over the loop (2 ring cycles when the ring model
+  // answers within the cycle, 4 when it registers each way) and 1.4 starts on
+  // each sequenced flit at one flit a PHY cycle. The rate must come within 1%
+  // of it. Only the window's edges move the count: the start limit's burst of
+  // 12 and the flits held in the transmit FIFO and pipe, about 25 messages in
+  // all, which is under 0.6% of the 4,200 ring cycles of a 3000 ns window.
+  // The registered loop of one VC stays below the start limit and the
+  // transmit FIFO, so its shorter window moves by a message at most.
+  function automatic int remote_accepted();
+    int sum = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) sum += int'(remote.accepted[vc]);
+    return sum;
+  endfunction
+
+  task automatic header_rate_case(string name, int vc_mask, int loop_delay, real warm_ns, real window_ns);
+    int vcs = $countones(vc_mask);
+    real loop_bound = real'(vcs * EJECT_CREDITS) / real'(2 + loop_delay);
+    real start_bound = 1.4 * ring_period / phy_tx_period;
+    real bound = 1.0;
+    int required;
+    int earlier_ejects;
+    int earlier_accepted;
+    int ejected;
+    int accepted;
+    longint sequenced;
+    int rate;
+    int tx_permille;
+    int rx_permille;
+    if (loop_bound < bound) bound = loop_bound;
+    if (start_bound < bound) bound = start_bound;
+    required = int'($floor(990.0 * bound));
+
+    progress($sformatf("header rate: %s, %0d VCs offered, eject credit loop of %0d ring cycles, bound %0.3f messages a ring cycle (loop %0.3f, start limit %0.3f)",
+                       name, vcs, 2 + loop_delay, bound, loop_bound, start_bound));
+    ring_eject_vc_mask = vc_mask;
+    ring_loop_delay = loop_delay;
+    wait_ns(warm_ns);
+
+    // Count ejects and the remote's starts over the window
+    earlier_ejects = total(ring_ejects);
+    earlier_accepted = remote_accepted();
+    measure(window_ns, tx_permille, rx_permille);
+    ejected = total(ring_ejects) - earlier_ejects;
+    accepted = remote_accepted() - earlier_accepted;
+    sequenced = tx_cycles - tx_idle - tx_control;
+    rate = int'((1000 * longint'(ejected)) / (stall_ring_cycles > 0 ? stall_ring_cycles : 1));
+    progress($sformatf("header rate: %s: %0d messages ejected and %0d started at the remote in %0d ring cycles, %0.3f messages and %0.3f sequenced flits a ring cycle, %0.2f messages a flit",
+                       name, ejected, accepted, stall_ring_cycles, real'(ejected) / real'(stall_ring_cycles),
+                       real'(sequenced) / real'(stall_ring_cycles), real'(ejected) / real'(sequenced > 0 ? sequenced : 1)));
+    figure($sformatf("header_rate_%s_permille", name), rate);
+    figure($sformatf("header_rate_%s_required_permille", name), required);
+    if (rate < required)
+      fail($sformatf("header rate: %s: %0d of 1000 ring cycles ejected a message, below the %0d required (0.99 of the bound %0.3f)",
+                     name, rate, required, bound));
+  endtask
+
+  task automatic header_rate_phases();
+    int loop_delay = ring_loop_delay;
+    bit at_once = remote_credit_at_once[0];
+    int region = remote_region[0][0];
+    progress("header rate: header-only messages, TX_FIFO_LIMIT 8 and link credit never short");
+    reg_expect(ADDRESS_TX_FIFO_LIMIT, 32'hF, 32'h8, "TX_FIFO_LIMIT");
+    reg_write_value(ADDRESS_STATUS_ERRORS, 0);
+    remote_credit_at_once[0] = 1'b1;
+    remote_generate[0] = 1'b0;
+    ring_update_enable = 1'b0;
+    ring_eject_permille = 1000;
+    ring_eject_line_percent = 0;
+    ring_eject_enable = 1'b1;
+    header_rate_case("all_vcs", (1 << NUM_VC) - 1, 0, 1000.0, 5000.0);
+
+    // Give VC 0 all 128 entries of the remote's buffer
+    // One VC near a message a ring cycle keeps about 100 messages in flight
+    // over the round trip, more than its region of 128 / NUM_VC entries.
+    // Its limit only rises here, and it comes back down after the drain,
+    // when no message is in flight.
+    remote_region[0][0] = 128;
+    header_rate_case("one_vc", 1, 0, 500.0, 3000.0);
+    header_rate_case("one_vc_registered", 1, 2, 500.0, 1500.0);
+
+    // Drain through the registered loop, then restore the run's own settings
+    ring_eject_vc_mask = (1 << NUM_VC) - 1;
+    remote_credit_at_once[0] = at_once;
+    drain(5000);
+    ring_loop_delay = loop_delay;
+    remote_region[0][0] = region;
+    check_errors_register(0, 0, 0, 0, "header rate");
+    expect_replays(0, 0, "header rate");
+  endtask
+
+  task automatic test_header_rate();
+    header_rate_phases();
   endtask
 
   // Stopped PHY clocks
@@ -1821,10 +1932,17 @@ module sombor_lls_tb;
     logic [9:0] held_ack;
     logic [9:0] settled_ack;
     bit settled = 1'b0;
+    bit at_once = remote_credit_at_once[0];
 
     progress($sformatf("%s: REPLAY_TIMEOUT %0d, clk_phy_rx stops for %0.0f ns", where, timeout, stop_ns));
     reg_write_value(ADDRESS_REPLAY_TIMEOUT, timeout);
     stop_traffic(situation);
+
+    // Return link credit at once before a stop at the limit
+    // The limits freeze with the clock, and with the far side's delay the block
+    // uses up its link credit before the window reaches row 0, so no replayed
+    // flit of that row would carry a message.
+    if (situation == STOP_AT_LIMIT) remote_credit_at_once[0] = 1'b1;
     wait_ns(800);
     reg_write_value(ADDRESS_STATUS_ERRORS, 0);
     replays = sent_replays;
@@ -1904,6 +2022,7 @@ module sombor_lls_tb;
           fail($sformatf("%s: only %0d replayed flits with messages came from replay buffer row %0d", where,
                          remote_duplicates_with_slots[0][row] - with_slots[row], row));
     end
+    remote_credit_at_once[0] = at_once;
   endtask
 
   task automatic test_rx_stop();
@@ -2209,6 +2328,7 @@ module sombor_lls_tb;
   initial begin
     string test = "workload";
     int seed = 1;
+    real credit_delay;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -2221,9 +2341,17 @@ module sombor_lls_tb;
     lls_scoreboard::trace = $test$plusargs("trace");
     void'($value$plusargs("ring_credit_delay=%d", ring_credit_delay));
     void'($value$plusargs("ring_loop_delay=%d", ring_loop_delay));
+    ring_period_ns = ring_period;
+    if ($test$plusargs("remote_credit_at_once")) remote_credit_at_once[0] = 1'b1;
+    if ($value$plusargs("remote_credit_delay_ns=%f", credit_delay)) remote_credit_delay_ns[0] = credit_delay;
     test_name = test;
     progress($sformatf("sombor_lls_tb: test %s, NUM_VC %0d, seed %0d, ring period %0.4f ns", test, NUM_VC, seed,
                        ring_period));
+    if (remote_credit_at_once[0])
+      progress("sombor_lls_tb: the remote returns each link credit at its VC's next turn");
+    else
+      progress($sformatf("sombor_lls_tb: the remote returns each link credit %0.1f ns after accepting its message",
+                         remote_credit_delay_ns[0]));
 
     // All resets from the start state, at the longest minimum length
     wait_ns(1);
@@ -2249,6 +2377,7 @@ module sombor_lls_tb;
       "tx_stop":       test_tx_stop();
       "rx_stop":       test_rx_stop();
       "error_count":   test_error_count();
+      "header_rate":   test_header_rate();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     progress($sformatf("%s finished", test));
