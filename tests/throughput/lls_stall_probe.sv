@@ -15,7 +15,7 @@ module lls_stall_probe
   input logic [NUM_VC-1:0] message_waiting,
   input logic [NUM_VC-1:0] link_credit,
   input logic [NUM_VC-1:0] candidate,
-  input logic              start_ok,
+  input logic              admit,
   input logic              flit_valid,
   input logic              flit_ready,
   input logic              rx_fifo_valid,
@@ -79,7 +79,7 @@ module lls_stall_probe
         packer_no_link_credit++;
       else if (candidate == '0)
         packer_queue_full++;
-      else if (!start_ok)
+      else if (!admit)
         packer_start_limit++;
       if (flit_valid && !flit_ready)
         flit_waits_for_fifo++;
@@ -127,7 +127,9 @@ module lls_stall_probe
 endmodule
 
 // Counters start only when the bench opens its window, so every stage is counted
-// over the same ring cycles as the flit figures.
+// over the same ring cycles as the flit figures. A cycle is charged to the start
+// limit when the arbiter may not grant in run, so a packer that closes a block
+// at the limit instead shows it in the remote's tx_start_limit count alone.
 bind sombor_lls lls_stall_probe #(.NUM_VC(NUM_VC)) u_stall_probe (
   .clk             (ring_clk),
   .phy_rx_clk      (phy_rx_clk),
@@ -137,7 +139,7 @@ bind sombor_lls lls_stall_probe #(.NUM_VC(NUM_VC)) u_stall_probe (
   .message_waiting (u_packer.head_in_entry | u_packer.ej_here),
   .link_credit     (u_packer.link_credit_q),
   .candidate       (u_packer.candidate),
-  .start_ok        (u_packer.start_ok_q),
+  .admit           (u_packer.admit),
   .flit_valid      (flit_valid),
   .flit_ready      (flit_ready),
   .rx_fifo_valid   (rx_fifo_rd_valid),
