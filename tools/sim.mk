@@ -50,14 +50,20 @@ unit: $(SIM_WORK)/rtl.f
 # average 2.84 slots, the least that keeps the link full at one message a ring
 # cycle; 54% and 60% load the ring port 90% and 83%. The ring model registers
 # its credits once each way, as the ring stop of the plan does, so the eject
-# credit loop is the 4 ring cycles that the VC counts are sized for. The window
-# is 10 us, because over the workload's 3 us the figures of one case move by
-# 2 to 4 permille from seed to seed. Every case runs, and the stall counts of
-# each land in stalls.txt. The transmit FIFO occupancy check is bound in as
-# well, and a case without its figure fails.
+# credit loop is the 4 ring cycles that the VC counts are sized for. The remote
+# returns link credit after the far side's delay, as the bench does by default.
+# The window is 10 us. Every case runs at each seed of THROUGHPUT_SEEDS, because
+# the figures of one case move by several permille from seed to seed, and a
+# case is judged by its worst seed each way. Each run's figures land in
+# figures.txt and its stall counts in stalls.txt, both under case and seed, and
+# the summary of a case prints the stall counts of its worst seeds. The
+# transmit FIFO occupancy check is bound in as well, and a run without its
+# figure fails. THROUGHPUT_RTL takes another copy of the RTL.
+THROUGHPUT_RTL = rtl
 THROUGHPUT_WORK = $(SIM_WORK)/throughput
 THROUGHPUT_VCS = 3 4 8
 THROUGHPUT_CASES = 3:75 3:46 4:46 3:54 4:54 8:54 3:60 4:60 8:60
+THROUGHPUT_SEEDS = 1 2 3
 THROUGHPUT_PROBE = tests/throughput/lls_stall_probe.sv
 FIFO_PROBE = tests/throughput/lls_tx_fifo_probe.sv
 VERILATE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -65,34 +71,96 @@ VERILATE = $(POPPY) verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-st
 
 throughput:
 	@mkdir -p $(THROUGHPUT_WORK)
-	@rm -f $(THROUGHPUT_WORK)/stalls.txt
-	@failed=0; \
+	@rm -f $(THROUGHPUT_WORK)/stalls.txt $(THROUGHPUT_WORK)/figures.txt
+	@start=$$(date +%s); failed=0; \
 	for vc in $(THROUGHPUT_VCS); do \
-	  echo "throughput: building the bench at $$vc VCs"; \
+	  echo "throughput: building the bench on $(THROUGHPUT_RTL) at $$vc VCs"; \
 	  $(VERILATE) --assert +define+LLS_NUM_VC=$$vc --Mdir $(THROUGHPUT_WORK)/vc$$vc \
-	    $(SIM_RTL) $(SIM_CELLS) $(BENCH_FILES) $(THROUGHPUT_PROBE) $(FIFO_PROBE) -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
+	    $(patsubst rtl/%,$(THROUGHPUT_RTL)/%,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) $(THROUGHPUT_PROBE) $(FIFO_PROBE) \
+	    -o bench > $(THROUGHPUT_WORK)/build_vc$$vc.log 2>&1 \
 	    || { echo "throughput: build at $$vc VCs failed"; tail -20 $(THROUGHPUT_WORK)/build_vc$$vc.log; exit 1; }; \
 	done; \
 	for case in $(THROUGHPUT_CASES); do \
-	  vc=$${case%%:*}; lines=$${case##*:}; log=$(THROUGHPUT_WORK)/vc$${vc}_lines$$lines.log; \
-	  $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +ring_loop_delay=2 +window_ns=10000 +period_ns=$(RING_PERIOD_NS) > $$log 2>&1; \
-	  tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
-	  rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
-	  fifo=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
-	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-	  echo "throughput: $$vc VCs, $$lines% lines: tx $$tx rx $$rx permille, transmit FIFO at most $$fifo flits, $$verdict"; \
-	  awk -v run="$$vc:$$lines" '/^STALL / && !seen[$$2]++ {print run, $$2, $$3}' $$log >> $(THROUGHPUT_WORK)/stalls.txt; \
-	  awk -v run="$$vc:$$lines" '$$1 == run {line = line " " $$2 " " $$3} END {print "throughput:   stalls" line}' \
-	    $(THROUGHPUT_WORK)/stalls.txt; \
-	  if ! grep -q "^STALL unpacker_message" $$log; then \
-	    echo "throughput:   the stall counters printed nothing"; failed=$$((failed+1)); \
-	  elif [ -z "$$fifo" ]; then \
-	    echo "throughput:   the transmit FIFO check printed no figure"; failed=$$((failed+1)); \
-	  elif [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log || [ -z "$$tx" ] || [ -z "$$rx" ] || [ $$tx -lt 995 ] || [ $$rx -lt 995 ]; then \
-	    failed=$$((failed+1)); \
+	  vc=$${case%%:*}; lines=$${case##*:}; broken=0; \
+	  for seed in $(THROUGHPUT_SEEDS); do \
+	    log=$(THROUGHPUT_WORK)/vc$${vc}_lines$${lines}_seed$$seed.log; \
+	    $(THROUGHPUT_WORK)/vc$$vc/bench +test=workload +lines=$$lines +seed=$$seed +ring_loop_delay=2 +window_ns=10000 \
+	      +period_ns=$(RING_PERIOD_NS) > $$log 2>&1; \
+	    tx=$$(awk '/^FIGURE tx_flit_permille/ {print $$3}' $$log); \
+	    rx=$$(awk '/^FIGURE rx_flit_permille/ {print $$3}' $$log); \
+	    fifo=$$(awk '/^FIGURE tx_fifo_max_flits/ {print $$3}' $$log); \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	    echo "throughput: $$vc VCs, $$lines% lines, seed $$seed: tx $$tx rx $$rx permille, transmit FIFO at most $$fifo flits, $$verdict"; \
+	    awk -v run="$$vc:$$lines" -v seed=$$seed '/^STALL / && !seen[$$2]++ {print run, seed, $$2, $$3}' $$log \
+	      >> $(THROUGHPUT_WORK)/stalls.txt; \
+	    echo "$$vc:$$lines $$seed $${tx:--} $${rx:--}" >> $(THROUGHPUT_WORK)/figures.txt; \
+	    if ! grep -q "^STALL unpacker_message" $$log; then \
+	      echo "throughput:   the stall counters printed nothing"; broken=1; \
+	    elif [ -z "$$fifo" ]; then \
+	      echo "throughput:   the transmit FIFO check printed no figure"; broken=1; \
+	    elif [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $$log || [ -z "$$tx" ] || [ -z "$$rx" ]; then \
+	      echo "throughput:   the run failed or printed no figure"; broken=1; \
+	    fi; \
+	  done; \
+	  summary=$$(awk -v run="$$vc:$$lines" '$$1 == run { \
+	      tx = ($$3 == "-") ? -1 : $$3; rx = ($$4 == "-") ? -1 : $$4; \
+	      if (n == 0 || tx < tx_low) { tx_low = tx; tx_seed = $$2 } if (n == 0 || tx > tx_high) tx_high = tx; \
+	      if (n == 0 || rx < rx_low) { rx_low = rx; rx_seed = $$2 } if (n == 0 || rx > rx_high) rx_high = rx; n++ } \
+	    END { print tx_low, tx_seed, tx_high, rx_low, rx_seed, rx_high }' $(THROUGHPUT_WORK)/figures.txt); \
+	  set -- $$summary; \
+	  echo "throughput: $$vc VCs, $$lines% lines over seeds $(THROUGHPUT_SEEDS): tx worst $$1 (seed $$2) best $$3, rx worst $$4 (seed $$5) best $$6 permille"; \
+	  for seed in $$(echo $$2 $$5 | tr ' ' '\n' | sort -u); do \
+	    awk -v run="$$vc:$$lines" -v seed=$$seed '$$1 == run && $$2 == seed {line = line " " $$3 " " $$4} \
+	      END {print "throughput:   stalls of seed " seed ":" line}' $(THROUGHPUT_WORK)/stalls.txt; \
+	  done; \
+	  if [ $$broken -eq 0 ] && { [ $$1 -lt 995 ] || [ $$4 -lt 995 ]; }; then \
+	    echo "throughput:   below the goal of 995 permille"; broken=1; \
 	  fi; \
+	  failed=$$((failed+broken)); \
 	done; \
-	echo "throughput: $$failed cases below the goal or failing (stall counts in $(THROUGHPUT_WORK)/stalls.txt)"; \
+	echo "throughput: $$failed of $(words $(THROUGHPUT_CASES)) cases below the goal or failing, $$(( $$(date +%s) - start )) s" \
+	  "(figures and stall counts in $(THROUGHPUT_WORK))"; \
+	test $$failed -eq 0
+
+# Require the header-only rates at each VC count
+# The header_rate run offers header-only messages on every VC, then on one VC
+# with the ring model answering within the cycle and registered each way, with
+# link credit never short, and requires each rate within 1% of its bound. The
+# sign-off's header_replay run ends with the same phases at 4 VCs. Each run
+# goes on past its first error, so that every figure is printed, and every VC
+# count runs. HEADER_RATE_RTL takes another copy of the RTL.
+HEADER_RATE_RTL = rtl
+HEADER_RATE_WORK = $(SIM_WORK)/header_rate
+HEADER_RATE_VCS = 3 4 8
+HEADER_RATE_CASES = all_vcs one_vc one_vc_registered
+
+.PHONY: header-rate
+header-rate:
+	@rm -rf $(HEADER_RATE_WORK)
+	@mkdir -p $(HEADER_RATE_WORK)
+	@failed=0; \
+	for vc in $(HEADER_RATE_VCS); do \
+	  echo "header-rate: building the bench on $(HEADER_RATE_RTL) at $$vc VCs"; \
+	  $(VERILATE) --assert +define+LLS_NUM_VC=$$vc --Mdir $(HEADER_RATE_WORK)/vc$$vc \
+	    $(patsubst rtl/%,$(HEADER_RATE_RTL)/%,$(SIM_RTL)) $(SIM_CELLS) $(BENCH_FILES) -o bench \
+	    > $(HEADER_RATE_WORK)/build_vc$$vc.log 2>&1 \
+	    || { echo "header-rate: build at $$vc VCs failed"; tail -20 $(HEADER_RATE_WORK)/build_vc$$vc.log; exit 1; }; \
+	  log=$(HEADER_RATE_WORK)/vc$$vc.log; \
+	  $(HEADER_RATE_WORK)/vc$$vc/bench +test=header_rate +period_ns=$(RING_PERIOD_NS) +max_errors=1000000 > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  broken=0; \
+	  for case in $(HEADER_RATE_CASES); do \
+	    rate=$$(awk -v name=header_rate_$${case}_permille '$$1 == "FIGURE" && $$2 == name {print $$3}' $$log); \
+	    required=$$(awk -v name=header_rate_$${case}_required_permille '$$1 == "FIGURE" && $$2 == name {print $$3}' $$log); \
+	    echo "header-rate: $$vc VCs, $$case: $${rate:-no figure} of 1000 ring cycles ejected a message, $${required:-no figure} required"; \
+	    { [ -n "$$rate" ] && [ -n "$$required" ]; } || broken=1; \
+	  done; \
+	  echo "header-rate: $$vc VCs: $${verdict:-no verdict, exit $$status}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || broken=1; \
+	  failed=$$((failed+broken)); \
+	done; \
+	echo "header-rate: $$failed of $(words $(HEADER_RATE_VCS)) VC counts failed (logs in $(HEADER_RATE_WORK))"; \
 	test $$failed -eq 0
 
 # Show that the workload's receive rate check fails on a bad unpacker
