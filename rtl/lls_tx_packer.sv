@@ -86,6 +86,7 @@ module lls_tx_packer #(
   logic [SLOTS-1:0][127:0] slot_data;
   logic [SLOTS-1:0]   slot_header_q;
   logic [SLOTS-1:0]   slot_filled_q;
+  logic [3:0][3:1]    block_void_q;
   logic [3:0]         write_ptr_q;
   logic [4:0]         reserved_q;
   logic [1:0]         head_block_q;
@@ -93,17 +94,21 @@ module lls_tx_packer #(
   logic               room_line_q;
   logic               room_header_q;
   logic [3:0]         grant_length;
+  logic [4:0]         close_length;
   logic [3:0]         write_ptr_next;
   logic [4:0]         reserved_next;
   logic [1:0]         next_block;
+  logic [1:0]         next_write_block;
 
   // Token bucket
   logic [5:0]         bucket_q;
   logic [1:0]         block_starts_q;
-  logic               start_ok_q;
+  logic               start_fits;
+  logic               close_early;
 
   // Flit builder
   logic [3:0]         head_filled;
+  logic [3:0]         head_void;
   logic [3:0]         head_header;
   logic [3:0][127:0]  head_data;
   logic               head_full;
@@ -181,7 +186,7 @@ module lls_tx_packer #(
   end
 
   // Grant round robin
-  assign admit = link_run && !link_restart && start_ok_q;
+  assign admit = link_run && !link_restart;
   assign masked = candidate & rr_mask_q;
   assign pick = (masked != '0) ? masked : candidate;
   assign grant = admit ? (pick & (~pick + 1'b1)) : '0;
@@ -273,9 +278,18 @@ module lls_tx_packer #(
     end
   end
 
+  // Close the open block early
+  // A header that leaves too few tokens for another start in its block closes
+  // the block at once and voids its free slots, so the next start opens the
+  // following block in the next cycle rather than waiting for this one to leave.
+  assign start_fits = start_allowed(bucket_q, block_starts_q + 2'd1);
+  assign close_early = grant_valid && !grant_line && write_ptr_q[1:0] != 2'd3 && !start_fits;
+  assign close_length = 5'd4 - 5'(write_ptr_q[1:0]);
+
   // Reserve slots on grant
   assign grant_length = grant_line ? 4'd5 : 4'd1;
   assign next_block = head_block_q + 2'd1;
+  assign next_write_block = write_ptr_q[3:2] + 2'd1;
 
   always_comb begin
     write_ptr_next = write_ptr_q;
@@ -283,6 +297,9 @@ module lls_tx_packer #(
     if (fire_partial) begin
       write_ptr_next = {next_block, 2'b00};
       reserved_next = '0;
+    end else if (close_early) begin
+      write_ptr_next = {next_write_block, 2'b00};
+      reserved_next = reserved_next + close_length;
     end else if (grant_valid) begin
       write_ptr_next = write_ptr_q + grant_length;
       reserved_next = reserved_next + 5'(grant_length);
@@ -310,6 +327,8 @@ module lls_tx_packer #(
     write_pos_next = write_pos_q;
     if (fire_partial)
       write_pos_next = SLOTS'(1) << (4 * next_block);
+    else if (close_early)
+      write_pos_next = SLOTS'(1) << (4 * next_write_block);
     else if (grant_line)
       write_pos_next = {write_pos_q[SLOTS-6:0], write_pos_q[SLOTS-1:SLOTS-5]};
     else if (grant_valid)
@@ -353,29 +372,23 @@ module lls_tx_packer #(
     if (rst || link_restart) begin
       bucket_q <= 6'(BUCKET_MAX);
       block_starts_q <= '0;
-      start_ok_q <= 1'b1;
     end else if (grant_valid) begin
       logic [5:0] closed;
       closed = add_flit_tokens(7'(bucket_q) + 7'(FLIT_TOKENS) - 7'(START_TOKENS) * (7'(block_starts_q) + 7'd1));
-      if (!grant_line && write_ptr_q[1:0] != 2'd3) begin
+      if (!grant_line && write_ptr_q[1:0] != 2'd3 && start_fits) begin
         block_starts_q <= block_starts_q + 2'd1;
-        start_ok_q <= start_allowed(bucket_q, block_starts_q + 2'd1);
       end else if (grant_line && write_ptr_q[1:0] == 2'd3) begin
         bucket_q <= add_flit_tokens(7'(closed) + 7'(FLIT_TOKENS));
         block_starts_q <= '0;
-        start_ok_q <= start_allowed(add_flit_tokens(7'(closed) + 7'(FLIT_TOKENS)), 2'd0);
       end else begin
         bucket_q <= closed;
         block_starts_q <= '0;
-        start_ok_q <= start_allowed(closed, 2'd0);
       end
     end else if (fire_partial) begin
       bucket_q <= add_flit_tokens(7'(bucket_q) + 7'(FLIT_TOKENS) - 7'(START_TOKENS) * 7'(block_starts_q));
       block_starts_q <= '0;
-      start_ok_q <= 1'b1;
     end else if (fire_updates) begin
       bucket_q <= add_flit_tokens(7'(bucket_q) + 7'(FLIT_TOKENS));
-      start_ok_q <= 1'b1;
     end
   end
 
@@ -426,6 +439,7 @@ module lls_tx_packer #(
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       head_filled[i] = slot_filled_q[4*head_block_q + i];
+      head_void[i] = (i == 0) ? 1'b0 : block_void_q[head_block_q][i];
       head_header[i] = slot_header_q[4*head_block_q + i];
       head_data[i] = '0;
       for (int b = 0; b < 4; b++)
@@ -434,7 +448,7 @@ module lls_tx_packer #(
     end
   end
 
-  assign head_full = head_filled == 4'hF;
+  assign head_full = (head_filled | head_void) == 4'hF;
 
   // Decide flit
   assign load_ok = !flit_valid || flit_ready;
@@ -446,6 +460,7 @@ module lls_tx_packer #(
   always_ff @(posedge clk) begin
     if (rst || link_restart) begin
       slot_filled_q <= '0;
+      block_void_q <= '0;
       head_block_q <= '0;
       for (int i = 0; i < 4; i++)
         head_pick_q[i] <= 4'b0001;
@@ -455,6 +470,14 @@ module lls_tx_packer #(
           slot_filled_q[s] <= 1'b1;
         else if ((fire_full || fire_partial) && (s / 4 == int'(head_block_q)))
           slot_filled_q[s] <= 1'b0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 1; i < 4; i++) begin
+          if (close_early && (b == int'(write_ptr_q[3:2])) && (i > int'(write_ptr_q[1:0])))
+            block_void_q[b][i] <= 1'b1;
+          else if ((fire_full || fire_partial) && (b == int'(head_block_q)))
+            block_void_q[b][i] <= 1'b0;
+        end
       end
       if (fire_full || fire_partial) begin
         head_block_q <= next_block;
@@ -529,7 +552,15 @@ module lls_tx_packer #(
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_check_slot
-    a_slot_free: assert property (@(posedge clk) (rst !== 1'b0 || link_restart) || !slot_write_q[s] || !slot_filled_q[s]);
+    logic taken;
+
+    if (s % 4 == 0) begin : g_first
+      assign taken = slot_filled_q[s];
+    end else begin : g_rest
+      assign taken = slot_filled_q[s] || block_void_q[s / 4][s % 4];
+    end
+
+    a_slot_free: assert property (@(posedge clk) (rst !== 1'b0 || link_restart) || !slot_write_q[s] || !taken);
   end
 
   a_bucket_max: assert property (@(posedge clk) rst !== 1'b0 || bucket_q <= 6'(BUCKET_MAX));
