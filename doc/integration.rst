@@ -203,15 +203,25 @@ Receive FIFO and channel
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block cannot stall the PHY. A received flit that finds the receive FIFO
-full is dropped, counted in ``STATUS_ERRORS`` and recovered by replay, which
-the block's own flow control makes a fault case only. Hold ``phy_rx_valid``
-at 0 for eight ``clk_phy_rx`` cycles after ``rst_phy_rx_n`` rises. Each PHY
-reset must be at least 20 ns long.
+full is dropped, counted in ``STATUS_ERRORS`` and recovered by replay. Link
+credits count messages, not flits, so they do not bound the FIFO. A remote
+that keeps to the protocol can therefore overflow it when the unpacker falls
+behind the link, as a long run of full flits at 46% line messages does
+(specification, Stage bounds). After ``rst_phy_rx_n`` rises, hold
+``phy_rx_valid`` at 0 until the first ``clk_phy_rx`` edge that takes a flit,
+which the specification gives (Resets), because a flit at an earlier edge may
+be dropped. Each PHY reset must be at least 20 ns long.
 
 The PHY may stop either clock, for example to retrain its lanes, and start
 it again without a reset. The link stays in run and recovers by replay, as
 the interface description (PHY ports) says, so a stop costs throughput but
-loses no message.
+loses no message. A clock must not be stopped during a reset that empties a
+FIFO of that clock, at power-up too. ``clk_phy_tx`` must run for at least
+the reset's minimum low time while ``rst_ring_n`` or ``rst_phy_tx_n`` is
+low, and ``clk_phy_rx`` while ``rst_ring_n`` or ``rst_phy_rx_n`` is low. A
+reset that begins while such a clock is stopped, from the PHY or from the
+chip, must be held until the clock has run that long (specification,
+Resets).
 
 The link credits assume 20 ns of PHY and channel latency in each direction.
 A longer channel lowers throughput once the credit round trip exceeds the
@@ -226,6 +236,7 @@ What the PHY owner must still check
   receive hold margin at the fast corner.
 - The real channel latency against the 20 ns assumed, and the recovered
   clock's deviation against 300 ppm.
+- That each PHY clock runs through the resets of its FIFO.
 
 I/O stack
 ---------
@@ -332,6 +343,8 @@ What the chip and package owners must still check
 - The bump sites, and the die-level drop against what the block's own drop
   leaves of the 3% on each rail.
 - The register bus against the register port's budget.
+- That ``rst_ring_n`` is held until both PHY clocks have run for its minimum
+  low time (PHY, Receive FIFO and channel).
 - The clock tree of the die against the blocks' mean arrivals, so that each
   copy's ring stop, PHY and I/O stack are balanced to it.
 - Top-level routing to the abstract's pins, which has not been tried.

@@ -305,7 +305,8 @@ writes control flits when it has nothing else to send, so that acknowledgments
 and credits keep flowing on an idle link.
 
 Either PHY clock may stop for any time, longer than ``REPLAY_TIMEOUT`` too,
-and start again without a reset. The link stays in run, and no message is
+and start again without a reset, except during a reset that it must run
+through (specification, Resets). The link stays in run, and no message is
 lost, duplicated or reordered. While ``clk_phy_tx`` is stopped, the ring side
 keeps at most ``TX_FIFO_LIMIT`` flits in the transmit FIFO, or up to three more
 when the clock stops in the middle of a stream, besides the head flit that
@@ -326,7 +327,9 @@ The port uses a four-phase handshake on ``clk_reg``. You raise ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold them until
 ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
 You then lower ``reg_req``, and the block lowers ``reg_ack``. A new request
-may start once ``reg_ack`` is 0. An access takes about 10 ``clk_reg`` cycles.
+may start once ``reg_ack`` is 0. The specification (Register port) gives the
+``clk_reg`` edges at which a request is registered and ``reg_ack`` rises and
+falls.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +364,8 @@ may start once ``reg_ack`` is 0. An access takes about 10 ``clk_reg`` cycles.
      - ``REPLAY_TIMEOUT``
      - RW
      - 0x400
-     - bits 15:0, ring cycles without progress before a replay (1 to 65535)
+     - bits 15:0, ring cycles without progress before a replay (1 to 65535).
+       A write applies from the replay timer's next reload
    * - 0x0014
      - ``STATUS``
      - RO
@@ -384,8 +388,10 @@ Bits outside those that the table gives read as 0. Only ``CONTROL``,
 ``TX_FIFO_LIMIT``, ``REPLAY_TIMEOUT`` and ``RX_REGION_SIZE`` take written
 bits, all within bits 15:0, so ``reg_wdata`` bits 31:16 are never used.
 ``ID``, ``CONFIG`` and ``STATUS`` ignore writes, and a write to
-``STATUS_ERRORS`` clears it whatever its data. A write to ``TX_FIFO_LIMIT`` outside 1 to 8, or to ``REPLAY_TIMEOUT`` of 0, is
-ignored. A write to ``RX_REGION_SIZE`` is ignored unless ``link_enable`` is 0
+``STATUS_ERRORS`` clears it whatever its data. Each register takes only the
+bits that the table gives. A write to ``TX_FIFO_LIMIT`` is ignored when its
+bits 3:0 lie outside 1 to 8, and a write to ``REPLAY_TIMEOUT`` when its bits
+15:0 are 0. A write to ``RX_REGION_SIZE`` is ignored unless ``link_enable`` is 0
 and the receive buffer is empty, or if it would make the sizes add up to more
 than 128 or a size 0. Writing ``STATUS_ERRORS`` with any value clears all four
 counts.

@@ -81,7 +81,8 @@ The model leaves out the following:
 
 * Messages flow from A to B only. B sends control flits, so its headers (acks,
   NAKs and credit limits) flow back. Because every header field is used alike
-  in every flit type, traffic from B to A would mirror the checked direction.
+  in control and sequenced flits, traffic from B to A would mirror the checked
+  direction.
 * A sequenced flit carries exactly one message. Flits that carry only
   credit-pool updates, messages that span two flits, the message start rate
   and the credit-pool updates are not modelled.
@@ -250,9 +251,12 @@ them:
   the credit limit are not used from it, even in run.
 * An ``ack`` outside the window is ignored together with its NAK, but its
   credit limit is used.
-* When an ``ack`` passes a replay in progress, the replay continues from the
-  new oldest unacknowledged flit. A NAK whose ``ack`` equals the next
-  sequence number replays nothing. A timeout may restart a running replay.
+* When an ``ack`` passes a replay in progress, the model's replay continues
+  from the new oldest unacknowledged flit. The design's replay reads on to
+  the last sent flit as started, and the remote discards the acknowledged
+  copies as duplicates. The model does not send those copies. A NAK whose
+  ``ack`` equals the next sequence number replays nothing. A timeout may
+  restart a running replay.
 * "Below the last credit limit, modulo 256" means that the limit minus the
   start count, modulo 256, is not zero. The model checks that this difference
   never exceeds the free entries.

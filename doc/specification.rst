@@ -170,6 +170,16 @@ occupancy. The pointer is decoded straight from the synchronizer's output and
 the count registered once, so a read reaches the count in the third write-side
 cycle after it.
 
+A reset empties a PHY FIFO only while both of its clocks run, because each
+side sees the far reset only through a synchronizer on its own clock.
+``clk_phy_tx`` must run for at least the reset's minimum low time while
+``rst_ring_n`` or ``rst_phy_tx_n`` is low, and ``clk_phy_rx`` while
+``rst_ring_n`` or ``rst_phy_rx_n`` is low, at power-up too. A reset that
+begins while such a clock is stopped must be held until the clock has run
+that long. Otherwise the side of the stopped clock keeps its pointer and
+flags, and up to 127 old or unwritten entries can leave the FIFO after the
+reset.
+
 In ``scan_mode`` the reset synchronizers' outputs are forced inactive, so that
 shifting does not clear registers.
 
@@ -186,7 +196,7 @@ follows.
    * - ``rst_ring_n``
      - the fourth ``clk_ring`` cycle after ``rst_ring_n`` rises (``ring_*``)
    * - ``rst_phy_rx_n``
-     - the eighth ``clk_phy_rx`` cycle after ``rst_phy_rx_n`` rises
+     - the eighth ``clk_phy_rx`` rising edge after ``rst_phy_rx_n`` rises
        (``phy_rx_*``), since the receive FIFO also waits for its ring side to
        see the release
    * - ``rst_phy_tx_n``
@@ -196,9 +206,9 @@ follows.
        reset
 
 The ring stop synchronizes the same ``rst_ring_n`` with the same number of
-stages, so its initial credits arrive no earlier than the fourth cycle. A PHY
-holds ``phy_rx_valid`` at 0 for eight cycles after its reset, and a flit sent
-earlier is dropped and recovered by replay.
+stages, so its initial credits arrive no earlier than the fourth cycle. A flit
+that a PHY sends at an earlier ``clk_phy_rx`` edge may be dropped, and replay
+recovers it.
 
 During ``rst_ring_n`` every valid and credit output of the ring ports and
 ``reg_ack`` are 0. The data outputs (``ring_inj_vc``, ``ring_inj_msg``,
@@ -372,10 +382,16 @@ shorter than the link's round trip lets flits of the old session reach the
 new one (see the protocol models). The wait is counted in ring cycles, so it
 is 100 ns at 1.41 GHz, the minimum length of ``rst_ring_n``, and 94.6 ns at
 1.5 GHz. Both outlast the round trip of about 70 ns derived under Resets, so
-the count is the same at both grades. In initialization the transmitter sends only initialization
-flits, each with ``init_seen`` showing whether it has received an
-initialization flit since it entered this state. The receiver reacts to
-good-CRC flits as follows:
+the count is the same at both grades. The count starts at the ring edge at
+which ``CONTROL`` takes the write, the fifth after the ``clk_reg`` edge that
+registers the request (see Register port). The first initialization flit is
+then written to the transmit FIFO at the fourth ring edge after the count
+ends and crosses to the port in three to four ``clk_phy_tx`` cycles,
+depending on the PHY clock's phase, so it reaches ``phy_tx_valid`` 8 to 10
+ring cycles after the count ends. In initialization the transmitter sends
+only initialization flits, each with ``init_seen`` showing whether it has
+received an initialization flit since it entered this state. The receiver
+reacts to good-CRC flits as follows:
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +435,14 @@ to 512 below the expected number is a duplicate from a replay and is
 discarded silently. A flit with a bad CRC, a sequenced flit ahead of the
 expected number, or a control flit whose ``seq`` differs from the expected
 number shows that a flit was lost. The receiver then discards the flit, sends
-one NAK in its next outgoing header, and sends no further NAK until the
-expected flit has arrived.
+one NAK in its next outgoing header unless the expected flit is accepted
+first, and sends no further NAK until the expected flit has arrived.
 
-The ``ack``, ``nak`` and credit fields of every good-CRC flit in run are used,
-whatever its type and sequence number, because every header is written at
-transmission. An ``ack`` outside the range from the oldest unacknowledged to
-the next sequence number is a protocol error and is ignored.
+The ``ack``, ``nak`` and credit fields of every good-CRC control or sequenced
+flit in run are used, whatever its sequence number, because every header is
+written at transmission. Those of an initialization flit are not. An ``ack``
+outside the range from the oldest unacknowledged to the next sequence number
+is a protocol error and is ignored.
 
 A sequenced flit is classified by its distance below the expected number,
 (expected - ``seq``) modulo 1024: 0 is in order, 1 to 512 is a duplicate, and
@@ -599,9 +616,16 @@ uncovered and are meant for tests.
 
 No control flit is sent during a replay, because one sent behind a timeout
 replay would draw a NAK. New flits wait until the replay reads have drained.
+A replay that starts while the FIFO is nearly empty can therefore leave one
+or two PHY cycles empty among its first flits, because the FIFO drains during
+the five-cycle read latency, the PHY flag falls, and the first rule holds the
+reads back until the flag rises again. From a FIFO that streams, the
+replayed flits leave back to back.
 An acknowledgment is accepted while (next sequence number - ``ack``) modulo
-1024 is at most the number of flits in flight. A NAK whose ``ack`` equals the
-next sequence number starts nothing, and a NAK wins over a timeout in the same
+1024 is at most the number of flits in flight. A replay runs to the last
+sent flit even when an acknowledgment passes it, and the remote discards the
+acknowledged copies as duplicates. A NAK whose ``ack`` equals the next
+sequence number starts nothing, and a NAK wins over a timeout in the same
 cycle. The timer reloads ``REPLAY_TIMEOUT`` when the window is empty, while a
 replay runs, on progress, and when a replay starts. In the first cycle of run the transmit link takes no flit and builds no
 control flit, because the sequence numbers of the new session take effect at
@@ -615,13 +639,15 @@ sent twice, and the receiver drops the copy as a duplicate.
 
 Each flit carries the live ``ack`` and credit fields, initialization flits
 included. ``credit_vc`` advances with every flit of any type. A NAK is sent in
-one control or sequenced flit for each rise of the receiver's request.
+one control or sequenced flit for each rise of the receiver's request that is
+still raised when the header is written.
 
 Stopped PHY clocks
 ~~~~~~~~~~~~~~~~~~
 
 A PHY may stop ``clk_phy_tx`` or ``clk_phy_rx`` for any time, for example
-while it retrains its lanes, and start it again without a reset. The link
+while it retrains its lanes, and start it again without a reset, except
+during a reset that the clock must run through (see Resets). The link
 stays in run, the ring ports and registers keep working, and no message is
 lost, duplicated or reordered. Only the replays that the stop causes are
 counted in ``STATUS_ERRORS``.
@@ -752,7 +778,9 @@ because reset does not clear the register file.
 
 Each bank sees at most one update a flit, so at most 0.709 updates a ring
 cycle, which leaves over a quarter of its cycles for returns. The four banks
-share the ``ring_crd_*`` port, served round robin.
+share the ``ring_crd_*`` port, served round robin among the banks that can
+issue a return in that cycle. A bank that takes an update in that cycle is
+passed over.
 
 A bank returns its agents with pending credit in round-robin order of word
 address. The next return goes to the lowest pending word above the last word
@@ -774,8 +802,13 @@ data) as it rises, and the ring domain samples those registers once the
 synchronized request arrives, so the command crosses as held data. The ring
 side acknowledges only a request that is still raised when the access
 completes, and a new request is passed on only once the synchronized
-acknowledge has fallen. An access takes 7 to 8 ``clk_reg`` cycles from the
-rise of ``reg_req`` to the fall of ``reg_ack``. A request outstanding across a
+acknowledge has fallen. A request is registered at the first ``clk_reg`` edge
+at which ``reg_req`` is high, but no earlier than the third edge after the
+one at which ``reg_ack`` fell. ``reg_ack`` rises at the third ``clk_reg`` edge
+after the edge that registers the request, and falls at the first edge at
+which ``reg_req`` is low. An access therefore takes five ``clk_reg`` cycles
+from the rise of ``reg_req`` to the fall of ``reg_ack`` when ``reg_req``
+falls in the cycle in which ``reg_ack`` rises. A request outstanding across a
 ring reset is served after the reset, so a write in that window can take
 effect twice. ``reg_ack`` falls within four ``clk_reg`` cycles of the ring
 domain entering reset.
@@ -793,7 +826,8 @@ Error counts
 CRC errors (bits 7:0), protocol errors (bits 15:8), receive FIFO overflows
 (bits 23:16) and replays started (bits 31:24). A protocol error is a
 message, pool update, acknowledgment or flit that the block drops or ignores
-because its sender broke the protocol.
+because its sender broke the protocol. Every received flit with a bad CRC is
+counted, whatever the link state.
 
 Six units flag protocol errors from eight error registers. The eject port
 and the packer have a register for each of their two causes, and each of the
