@@ -158,9 +158,10 @@ puts "leakage: [llength $limits_start] pins past a slew, capacitance or fanout l
 
 # Take back the swaps that broke a limit
 # A swap is taken back at the driver of each pin that meets its limit at the
-# start of the stage and misses it now.
+# start of the stage and misses it now. The flow sources this script inside
+# a procedure, so the stage's variables are reached in the caller's frame.
 proc mend_limits {} {
-    upvar #0 swapped swapped original original limits_start limits_start rejected rejected
+    upvar 1 swapped swapped original original limits_start limits_start rejected rejected
     for {set pass 0} {$pass < 8} {incr pass} {
         set broken {}
         foreach name [limit_violators] {
