@@ -547,14 +547,19 @@ between grant and flit, so 16 are used.
 The token bucket is applied to each block as messages enter it. A message may
 start in a block that already holds k starts while the bucket plus 7 minus
 5(k+1) stays at or above 0. When the block closes, the bucket becomes the
-smaller of 60 and its value plus 7 minus 5k. The bucket is full after reset and
-after each entry into run.
+smaller of 60 and its value plus 7 minus 5k. A header-only message after which
+the bucket allows no further start closes its block in the cycle of its grant,
+and the block's free slots are sent empty. The next message starts the
+following block one cycle later, so the bucket never holds a message back and
+the packer can build a flit every PHY cycle at 1.4 starts a flit. The bucket
+is full after reset and after each entry into run.
 
-A block leaves part-filled only when it holds a slot, no slot write is
-pending, and no message can enter in that cycle. A message held back by link
-credit or by the bucket does not hold back a part-filled flit. A flit of
-updates alone needs an empty slot queue under the same rule. Empty slots,
-absent updates and reserved header bits are sent as 0.
+A block leaves once each of its slots is written or closed. An open block
+leaves part-filled only when it holds a slot, no slot write is pending, and no
+message can enter in that cycle. A message held back by link credit does not
+hold back a part-filled flit. A flit of updates alone needs an empty slot
+queue under the same rule. Empty slots, absent updates and reserved header
+bits are sent as 0.
 
 Flits are built only in run. Leaving run drops the flit register, and
 entering run drops the slot queue and the flit register again, clears the link-credit counts and limits and fills the bucket, while
