@@ -85,6 +85,7 @@ ci-simulation:
 	@$(CI_STEP) fifo-limit
 	@$(CI_STEP) fifo-limit-bad
 	@$(CI_STEP) stop-bad
+	@$(CI_STEP) header-rate
 	@$(CI_STEP) bench
 
 ci-place:
