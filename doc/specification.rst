@@ -1014,7 +1014,10 @@ two entries each 1.5, capped at one.
 The assumed PHY and channel latency is 20 ns each way. A link-credit round
 trip is then about 40 ns of channel plus about 60 ns of pipeline and FIFO
 latency on the two sides. The 128 receive entries cover it at one message a
-flit, 128 flits or 128 ns at 1 GHz.
+flit, 128 flits or 128 ns at 1 GHz. The link carries 4/s messages a
+nanosecond for messages of s slots on average, so the entries cover a round
+trip of 128 s / 4 ns: 91 ns at 46% lines, 101 ns at 54% and 109 ns at 60%.
+Below about 54% lines, link credit rather than the PHY bounds the link.
 
 Stage bounds
 ~~~~~~~~~~~~
@@ -1061,9 +1064,8 @@ carry, from the behaviour described above, against that need at 46%, 54% and
      - 1 message, 0.8 messages a VC (0.57 when registered)
      - 1 / NUM_VC of the above a VC
    * - link credits (128 entries)
-     - 128 messages in flight, which at 46% lines cover a round trip of
-       91 ns
-     - the round trip times the message rate
+     - 128 messages in flight
+     - 141, 127 and 117 messages over a round trip of 100 ns
 
 The unpacker writes one message a ring cycle. Without the double take a
 line-start flit would cost a cycle of its own, and the unpacker would keep up
@@ -1077,24 +1079,34 @@ they do not bound the receive FIFO then. At 46% lines 128 messages fill about
 run overflows the FIFO, which replay then recovers.
 
 At 46% the eject port is loaded fully, so a lost cycle is never made up, and
-the transmit side also meets the start limit, where a start that the limit
-holds back closes a part-filled flit. At 54% a run of header messages brings
-the packer down to a quarter of a flit a ring cycle, and the FIFO must cover
-it with the flits banked during the line messages before it. The 8 flits of
-the FIFO cover most such runs but not every one, so the transmit figure at 54%
-stays a few permille below the goal at 4 and 8 VCs.
+the start limit allows 1.40 starts a flit against the 1.41 needed. Link
+credit binds at 46% and nearly at 54%: over the specification's round trip
+the link needs 141 and 127 messages in flight against the 128 entries. At
+1.41 GHz and 46% the unpacker also falls behind, the receive FIFO fills, and
+the remote's limits wait in it, which lengthens the round trip further, so the
+transmit figure falls to about 0.7 of the goal. At 54% the transmit figure
+stays a few permille below the goal whenever the round trip runs long. A run
+of header messages no longer slows the packer: the start limit closes a block
+early rather than holding a start back, so header messages leave at 1.4 a
+flit, one flit a PHY cycle.
 
 The testbench's ring model takes an eject credit in the half cycle in which it
 arrives and returns an inject credit in the half cycle after the injection, so
 by default its loops are shorter than those of a registered ring stop. It
-limits no stage in either form.
+limits no stage in either form. The testbench's remote stands for a second
+Sombor-LLS: it drains one message a ring cycle and returns each link credit
+30 ns after it accepts the message, the far side's half of the 60 ns of
+pipeline and FIFO latency, and the limit then waits for its VC's turn in a
+header. With the testbench's own transmit and receive latency the round trip
+is about 95 ns.
 
 Throughput tests
 ~~~~~~~~~~~~~~~~
 
 The throughput test repeats the workload at 75% lines with 3 VCs, at 46% with
-3 and 4 VCs, and at 54% and 60% with 3, 4 and 8 VCs, each required to reach
-995 permille each way over a 10 us window. The ring model then holds every
+3 and 4 VCs, and at 54% and 60% with 3, 4 and 8 VCs, each at seeds 1, 2 and 3
+and each required to reach 995 permille each way over a 10 us window at its
+worst seed. The ring model then holds every
 credit for two ring cycles (``+ring_loop_delay=2``), as a ring stop with one
 register each way does, so that the eject credit loop is the 4 cycles that
 the VC counts are sized for. With the figures, each run prints STALL lines that
@@ -1290,9 +1302,9 @@ interface description, runs twelve runs under a watchdog each:
   reset over each cycle of a transfer between clocks.
 - ``registers``: every register, and a remote that ignores the message
   start rate until the receive FIFO overflows, seen in the error counts.
-  From R21 on it ends with the protocol error cases of Error counts: each
-  cause alone, every pair that can meet, the eight at once, saturation, and
-  a clear with errors at the first and the second ring edge.
+  It ends with the protocol error cases of Error counts: each cause alone,
+  every pair that can meet, the eight at once, saturation, and a clear with
+  errors at the first and the second ring edge.
 - ``pools``: a credit-pool update and a return of one agent racing at each
   offset, saturation, many agents of every bank pending over many groups of
   eight words while the return credits are held, and one bank serving every
@@ -1302,7 +1314,13 @@ interface description, runs twelve runs under a watchdog each:
   the limit is compared.
 - ``stale_credit``: ``link_enable`` cleared and set again within a round
   trip in mid-traffic, and the first limit after the re-initialization.
-- ``header_replay``: header-only flits replayed back to back.
+- ``header_replay``: header-only flits replayed back to back. It ends with
+  the header-only rate: with link credit returned at once, header-only
+  messages offered on every VC must reach 0.99 of the start limit's bound
+  (1.4 starts a flit at one flit a PHY cycle, 0.993 messages a ring cycle at
+  1.41 GHz and 0.932 at 1.5 GHz), and one VC alone 0.99 of its eject credit
+  loop's rate, with the ring model answering within the cycle and registered
+  each way. ``make header-rate`` runs the same phases at 3, 4 and 8 VCs.
 - ``link_restart``: the link leaving run and starting again, every flit of
   the old session dropped.
 - ``tx_stop``: ``clk_phy_tx`` stopped for longer than ``REPLAY_TIMEOUT`` in
