@@ -2,8 +2,8 @@
 
 OPENROAD ?= openroad
 STA ?= sta
-LAYOUT_RUN ?= R20
-LAYOUT_COMMIT ?= e8ade03
+LAYOUT_RUN ?= R22
+LAYOUT_COMMIT ?= 5c41234
 HANDOFF ?= build/handoff
 FIGURES = $(FLOW_WORK)/figures/$(FLOW_VARIANT)/$(GRADE)
 CORNER_NAMES = slow typical fast
