@@ -328,3 +328,21 @@ the same flow with the earlier scripts named in their records.
      - not measured
      - none stored / 0
      - not taken: the buffer delays the carry register's path by 110 ps
+   * - R22
+     - routed, RTL ``5c41234``, flow of ``5c41234``
+     - 90,746
+     - +10.2
+     - +8.4
+     - 4.03%
+     - 52.2 / 358.9
+     - 49 / 0
+     - the layout of release 1.7, packer start limit and error count in the RTL (``19_release_1_7.rst``)
+   * - R22a
+     - R22's placement, tree step with at most 32 registers a leaf
+     - not routed
+     - 
+     - 
+     - 
+     - 48.4 at the tree step
+     - 
+     - not taken: more leaf buffers (1,151) and more skew
