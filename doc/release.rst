@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 builds a new layout, R22, from changed RTL. The transmit packer
+closes a block as soon as its token bucket allows no further start, and the
+next message starts the following block one cycle later, so header-only
+traffic leaves at 1.4 messages a flit and one flit a PHY cycle (0.99
+messages a ring cycle at 1.41 GHz, where release 1.6 gave 0.41). The
+protocol-error count of release 1.6's ECO is part of the RTL, so R22 counts
+every protocol error of a ring cycle as R21 did, and its spare cells are all
+free. The outline, pins, floorplan, constraints and flow settings are
+release 1.6's.
+
+- The bench's ``header_replay`` run ends with the header-only rate, and
+  ``make header-rate`` runs it at 3, 4 and 8 VCs. It fails on the RTL of
+  ``5f1d183`` and ``6fe58d7`` (0.411 messages a ring cycle against 0.982)
+  and passes on R22's.
+- The bench's remote returns each link credit 30 ns after it accepts the
+  message, for a round trip of about 95 ns, and ``make throughput`` runs
+  every case at seeds 1, 2 and 3. Link credit then holds the 46% cases to
+  701 to 754 permille transmit at 1.41 GHz and 916 to 934 at 1.5 GHz, and
+  the 54% cases to 985 to 993 at 1.41 GHz; the specification's Stage bounds
+  give the cause.
+- The reset crossings' waivers say what the RTL does: every reset is used
+  synchronously, and each PHY FIFO side sees the far reset only through a
+  synchronizer on its own clock. The specification requires both clocks of
+  a PHY FIFO to run through every reset that clears it.
+- The specification, interface, integration notes and protocol models state
+  what the RTL does where they were silent or disagreed with it (NAKs that
+  the expected flit withdraws, replays from a nearly empty FIFO and past an
+  acknowledgment, the credit-return round robin, PHY clocks during resets,
+  the register port's edges and access time, ``REPLAY_TIMEOUT`` writes,
+  initialization flits' fields, ``TX_FIFO_LIMIT``'s bits, the first received
+  flit after ``rst_phy_rx_n``, CRC errors outside run, the 142-cycle count
+  and when legal traffic overflows the receive FIFO).
+- The leakage recovery's step that takes back swaps past a slew,
+  capacitance or fanout limit ran for the first time on R22 and needed its
+  variables linked one frame up.
+- The ECO's stage, patches, configurations and targets stay in the tree and
+  run at commit ``01e9131``; CI and ``make signoff`` no longer build R21.
+
+Both configurations gave SIGNOFF PASS from one checkout cloned clean at
+``5c41234`` (``runs/19_release_1_7.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R22, 1.41 GHz
+     - R22, 1.5 GHz
+   * - sign-off verdict
+     - SIGNOFF PASS sombor_lls, 29 checks passed
+     - SIGNOFF PASS sombor_lls_1500, 29 checks passed
+   * - worst setup slack at sign-off (ps) and its path
+     - +56.9, ``u_credit_pool.s2_hit_q[0]$_DFF_P_`` to ``u_credit_pool.u_bank_0.u_macro/wdata_in[56]``, func, slow
+     - +15.2, the same path
+   * - worst hold slack at sign-off (ps) and its path
+     - +1.5, ``u_tx_link.crc_flit_q[14]$_DFF_P_`` to ``u_tx_fifo.u_mem_c0.u_macro/wdata_in[14]``, func and shift, fast
+     - +1.5, the same path
+   * - power on the workload (mW), standard cells in parentheses
+     - 171.72 (89.29)
+     - 175.83 (93.40)
+   * - static IR drop (%)
+     - 2.46
+     - 2.60
+   * - ``clk_ring`` port skew at the slow corner (ps)
+     - 23.3
+     - 23.3
+   * - frozen check against the routed layout before the leakage stage:
+       items; cells added, removed, moved, resized; nets rerouted
+     - 24 of 24; 0, 0, 0, 13,710; 0
+     - 24 of 24; 0, 0, 0, 13,710; 0
+   * - bench items; mutants caught; coverage of lines and branches
+     - 19 of 19; 30 of 30; 20 of 20; 99.562%, 99.057%
+     - 19 of 19; 30 of 30; 20 of 20; 99.562%, 99.057%
+   * - header-only rate of the sign-off's bench at 4 VCs: all VCs, one VC,
+       one VC registered (of 1,000 ring cycles)
+     - 992, 500, 250
+     - 932, 500, 250
+
+Layout figures of R22: 90,746 routed standard cells, 14,046.5 um2, 54.2%
+utilization; ``clk_ring`` 358.9 ps of insertion and 52.2 ps of skew among
+unscheduled registers at the slow corner; 6,929 hold buffers (4.03%); 2.3%
+SLVT cells; slow-corner leakage 0.432 mW; 49 global-route edges over the
+reserve; 24 scan chains, the longest 906 flops.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- ``signoff run --release``, because items stay open.
+- The protocol models (``make model``), since the changes touch the packer
+  and the bench, which the models leave out.
+- A layout with the shift mode's ports bounded against ``clk_scan``
+  (``ci_time``), since this release changes no constraint.
+
+Misses that stand
+~~~~~~~~~~~~~~~~~
+
+- Throughput at 46% and 54% line messages, held by link credit over the
+  specification's round trip (``throughput_near_limit``).
+- R22's hold buffers, 6,929 against release 1.3's bound of 6,000
+  (``hold_buffer_budget``), and placement's setup repair, which rebuilds
+  buffer trees again in R22 (``placement_setup_repair``).
+- Standard-cell power: 4.3% below release 1.2 at 1.41 GHz, against 10%
+  (``power_recovery``).
+- Global routing's reserve, 49 edges over it (``global_route_overflow``),
+  and CI time (``ci_time``).
+
 Release 1.6
 -----------
 
