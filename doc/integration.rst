@@ -331,7 +331,7 @@ register port's budget, counted from the block's mean ``clk_reg`` arrival.
 
 The protocol error count in ``STATUS_ERRORS`` bits 15:8 differs between
 layouts. R20 and earlier count ring cycles with a protocol error, so
-errors that meet in one cycle count once. R21 counts each error, and up to
+errors that meet in one cycle count once. R21 and later count each error, and up to
 eight can be flagged in one ring cycle (specification, Error counts).
 Software that reads the count must therefore know which layout it runs on.
 

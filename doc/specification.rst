@@ -1348,7 +1348,8 @@ RTL freeze
 
 The RTL is frozen at the commit that the README names. From then on an RTL
 change needs a reason from a report, a review or a failing test, written in
-its commit message. Since release 1.1 the RTL stays as released, so a change
-of function is an ECO: a patch in ``eco/`` that the build applies to a copy of
-``rtl/``, a scripted stage on the released routed database, and a sign-off
-configuration of its own with the same limits.
+its commit message, and the failing test comes first. A change of function
+to a released layout is an ECO: a patch in ``eco/`` that the build applies to
+a copy of ``rtl/``, a scripted stage on the released routed database, and a
+sign-off configuration of its own with the same limits. A release that
+builds a new layout takes the change into ``rtl/`` itself.
