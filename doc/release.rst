@@ -41,6 +41,8 @@ release 1.6's.
   variables linked one frame up.
 - The ECO's stage, patches, configurations and targets stay in the tree and
   run at commit ``01e9131``; CI and ``make signoff`` no longer build R21.
+  CI took 18 minutes alone on a clean clone of ``745c85f``, within its 30,
+  so ``ci_time`` is closed.
 
 Both configurations gave SIGNOFF PASS from one checkout cloned clean at
 ``5c41234`` (``runs/19_release_1_7.rst``):
@@ -93,8 +95,8 @@ What was not run
 - ``signoff run --release``, because items stay open.
 - The protocol models (``make model``), since the changes touch the packer
   and the bench, which the models leave out.
-- A layout with the shift mode's ports bounded against ``clk_scan``
-  (``ci_time``), since this release changes no constraint.
+- A layout with the shift mode's ports bounded against ``clk_scan``, since
+  this release changes no constraint.
 
 Misses that stand
 ~~~~~~~~~~~~~~~~~
@@ -106,8 +108,7 @@ Misses that stand
   buffer trees again in R22 (``placement_setup_repair``).
 - Standard-cell power: 4.3% below release 1.2 at 1.41 GHz, against 10%
   (``power_recovery``).
-- Global routing's reserve, 49 edges over it (``global_route_overflow``),
-  and CI time (``ci_time``).
+- Global routing's reserve, 49 edges over it (``global_route_overflow``).
 
 Release 1.6
 -----------

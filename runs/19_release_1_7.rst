@@ -332,6 +332,26 @@ models passed 290 of 290 figures at each grade (largest difference 1.3 ps),
 and ``make throughput``, ``make fifo-limit``, ``make header-rate`` and
 ``make unit`` ran on R22's RTL with the figures above.
 
+CI
+--
+
+``.ci/run`` with an empty home folder on a clean clone of ``745c85f``,
+alone on the machine, passed every step in 17 minutes 58 seconds:
+
+.. code-block:: text
+
+   ci: early                exit 0,   944 s
+   ci: finish               exit 0,   483 s
+   ci: bench                exit 0,   316 s
+   ci: route-gate-bad       exit 0,   217 s
+   ci: check-layout-bad     exit 0,   190 s
+   ci: all steps passed
+
+Release 1.6's CI took 28 and 31 minutes alone with the ECO's branches
+beside the early sign-off (1,518 and 1,624 s then), so ``ci_time`` leaves
+the pending list. The early sign-off's shift-mode audit still traces each
+functional input alone (review Q2).
+
 What was not run
 ----------------
 
@@ -341,8 +361,8 @@ What was not run
 - A trace of why the tree builder clusters R22's ring-clock leaves more
   finely than R20's, and of why placement spreads the packer's arbitration
   logic further (``hold_buffer_budget``, ``placement_setup_repair``).
-- The shift mode's port bounds against ``clk_scan`` (``ci_time``), since
-  this release changes no constraint.
+- The shift mode's port bounds against ``clk_scan``, since this release
+  changes no constraint.
 - The header-only rate's one-VC check registered each way was seen failing
   on the released packer at 3 VCs only, and that link credit stays short of
   nothing in the header-only phases rests on a calculation.
