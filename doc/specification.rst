@@ -1137,10 +1137,10 @@ size little, because each VC costs a 576-bit staging entry while fewer VCs
 need the second eject entry of each VC. Four VCs therefore come nearest the
 aim with no function cut. After the receive pipeline was cut down, synthesis
 gave 70,700 cells (19,900 registers). With clock gates on the registers
-that share an enable (release 1.3), it gives about 68,200 cells (20,388
-registers behind 115 clock gates) at 1.41 GHz and 67,700 at 1.5 GHz; scan,
-the clock trees, hold and setup repair, the port buffers and the spare cells
-bring the routed design to about 88,400 cells without fill and taps.
+that share an enable (release 1.3), the RTL of R22 gives about 67,900 cells
+(20,437 registers); scan, the clock trees, hold and setup repair, the port
+buffers and the spare cells bring the routed design to about 90,700 cells
+without fill and taps.
 
 Floorplan
 ---------
