@@ -355,4 +355,5 @@ What the chip and package owners must still check
   spare flop's clock pin hangs on the tie net, so a change that uses one
   also joins it to a leaf of its clock tree and is timed again. R21 is such
   a change of R20 (the protocol-error count): 224 spare cells in 16
-  clusters, 36 of them flops, with the remaining spares tied.
+  clusters, 36 of them flops, with the remaining spares tied. R22 carries
+  that change in its RTL, and all 1,092 of its spare cells are free.
